@@ -1,0 +1,410 @@
+Bocaccio-FBC specification
+==========================
+
+Bocaccio-FBC compresses the HDR frame of an 8K mastering display controller
+without loss before it goes to memory. The compositor sends 8x8 tiles of RGBA
+half-float pixels at four pixels per clock. The top deals whole tiles to eight
+identical lanes, each lane codes one tile in 128 clocks, and the top writes
+every packed tile to its own fixed slot through a 256-bit AXI4 write master.
+The block is built in ASAP7 at 1.1 GHz as two levels: ``fbc_lane``, hardened
+once and placed eight times, and ``fbc_top``, which holds the shared logic and
+the lane instances ``u_lane_0`` to ``u_lane_7``.
+
+Ports, registers and the memory image are in the interface note. This note
+fixes the coding, the pipelines, the resets, the floorplan and the budgets.
+
+Coding
+------
+
+Sample order
+~~~~~~~~~~~~
+
+A tile holds pixels ``p = 8 * row + col`` for ``row`` and ``col`` from 0 to 7.
+Each pixel has four samples, R, G, B and A (component ``c`` = 0 to 3). A lane
+codes two samples a clock: in clock ``2p`` of a tile it codes R and G of pixel
+``p``, in clock ``2p + 1`` B and A. Sample ``s = 4p + c`` is therefore the
+``s``-th sample of the coded stream, and the two samples of a clock are called
+its first and second.
+
+Every tile is coded alone. Prediction reads no pixel of another tile, and the
+context state starts from its initial value at every tile.
+
+Splitting and prediction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample ``x`` is split into its sign ``x[15]`` and its 15-bit magnitude
+``m = x[14:0]``, which holds the 5-bit exponent ``m[14:10]`` and the 10-bit
+mantissa ``m[9:0]``. Since the exponent is on top, ``m`` is a log-domain
+magnitude and is predicted as an unsigned integer, per component, from the same
+component of the neighbours ``a`` (left), ``b`` (upper) and ``d`` (upper-left):
+
+================= =======================================
+position          prediction ``P``
+================= =======================================
+``row = 0, col = 0`` 0
+``row = 0, col > 0`` ``a``
+``row > 0, col = 0`` ``b``
+otherwise         ``median(a, b, a + b - d)``
+================= =======================================
+
+The median is taken in the usual way: ``min(a, b)`` if ``d >= max(a, b)``,
+``max(a, b)`` if ``d <= min(a, b)``, and ``a + b - d`` otherwise. ``P`` always
+lies between ``a`` and ``b``, so it is a 15-bit value. The sign is not
+predicted.
+
+Residuals
+~~~~~~~~~
+
+The predicted exponent is ``Pe = P[14:10]`` and the predicted mantissa
+``Pm = P[9:0]``. The two residuals are taken modulo the field width:
+
+* ``de = (m[14:10] - Pe) mod 32``, read as a signed 5-bit value (-16 to 15);
+* ``dm = (m[9:0] - Pm) mod 1024``, read as a signed 10-bit value (-512 to 511).
+
+Each is mapped to an unsigned value by ``u = 2d`` for ``d >= 0`` and
+``u = -2d - 1`` for ``d < 0``, giving ``ue`` (0 to 31) and ``um`` (0 to 1023).
+The decoder adds the residual to the prediction modulo the field width, so the
+rule is lossless for every input, including infinities and NaNs.
+
+Contexts
+~~~~~~~~
+
+There are 32 contexts, selected by ``Pe``, and shared by the four components.
+Each context holds an exponent accumulator ``Ae`` (11 bits), a mantissa
+accumulator ``Am`` (16 bits) and a count ``N`` (6 bits), shared by the two
+codes because both are updated by every sample. At the start of a tile every
+context holds ``Ae = 2``, ``Am = 16``, ``N = 1``.
+
+The Rice parameters of a sample come from its context as it stood at the clock
+edge:
+
+* ``ke`` is the smallest ``k`` from 0 to 4 with ``N << k >= Ae``, else 4;
+* ``km`` is the smallest ``k`` from 0 to 9 with ``N << k >= Am``, else 9.
+
+Both samples of a clock read the state at the same edge, even when they select
+the same context. At the next edge every context ``i`` takes
+
+* ``Ae' = Ae + h0 * ue0 + h1 * ue1``, ``Am' = Am + h0 * um0 + h1 * um1`` and
+  ``N' = N + h0 + h1``, where ``h0`` and ``h1`` are 1 when the first or second
+  sample of the clock selected context ``i``;
+* then, if ``N' >= 64``, all three are halved (shifted right by one).
+
+So two samples on one context in one clock are merged into one update, and a
+sample in the next clock sees the result. The invariant ``Ae <= 31 * (N + 1)``
+holds from the initial state through every update and halving, so ``Ae`` stays
+below 1,984 and the sum before halving below 2,046, within 11 bits; in the same
+way ``Am`` stays below 65,472 and needs a 17-bit sum before halving.
+
+The update is local to each context: a context register adds the residuals of
+the samples that hit it, and no read multiplexer lies in the loop. The loop from
+the state registers back to themselves is one 3-input add of at most 17 bits,
+a compare with 64 and a shift, and closes in one clock with no stall, bypass or
+replay. The read path (32-to-1 selection and the parameter compare) leaves the
+loop and is registered.
+
+Codewords
+~~~~~~~~~
+
+A residual ``u`` of width ``w`` (5 or 10) with parameter ``k`` is coded with a
+unary limit of 8. With ``q = u >> k``:
+
+* ``q < 8``: ``q`` one bits, a zero bit, then the ``k`` low bits of ``u``;
+  ``q + 1 + k`` bits;
+* ``q >= 8`` (escape): eight one bits, then the ``w`` bits of ``u``; ``8 + w``
+  bits.
+
+A normal codeword is at most ``8 + k`` bits, shorter than the escape, so the
+longest codeword of a field is its escape: 13 bits for the exponent and 18 for
+the mantissa. A sample is coded as its sign bit, then the exponent codeword,
+then the mantissa codeword, so a sample takes 3 to 32 bits and a clock at most
+64.
+
+Bits are placed in the stream in that order, and value bits least significant
+first. Bit ``j`` of a tile's stream is bit ``j mod 256`` of coded word
+``j / 256``.
+
+Packed format and the raw rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``T`` be the stream length of a tile in bits (768 to 8,192). If
+``T <= 4096`` the tile is coded: it takes ``ceil(T / 256)`` words (3 to 16),
+with the unused bits of the last word zero. If ``T > 4096`` the tile is raw:
+16 words, word ``w`` equal to input beat ``w`` of the tile. A tile of exactly
+4,096 bits is coded and fills 16 words. A raw tile is never larger than its
+input, and a coded one never larger than the raw one.
+
+The decoder reads the size header first. A raw tile is copied; a coded one is
+decoded sample by sample with the same context rules, and the unused bits are
+never read.
+
+Lane pipeline
+-------------
+
+Receive and tile RAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``in_*`` port registers feed an input FIFO of 6 flits. Flit ``i`` of a tile
+is written to both tile RAMs in one clock, pixel ``2i`` to ``u_tile_ram_even``
+and ``2i + 1`` to ``u_tile_ram_odd``, at word ``32 * slot + i``. The two slots
+take alternate tiles, so a tile fills while the one before is coded. A flit
+leaves the FIFO in the clock that it is written to a RAM, and a flit that
+arrives at an empty FIFO with a free slot is written in the clock after its port
+register. A credit is returned for every flit that leaves the FIFO.
+
+A tile is coded once all 32 of its flits are in the tile RAM and the pack RAM
+slot that it will use has been sent in full. It is read one pixel every two
+clocks, from the even and the odd RAM in turn. A history of nine pixels gives
+the left, upper and upper-left neighbours.
+
+Coding pipeline
+~~~~~~~~~~~~~~~
+
+The stages after the read are: split and predict, residuals and context
+select, parameters and context update, codeword forming, and the bit packer.
+The context update stage keeps the loop of the section on contexts. The
+parameter read is registered into the codeword stage. Tiles follow each other
+with no gap, so a lane codes one tile every 128 clocks while its input and
+output keep up.
+
+Bit packer and pack RAM
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The pack RAM holds two slots of 32 words; slot ``n mod 2`` holds tile ``n``
+of the lane. Words 0 to 15 take the raw copy of the tile, one word every eight
+clocks, and words 16 to 31 the coded stream. Two word builders form the words:
+the raw builder collects four pixels, and the coded builder takes up to 64 bits
+a clock. When a coded word would pass bit 4,096 of the stream the tile is
+marked raw and no more coded words are written. At the end of the tile the
+coded builder's last, partly filled word is written.
+
+The RAM has one port. A send reads on consecutive clocks, so reads take the
+port first and finished words wait in a write queue of 10 words. The queue
+cannot overflow:
+
+* reads come in runs of at most 16 clocks (one tile), and the reads of tile
+  ``n - 1`` all fall before coding of tile ``n + 1`` starts, because that tile
+  uses the same slot;
+* the reads of tile ``n`` start only after tile ``n`` has been published, which
+  is after its last word is written, so the queue holds only words of tile
+  ``n + 1`` then, and it drains during the publish-to-credit delay;
+* in a run of 16 reads the coded builder completes at most 4 words
+  (``(255 + 16 * 64) / 256``) and the raw builder exactly 2;
+* the tile's last, partial word adds one, and at most 3 words can wait when a
+  run starts (a raw and a coded word finished together, and a partial word).
+
+So the fill is at most 3 + 4 + 2 + 1 = 10 words. The lane testbench asserts
+that the queue never overflows, and a directed test runs the longest codewords
+with a send timed to end with the tile.
+
+Send
+~~~~
+
+When a tile's last word is written, the lane pulses ``out_ready`` with the word
+count and raw flag. Each credit then reads the next word of the oldest
+published tile, from word 0 of the raw half or word 16 of the coded half, and
+the word leaves on ``out_data`` three clocks after the credit's pin, with
+``out_last`` on the tile's last word. Once the last word is read the slot is
+free for tile ``n + 2``.
+
+Clock gating
+~~~~~~~~~~~~
+
+The coding pipeline and the packer sit behind one ``fbc_clock_gate``, enabled
+while a tile is coded or the pipeline still holds one. The input FIFO, the send
+and the port registers run on the free clock.
+
+Top data flow
+-------------
+
+Input and staging
+~~~~~~~~~~~~~~~~~
+
+The stream enters a skid register at the west pins, so ``pix_ready`` comes from
+a flop. Each accepted beat is split into two flits and written to the staging
+pool of 24 flits, which has a write port of two flits and a read port for each
+stream. Tiles are dealt in order to lanes ``t mod NUM_LANES`` where ``t`` is
+the tile's index in its frame. Tiles for even lanes leave on flit stream A along
+the south strip, tiles for odd lanes on stream B along the north strip. Each
+stream is one 128-bit flit register broadcast to its lanes, with a valid bit for
+each. An entry of the pool is freed as its flit is sent. The beat of a new tile
+is accepted only when the pool has two free entries.
+
+The distributor keeps 6 credits for each lane and sends a flit only with a
+credit. The loop is 4 clocks: the stream's flit register, the lane's port
+register, the lane's credit register, and the top's credit capture register,
+whose output updates the counter and the next send in the same clock. The
+requirement allows 5.
+
+Frames
+~~~~~~
+
+At an accepted ``pix_sof`` the core captures the applied settings into one of
+two frame descriptors (frame base, header base, tile count). The frame then
+holds exactly that many tiles. Beats that come after its last tile and before
+the next ``pix_sof`` are accepted and dropped. A ``pix_sof`` that comes before
+the last tile ends the frame early: the tiles it has are written, with their
+header group. A ``pix_sof`` beat waits (``pix_ready`` low) while the
+descriptor that it would take still has an unwritten burst, so a third frame
+never overwrites the descriptor of the first. A frame starts only with settings
+present and ``ENABLE`` set; otherwise its beats are dropped up to the next
+``pix_sof``. After a core reset, beats are dropped up to the next
+``pix_sof``.
+
+For each tile the distributor pushes a short record (lane, first and last of
+frame, descriptor) into an order queue read by the credit issuer, so that both
+ends agree on the tile order without counting frames twice.
+
+Collection and ordering
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stations of the south lanes (0, 2, 4, 6) are chained west to east along the
+south strip and those of the north lanes along the north strip. Each station is
+one register stage. The two chains meet at the merge register in front of the
+write FIFO, which has 12 entries.
+
+The credit issuer takes tiles in the order of the order queue. For each tile it
+waits for that lane's entry in its two-entry size queue, issues the AW of the
+burst from the size, and grants exactly that many credits, one a clock. The
+issuer reserves a write FIFO entry for each credit at the moment it grants it,
+strictly in tile order, and only when a free, unreserved entry exists. Each
+lane's credit is delayed by the difference between the longest lane latency
+and its own, so that every granted credit puts its word into the write FIFO
+exactly ``L`` clocks after the grant, the same ``L`` for all lanes. Words can
+therefore never overtake each other, under any stall of ``axi_wready``, and
+a tile's first word follows the previous tile's last word with no gap.
+
+The header beat of a group is reserved in the same way, as a slot in that
+sequence with no lane behind it, and the merge fills it from the header
+register.
+
+AXI write master
+~~~~~~~~~~~~~~~~
+
+AW requests go out in issue order; each names its burst's address and length.
+W beats leave the write FIFO in order, with ``axi_wlast`` on each burst's last
+beat. At most 16 bursts are outstanding; the issuer waits for a B response
+before it issues the seventeenth. An error response increments the error count.
+When the B response of a frame's last burst (its last header beat) returns, the
+frame count increments and that frame's descriptor is free.
+
+Control
+-------
+
+The AHB-Lite slave and the registers run on ``clk_fabric``. A commit copies the
+settings into a holding register, which ``rst_fabric_n`` does not clear, and
+raises a request level. The core synchronizes the request, copies the holding
+register (which does not change until the handshake ends) into its applied
+settings, sets ``CORE_READY`` and raises its acknowledge level; the fabric side
+drops the request when it sees the acknowledge, and the core drops the
+acknowledge when it sees the request fall. The fabric side writes the holding
+register only while both levels are low.
+
+The fabric side sends the holding register again, without a commit, whenever it
+sees ``CORE_READY`` low and has made a commit since its own reset. So after a
+core reset alone the core gets the last committed settings back, and drops
+frames only until they arrive.
+
+Status comes back as levels: ``CORE_READY`` and the Gray-coded error and frame
+counts, each synchronized by two flops in ``fbc_sync``. A count can change on
+consecutive core clocks; the fabric side sees each step, or several at once,
+and never a wrong value.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk_core`` clocks the stream port, the staging pool and distributor, all
+lanes, the collection, the issuer and the AXI port. ``clk_fabric`` clocks only
+the AHB slave, the registers and the fabric side of the crossings. The two are
+asynchronous. In shift mode both run at 100 MHz and the chains never mix them.
+
+Resets
+~~~~~~
+
+Each reset pin is synchronized into its own domain by two flops and then used as
+a synchronous reset, because ASAP7 scan flops have no asynchronous reset. In
+shift mode ``scan_mode`` holds both synchronized resets inactive. Each lane
+takes the top's synchronized core reset through a register stage in the top,
+and registers it again at its pin.
+
+==================== ============================================================
+reset                what it does alone, in mid-traffic
+==================== ============================================================
+``rst_core_n``       Every core register returns to reset. ``pix_ready``,
+                     ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
+                     gated by the synchronized reset, so they are low from the
+                     second ``clk_core`` edge after the pin falls and none
+                     rises before the third edge after it rises. Bursts in flight are
+                     abandoned, so the NoC port must be reset with
+                     ``rst_core_n`` (integration notes). ``CORE_READY`` falls,
+                     the fabric side sends the last commit again, and input
+                     beats are dropped until the next ``pix_sof`` after it
+                     has arrived. The counts restart at zero.
+``rst_fabric_n``     The registers return to reset; the holding register and the
+                     core's applied settings are kept, and running frames go
+                     on. An AHB transfer whose address phase falls in the reset
+                     or in the first cycle after it completes, with
+                     ``ahb_hreadyout`` held low until the slave is out of
+                     reset. A handshake in progress ends, and the core applies
+                     the complete holding register or nothing.
+both                 Each side as above. The core comes out with no settings
+                     and waits for a commit.
+==================== ============================================================
+
+Each reset must be held low for at least 4 cycles of its own clock, and in a
+transfer between the clocks also for 2 cycles of the other clock, so that the
+other side's synchronizers see every level change. Both pins may rise in any
+order.
+
+Sizes and floorplan
+-------------------
+
+Cells are counted at the first full synthesis, and ``NUM_LANES`` (6 or 8) is
+then set to the count that brings the total nearest 215,000 cells, 8 on a tie.
+The count and the choice are recorded here once made.
+
+================================ ============================================
+estimate before synthesis        figure
+================================ ============================================
+lane cells                       25,000, with about 6,500 flops
+lane macros                      2 x 234 + 1,556 = 2,024 um2
+top cells                        19,000, with about 8,500 flops
+die                              about 459 x 226 um, 2.0 to 1
+================================ ============================================
+
+The lane master has all signal pins on its north edge: the input link in the
+west third, clock, reset and scan in the middle, the output link in the east.
+The tile RAMs sit at the north-west next to the input pins, the pack RAM at the
+east with its pin edge (west, M4) facing the coder in the middle. Lanes stand
+in two rows of four, 4 um apart, with 5 um between neighbours in a row. Column
+``c`` holds lane ``2c`` in the south row (MX) and ``2c + 1`` in the north row
+(R0), so every lane's pins face the strip outside it. The top's logic is a
+ring: the west column holds the stream pins, skid register, pool and
+distributor; the east column the merge, write FIFO, issuer, AXI master and
+pins; the south strip stream A, the south stations and the clock, reset and
+scan pins; the north strip stream B, the north stations and the AHB slave,
+registers and crossings. Lanes route on M1 to M6 with supply pins on M6; the
+top routes on M1 to M7, and M8 and M9 carry the power mesh.
+
+Budgets
+-------
+
+Each lane port is one wire and one flop. As a start, inputs give 60% of the
+period to the top and 40% to the lane, outputs 30% to the lane and 70% to the
+top. The port budgets, with where each was set and why, are in the budgets
+note.
+
+The static IR drop limit of 3% per rail is shared: 0.75% inside a lane from its
+M6 pins and 2.25% at the top. SRAM power is taken as 4 mW for each 64x256 and
+2 mW for each 64x64 macro (estimates). SLVT cells are at most 28% at each
+level.
+
+Throughput
+~~~~~~~~~~
+
+Input and lanes carry four pixels a clock. All-raw content needs 128 data beats
+and one header beat for every 128 clocks, so it runs at 128/129 of four pixels
+a clock (3.97), above the 8K120 rate of 3.82 at 1.1 GHz. Content that saves a
+beat in every group sustains four pixels a clock.
