@@ -1,0 +1,159 @@
+Design review table
+==================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and each finding was worked through a concrete
+case. R1 to R13 come from the first review of the architecture; R14 to R19 from
+a second review of the plan. Each row gives the failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+Test names are the ``+test=`` runs of the lane testbench (``lane:``) and the
+top testbench (``top:``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An all-raw tile needs AWLEN 15 but its count came with word 16; the
+       write FIFO fills, credits stop and a slave that waits for AWVALID
+       before WREADY hangs.
+     - critical
+     - The lane publishes size and raw flag before any word; the top issues
+       AW from them and grants exactly that many credits.
+     - ``top:noise`` with a slave that holds WREADY until AWVALID
+   * - R2
+     - The top learned of a tile's end only from ``out_last``, so each
+       hand-over between lanes cost 6 to 9 idle clocks (2.7 to 3.2 pixels a
+       clock on raw content).
+     - critical
+     - The issuer starts the next lane's credits from its published size,
+       with every lane's latency equalized, so beats follow back to back.
+     - ``top:noise`` prints its throughput; ``top:workload`` prints
+       ``pixels_per_kcycle``
+   * - R3
+     - A 25 um spine between the rows carried 600 wires that M4 and M6 could
+       not hold within the 10 um channel limit.
+     - critical
+     - The top's logic is a ring around the lanes; rows 4 um apart, every
+       lane's pins face outward.
+     - channel-width check on the placed top; global route without overflow
+       (not yet run)
+   * - R4
+     - A core reset in mid-burst dropped WVALID; the NoC took new beats as
+       the rest of the old burst.
+     - critical
+     - The integration notes require the NoC port to be reset with
+       ``rst_core_n``; input beats are dropped until ``pix_sof``.
+     - ``top:core_reset`` (slave reset with the core)
+   * - R5
+     - A raw send needs 16 reads on consecutive clocks while the packer
+       writes the next tile into the same single port.
+     - major
+     - Reads first; finished words wait in a write queue whose bound is
+       derived in the specification (see R16).
+     - ``lane:longest`` and ``lane:queue`` with the queue overflow assertion
+   * - R6
+     - Per-stream staging FIFOs of 12 flits held the input for 20 clocks of
+       every tile (3.05 to 3.2 pixels a clock).
+     - major
+     - One pool of 24 flits with a read port for each stream, freed as sent.
+     - ``top:workload`` needs 4000 pixels per 1000 clocks
+   * - R7
+     - Back-to-back frames with alternating buffers wrote the last tiles of a
+       frame to the next frame's buffers.
+     - major
+     - A descriptor is captured at ``pix_sof`` and travels with the frame.
+     - ``top:frames`` with alternating bases
+   * - R8
+     - A write in the first fabric cycle after reset was dropped but answered
+       OKAY.
+     - major
+     - The slave captures every address phase and holds ``ahb_hreadyout``
+       low until its logic is out of reset.
+     - ``top:fabric_reset`` (write in the first cycle, read back)
+   * - R9
+     - A fabric reset during a configuration transfer let the core sample a
+       cleared or half-written value.
+     - major
+     - Settings cross from a holding register that the fabric reset does not
+       clear, and the core copies a complete set only.
+     - ``top:reset_sweep`` (fabric reset in each cycle of a transfer)
+   * - R10
+     - Two error responses on consecutive core clocks flipped a toggle twice
+       within one fabric cycle, and the fabric saw nothing.
+     - major
+     - Sticky levels and Gray-coded counts.
+     - ``top:errors`` (two errors back to back, count 2, ``ahb_irq``)
+   * - R11
+     - The lane outline had 0.3 points of utilization margin before taps and
+       hold buffers.
+     - major
+     - The outline is fixed from the placed freeze database with those cells
+       in.
+     - utilization check on the placed lane (at RTL freeze)
+   * - R12
+     - The top's flops alone used most of its 15,000-cell estimate.
+     - minor
+     - The top is carried at about 19,000 cells until synthesis counts it.
+     - first full synthesis (cell counts in the specification)
+   * - R13
+     - Seven lanes cannot serve two streams chosen by tile parity.
+     - minor
+     - The lane count is even (6 or 8), the stream chosen by the lane's
+       parity.
+     - build at the chosen count
+   * - R14
+     - Under an AXI stall the next tile's first word could enter the write
+       FIFO before the last word of the tile ahead, because lanes sit at
+       different distances from the merge; beat counts still match, so both
+       tiles are silently corrupt.
+     - critical
+     - Write FIFO entries are reserved strictly in tile order at the grant,
+       and each lane's credit is delayed by the difference between the
+       longest lane latency and its own, so every word arrives a fixed time
+       after its grant.
+     - ``top:backpressure`` and ``top:workload`` image checks; write FIFO
+       assertions in the RTL
+   * - R15
+     - One ``out_ready``/``out_size`` pair could not describe the two packed
+       tiles a lane may hold: the size changed under a waiting tile, or a
+       pulse was lost by a top with one flag per lane.
+     - critical
+     - ``out_ready`` is a one-clock pulse per tile with size and raw flag
+       valid in that clock; the top keeps a two-entry queue per lane.
+     - ``lane:backpressure`` (delayed credits, two published tiles);
+       ``top:backpressure``
+   * - R16
+     - The four-word pack write queue overflowed when a noisy stretch of one
+       tile was coded while the previous tile was sent.
+     - critical
+     - The queue holds 10 words, derived from the longest codeword (32 bits a
+       sample), two raw words and one partial word per run of 16 reads.
+     - ``lane:queue`` (noisy tail timed against a send) with the overflow
+       assertion
+   * - R17
+     - After a core reset alone the core had lost its settings and nothing
+       sent them again.
+     - major
+     - The fabric side sends the last committed set again whenever it sees
+       ``CORE_READY`` low; the core drops frames until it arrives.
+     - ``top:core_reset`` (no new commit after the reset)
+   * - R18
+     - A frame could start with a new frame base and an old header base,
+       because settings crossed one by one.
+     - major
+     - Settings cross as one set on a ``COMMIT`` write; a commit during a
+       crossing is sent when it ends.
+     - ``top:frames`` (settings written during a frame, committed after)
+   * - R19
+     - A third frame overwrote the descriptor of the first while its tiles
+       still waited behind an AXI stall.
+     - major
+     - A ``pix_sof`` beat waits until the descriptor that it would take has
+       no unwritten burst.
+     - ``top:descriptors`` (small frames, long stall)
