@@ -92,8 +92,8 @@ the same context. At the next edge every context ``i`` takes
 So two samples on one context in one clock are merged into one update, and a
 sample in the next clock sees the result. The invariant ``Ae <= 31 * (N + 1)``
 holds from the initial state through every update and halving, so ``Ae`` stays
-below 1,984 and the sum before halving below 2,046, within 11 bits; in the same
-way ``Am`` stays below 65,472 and needs a 17-bit sum before halving.
+at most 1,984 and the sum before halving at most 2,046, within 11 bits; in the
+same way ``Am`` stays at most 65,472 and needs a 17-bit sum before halving.
 
 The update is local to each context: a context register adds the residuals of
 the samples that hit it, and no read multiplexer lies in the loop. The loop from
@@ -117,7 +117,11 @@ A normal codeword is at most ``8 + k`` bits, shorter than the escape, so the
 longest codeword of a field is its escape: 13 bits for the exponent and 18 for
 the mantissa. A sample is coded as its sign bit, then the exponent codeword,
 then the mantissa codeword, so a sample takes 3 to 32 bits and a clock at most
-64.
+64. Note that an escape raises its context's accumulator, so a context escapes
+again only after it has recovered. A whole tile cannot escape in every sample
+(the longest tile found by search codes to 4,752 bits), but 16 clocks in a row
+at 64 bits can be reached with 16 fresh contexts, which is the case that sizes
+the write queue.
 
 Bits are placed in the stream in that order, and value bits least significant
 first. Bit ``j`` of a tile's stream is bit ``j mod 256`` of coded word
@@ -126,7 +130,7 @@ first. Bit ``j`` of a tile's stream is bit ``j mod 256`` of coded word
 Packed format and the raw rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let ``T`` be the stream length of a tile in bits (768 to 8,192). If
+Let ``T`` be the stream length of a tile in bits, at least 768. If
 ``T <= 4096`` the tile is coded: it takes ``ceil(T / 256)`` words (3 to 16),
 with the unused bits of the last word zero. If ``T > 4096`` the tile is raw:
 16 words, word ``w`` equal to input beat ``w`` of the tile. A tile of exactly
