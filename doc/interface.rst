@@ -46,7 +46,7 @@ port               dir width meaning
 ``axi_wready``     in  1
 ``axi_wdata``      out 256
 ``axi_wstrb``      out 32    all ones, except on the last header beat of a
-                             frame whose tile count is not a multiple of 8
+                             frame whose written tiles are not a multiple of 8
 ``axi_wlast``      out 1
 ``axi_bvalid``     in  1
 ``axi_bready``     out 1     high whenever the core is out of reset
@@ -234,7 +234,7 @@ of its group of eight, written at ``header_base + 32 * (t / 8)`` in bytes
 bits 4:0, the raw flag in bit 5, and a 1 in bit 31 so that a written header
 is never zero. The header beat of a group is written once the last tile of
 the group, or of the frame, has its AW; its strobes cover only the tiles that
-the frame has.
+the frame has, and its other bytes are zero.
 
 Both bases are taken from the descriptor that was captured at the frame's
 ``pix_sof``.
