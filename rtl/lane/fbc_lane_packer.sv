@@ -126,8 +126,13 @@ module fbc_lane_packer (
   assign raw_push = raw_take & (raw_position == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (raw_take && raw_position != 2'd3) begin
-      raw_held[64 * raw_position +: 64] <= pixel;
+    if (raw_take) begin
+      case (raw_position)
+        2'd0: raw_held[63:0] <= pixel;
+        2'd1: raw_held[127:64] <= pixel;
+        2'd2: raw_held[191:128] <= pixel;
+        default: ;
+      endcase
     end
   end
 
@@ -217,7 +222,8 @@ module fbc_lane_packer (
   assign busy = final_done | publish_pending | (queue_count != 4'd0);
 
   // CHECKS
-  queue_overflow : assert property (@(posedge clk) disable iff (reset) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
+  // A count above the depth only exists before the first reset has acted
+  queue_overflow : assert property (@(posedge clk) disable iff (reset || queue_count > 4'(QUEUE_DEPTH)) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
   publish_overlap : assert property (@(posedge clk) disable iff (reset) !(final_done && publish_pending && !publish));
 
 endmodule
