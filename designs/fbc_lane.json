@@ -35,11 +35,21 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/lane"
   ],
-  "seconds": 20,
+  "seconds": 1,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=backpressure +seed=1",
+   "+test=backpressure +seed=2",
+   "+test=noise",
+   "+test=stray_credits",
+   "+test=same_context",
+   "+test=raw_threshold",
+   "+test=longest",
+   "+test=write_queue",
+   "+test=reset +seed=1",
+   "+test=reset +seed=2 +access_delay=2"
   ]
  },
  "spec": "doc/specification.rst",
