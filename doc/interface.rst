@@ -50,7 +50,8 @@ port               dir width meaning
 ``axi_wlast``      out 1
 ``axi_bvalid``     in  1
 ``axi_bready``     out 1     high whenever the core is out of reset
-``axi_bresp``      in  2     SLVERR and DECERR count as errors
+``axi_bresp``      in  2     SLVERR and DECERR count as errors; bit 0 is not
+                             read, because EXOKAY cannot occur
 ================== === ===== ==================================================
 
 There is no read channel. ``axi_bid`` is not taken, because every burst uses
@@ -211,8 +212,9 @@ an AHB write to a setting during a frame    the running frame keeps its
 a commit while a crossing is in progress    sent once that crossing ends
 ``pix_sof`` while the core has no settings  the frame is dropped; beats are
 or ``ENABLE`` is low                        accepted and discarded
-``pix_sof`` while both frame descriptors    ``pix_ready`` stays low on that beat
-are in use                                  until the older descriptor has no
+``pix_sof`` while both frame descriptors    the beat waits in the skid register
+are in use                                  and ``pix_ready`` stays low until
+                                            the older descriptor has no
                                             unwritten burst
 an error response on the last B of a frame  counted as an error and the frame
                                             is counted as written; both

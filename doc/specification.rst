@@ -163,12 +163,26 @@ the left, upper and upper-left neighbours.
 Coding pipeline
 ~~~~~~~~~~~~~~~
 
-The stages after the read are: split and predict, residuals and context
-select, parameters and context update, codeword forming, and the bit packer.
-The context update stage keeps the loop of the section on contexts. The
-parameter read is registered into the codeword stage. Tiles follow each other
-with no gap, so a lane codes one tile every 128 clocks while its input and
-output keep up.
+Pair ``k`` of a tile (``k`` from 0 to 127) passes these stages:
+
+===== ==========================================================
+clock stage
+===== ==========================================================
+k     tile RAM read address, straight from the pair counter
+k+1   read data; pixel register and the nine-pixel history
+k+2   split and predict
+k+3   residuals, mapping and one-hot context select
+k+4   registered Rice parameters and the merged context update
+k+5   codewords with escape
+k+6   pair merge (up to 64 bits and a length)
+k+7   coded and raw word builders
+===== ==========================================================
+
+The context update stage keeps the loop of the section on contexts. Tiles
+follow each other with no gap, so a lane codes one tile every 128 clocks while
+its input and output keep up. With the write queue empty, ``out_ready`` comes
+137 clocks after the tile's first read; send reads that hold the RAM port make
+it later.
 
 Bit packer and pack RAM
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,8 +244,10 @@ stream. Tiles are dealt in order to lanes ``t mod NUM_LANES`` where ``t`` is
 the tile's index in its frame. Tiles for even lanes leave on flit stream A along
 the south strip, tiles for odd lanes on stream B along the north strip. Each
 stream is one 128-bit flit register broadcast to its lanes, with a valid bit for
-each. An entry of the pool is freed as its flit is sent. The beat of a new tile
-is accepted only when the pool has two free entries.
+each. An entry of the pool is freed as its flit is sent. The pool is organized
+as 12 pairs of entries, and a beat is written into a pair whose two entries are
+both free; this keeps the write multiplexers at half the size of a free
+choice of any two entries.
 
 The distributor keeps 6 credits for each lane and sends a flit only with a
 credit. The loop is 4 clocks: the stream's flit register, the lane's port
@@ -246,10 +262,14 @@ At an accepted ``pix_sof`` the core captures the applied settings into one of
 two frame descriptors (frame base, header base, tile count). The frame then
 holds exactly that many tiles. Beats that come after its last tile and before
 the next ``pix_sof`` are accepted and dropped. A ``pix_sof`` that comes before
-the last tile ends the frame early: the tiles it has are written, with their
-header group. A ``pix_sof`` beat waits (``pix_ready`` low) while the
-descriptor that it would take still has an unwritten burst, so a third frame
-never overwrites the descriptor of the first. A frame starts only with settings
+the last tile ends the frame early: its complete tiles are written, with their
+header group. A tile cut short by a ``pix_sof`` in its middle is filled with
+zero beats (the input stalls for up to 15 clocks), coded by its lane and
+dropped at the merge, with no AW and no header. A frame with no complete tile
+writes nothing and is not counted. A ``pix_sof`` beat waits in the skid
+register, with ``pix_ready`` low behind it, while the descriptor that it would
+take still has an unwritten burst, so a third frame never overwrites the
+descriptor of the first. A frame starts only with settings
 present and ``ENABLE`` set; otherwise its beats are dropped up to the next
 ``pix_sof``. After a core reset, beats are dropped up to the next
 ``pix_sof``.
