@@ -76,10 +76,10 @@ typical only.
 ==================== ====================== ===================================
 port group           worst slack, lane (ps) worst slack at the top, ``u_lane_7``
 ==================== ====================== ===================================
-input link, in       257.6                  43.6 (flit register to ``in_data``)
-input link, out      111.5                  411.7 (``in_credit`` to capture)
-output link, in      238.0                  217.9 (issuer to ``out_credit``)
-output link, out     102.6                  233.1 (``out_valid`` to station)
+input link, in       257.6                  56.4 (flit register to ``in_data``)
+input link, out      111.5                  365.7 (``in_credit`` to capture)
+output link, in      238.0                  572.8 (issuer to ``out_credit``)
+output link, out     102.6                  195.7 (``out_valid`` to station)
 reset                307.5                  not reported
 scan in              274.2                  not reported
 scan out             92.1                   not reported

@@ -1,0 +1,36 @@
+# CLOCKS
+set period 909
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# The flow sets scan_free to time shift paths at the functional clock, so
+# that hold repair also covers the chains.
+if {![info exists ::scan_free] || !$::scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+
+# PORT ENVIRONMENT
+set inputs [get_ports {rst_core_n in_valid in_data[*] out_credit scan_en scan_in[*]}]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,27 @@
+source flow/common/libraries.tcl
+source flow/common/procs.tcl
+set results $::env(RESULTS_DIR)
+
+# DESIGN
+read_def $results/3_place.def
+
+# The view is written from a copy of the constraints without the driving
+# cells, which the timing model would count into every arc.
+set source [open constraints/fbc_lane.func.sdc]
+set copy [open $results/4_abstract.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $copy $line
+    }
+}
+close $source
+close $copy
+set scan_free 1
+read_constraints $results/4_abstract.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name fbc_lane_$corner -cell_name fbc_lane $results/fbc_lane_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $results/fbc_lane.lef
+}

@@ -1,0 +1,23 @@
+source flow/common/libraries.tcl
+source flow/common/procs.tcl
+source flow/common/scan.tcl
+set results $::env(RESULTS_DIR)
+
+# DESIGN
+read_def $results/2_1_floorplan.def
+set scan_free 1
+read_constraints constraints/fbc_top.func.sdc
+
+# SCAN FLOPS
+insert_scan_flops scan_en
+
+# FIRST STITCH
+# Chains 4N to 4N+4 take the core registers of the top and chain 4N+5 its
+# fabric registers, where N is the number of lanes. The chains follow
+# netlist order until placement gives the flops a place.
+write_scan_table $results/2_2_flops.tsv
+exec python3 scripts/scan_chains.py $results/2_2_flops.tsv $results/2_2_chains.txt \
+    {*}[top_chain_options] --style ring --pins south
+stitch_scan_chains $results/2_2_chains.txt
+
+write_def $results/2_2_scan.def

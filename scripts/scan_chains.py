@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from collections import defaultdict
+
+ROW_BAND = 2.16   # um of height taken as one row of a serpentine
+
+
+def read_flops(path):
+    flops = []
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5 or fields[4] not in ("0", "1"):
+                sys.exit(f"scan_chains.py: {path}:{number}: unreadable line: {line.strip()}")
+            name, x, y, clock, first = fields
+            flops.append((name, float(x), float(y), clock, first == "1"))
+    return flops
+
+
+def serpentine(flops, downward):
+    """Rows of ROW_BAND, walked east and west in turn, from north to south or back."""
+    rows = defaultdict(list)
+    for flop in flops:
+        rows[math.floor(flop[2] / ROW_BAND)].append(flop)
+    order = []
+    for turn, row in enumerate(sorted(rows, reverse=downward)):
+        order += sorted(rows[row], key=lambda flop: (flop[1], flop[0]), reverse=bool(turn % 2))
+    return order
+
+
+def columns(flops, count, pins_north):
+    """Splits by x into equal slices; each chain runs away from the pins and back."""
+    flops = sorted(flops, key=lambda flop: (flop[1], flop[2], flop[0]))
+    chains = []
+    for index in range(count):
+        part = flops[len(flops) * index // count:len(flops) * (index + 1) // count]
+        half = len(part) // 2
+        outward = serpentine(part[:half], downward=pins_north)
+        inward = serpentine(part[half:], downward=not pins_north)
+        chains.append(outward + inward)
+    return chains
+
+
+def ring(flops, count, centre):
+    """Orders by angle round the centre, from the south, and cuts into equal arcs."""
+    def angle(flop):
+        turn = math.atan2(flop[2] - centre[1], flop[1] - centre[0]) + math.pi / 2
+        return (turn % (2 * math.pi), flop[0])
+    flops = sorted(flops, key=angle)
+    return [flops[len(flops) * index // count:len(flops) * (index + 1) // count]
+            for index in range(count)]
+
+
+def end_on_plain_flop(chain, label):
+    """A chain never ends on the first stage of a synchronizer."""
+    for index in range(len(chain) - 1, -1, -1):
+        if not chain[index][4]:
+            chain.append(chain.pop(index))
+            return chain
+    sys.exit(f"scan_chains.py: chain {label} holds only synchronizer first stages")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flops", help="table of name, x, y, clock and first-stage flag")
+    parser.add_argument("order", help="file to write, one chain a line")
+    parser.add_argument("--chain", nargs=3, action="append", required=True,
+                        metavar=("CLOCK", "SCAN_IN", "SCAN_OUT"))
+    parser.add_argument("--style", choices=["columns", "ring"], required=True)
+    parser.add_argument("--pins", choices=["north", "south"], required=True)
+    parser.add_argument("--centre", nargs=2, type=float, default=(0.0, 0.0))
+    args = parser.parse_args()
+
+    flops = read_flops(args.flops)
+    by_clock = defaultdict(list)
+    for flop in flops:
+        by_clock[flop[3]].append(flop)
+    ports = defaultdict(list)
+    for clock, scan_in, scan_out in args.chain:
+        ports[clock].append((scan_in, scan_out))
+
+    unchained = sorted(set(by_clock) - set(ports))
+    if unchained:
+        sys.exit(f"scan_chains.py: flops of clocks {unchained} have no chain")
+    lines = []
+    for clock in sorted(ports):
+        count = len(ports[clock])
+        if len(by_clock[clock]) < count:
+            sys.exit(f"scan_chains.py: {len(by_clock[clock])} flops of {clock} for {count} chains")
+        if args.style == "columns":
+            chains = columns(by_clock[clock], count, args.pins == "north")
+        else:
+            chains = ring(by_clock[clock], count, args.centre)
+        for (scan_in, scan_out), chain in zip(ports[clock], chains):
+            chain = end_on_plain_flop(chain, scan_out)
+            lines.append(" ".join([scan_in, scan_out] + [flop[0] for flop in chain]))
+
+    with open(args.order, "w") as order:
+        order.write("\n".join(lines) + "\n")
+    sizes = [len(line.split()) - 2 for line in lines]
+    print(f"scan_chains.py: {len(lines)} chains of {min(sizes)} to {max(sizes)} flops")
+
+
+if __name__ == "__main__":
+    main()
