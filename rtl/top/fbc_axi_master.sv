@@ -74,37 +74,82 @@ module fbc_axi_master #(
 
   // W CHANNEL
 
-  logic       w_valid_q;
-  logic [7:0] w_strobe_q;
+  // A spare register takes the beat that the FIFO gives while the port stalls.
+  // The FIFO pop then depends on registers only, and the late WREADY reaches
+  // just the clock gate enables of the two registers.
+  logic         w_valid_q;
+  logic [7:0]   w_strobe_q;
+  logic         spare_valid_q;
+  logic [255:0] spare_data_q;
+  logic         spare_last_q;
+  logic [7:0]   spare_strobe_q;
+  logic [7:0]   fifo_strobe;
+  logic         w_free;
+  logic         w_load;
+  logic         spare_load;
 
   assign axi_wvalid = w_valid_q & rst_n;
-  assign fifo_pop = fifo_valid && (!axi_wvalid || axi_wready);
+  assign fifo_pop = fifo_valid & ~spare_valid_q;
+  assign w_free = !w_valid_q || axi_wready;
+  assign w_load = w_free && (spare_valid_q || fifo_pop);
+  assign spare_load = !w_free && fifo_pop;
+
+  // A header beat writes only the words of the tiles present, which are those with bit 31 set.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      fifo_strobe[i] = !fifo_header || fifo_data[32 * i + 31];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid_q <= 1'b0;
-    end else if (!axi_wvalid || axi_wready) begin
-      w_valid_q <= fifo_valid;
+      spare_valid_q <= 1'b0;
+    end else begin
+      if (w_free) begin
+        w_valid_q <= spare_valid_q || fifo_pop;
+      end
+      if (w_free) begin
+        spare_valid_q <= 1'b0;
+      end else if (fifo_pop) begin
+        spare_valid_q <= 1'b1;
+      end
     end
   end
 
-  // The W register is loaded through a clock gate, which keeps the late WREADY off a 265-bit enable.
   logic w_clk;
+  logic spare_clk;
 
   fbc_clock_gate u_w_gate (
     .clk         (clk),
-    .enable      (fifo_pop),
+    .enable      (w_load),
     .test_enable (scan_en),
     .gated_clk   (w_clk)
   );
 
-  // A header beat writes only the words of the tiles present, which are those with bit 31 set.
+  fbc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
   always_ff @(posedge w_clk) begin
-    axi_wdata <= fifo_data;
-    axi_wlast <= fifo_last;
-    for (int i = 0; i < 8; i++) begin
-      w_strobe_q[i] <= !fifo_header || fifo_data[32 * i + 31];
+    if (spare_valid_q) begin
+      axi_wdata <= spare_data_q;
+      axi_wlast <= spare_last_q;
+      w_strobe_q <= spare_strobe_q;
+    end else begin
+      axi_wdata <= fifo_data;
+      axi_wlast <= fifo_last;
+      w_strobe_q <= fifo_strobe;
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data_q <= fifo_data;
+    spare_last_q <= fifo_last;
+    spare_strobe_q <= fifo_strobe;
   end
 
   always_comb begin
