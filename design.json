@@ -57,18 +57,29 @@
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/cases/top"
   ],
-  "seconds": 20,
+  "seconds": 3,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=noise",
+   "+test=stalls +seed=1",
+   "+test=stalls +seed=2 +fabric_ns=3.07",
+   "+test=frames",
+   "+test=errors",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=resets +seed=1",
+   "+test=resets +seed=2",
+   "+test=sweep"
   ]
  },
  "spec": "doc/specification.rst",
  "model": "model/fbc_model.py",
  "macros": [
   "fakeregfile_64x64",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "fbc_lane"
  ],
  "platform": "asap7",
  "flow": null,

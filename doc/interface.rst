@@ -212,10 +212,13 @@ an AHB write to a setting during a frame    the running frame keeps its
 a commit while a crossing is in progress    sent once that crossing ends
 ``pix_sof`` while the core has no settings  the frame is dropped; beats are
 or ``ENABLE`` is low                        accepted and discarded
-``pix_sof`` while both frame descriptors    the beat waits in the skid register
-are in use                                  and ``pix_ready`` stays low until
+``pix_sof`` while both frame descriptors    the beat and at most one more are
+are in use                                  accepted into the skid register;
+                                            ``pix_ready`` then stays low until
                                             the older descriptor has no
-                                            unwritten burst
+                                            unwritten burst; the frame keeps
+                                            the settings applied when its
+                                            ``pix_sof`` was accepted
 an error response on the last B of a frame  counted as an error and the frame
                                             is counted as written; both
                                             interrupts are raised

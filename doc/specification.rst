@@ -3,12 +3,13 @@ Bocaccio-FBC specification
 
 Bocaccio-FBC compresses the HDR frame of an 8K mastering display controller
 without loss before it goes to memory. The compositor sends 8x8 tiles of RGBA
-half-float pixels at four pixels per clock. The top deals whole tiles to eight
-identical lanes, each lane codes one tile in 128 clocks, and the top writes
+half-float pixels at up to four pixels per clock. The top deals whole tiles to
+``NUM_LANES`` identical lanes (six, chosen at the first synthesis, see Sizes
+and floorplan), each lane codes one tile in 128 clocks, and the top writes
 every packed tile to its own fixed slot through a 256-bit AXI4 write master.
 The block is built in ASAP7 at 1.1 GHz as two levels: ``fbc_lane``, hardened
-once and placed eight times, and ``fbc_top``, which holds the shared logic and
-the lane instances ``u_lane_0`` to ``u_lane_7``.
+once and placed ``NUM_LANES`` times, and ``fbc_top``, which holds the shared
+logic and the lane instances ``u_lane_0`` upwards.
 
 Ports, registers and the memory image are in the interface note. This note
 fixes the coding, the pipelines, the resets, the floorplan and the budgets.
@@ -258,18 +259,21 @@ requirement allows 5.
 Frames
 ~~~~~~
 
-At an accepted ``pix_sof`` the core captures the applied settings into one of
-two frame descriptors (frame base, header base, tile count). The frame then
+At a ``pix_sof`` the core captures the applied settings into one of two frame
+descriptors (frame base, header base, tile count). The frame then
 holds exactly that many tiles. Beats that come after its last tile and before
 the next ``pix_sof`` are accepted and dropped. A ``pix_sof`` that comes before
 the last tile ends the frame early: its complete tiles are written, with their
 header group. A tile cut short by a ``pix_sof`` in its middle is filled with
 zero beats (the input stalls for up to 15 clocks), coded by its lane and
 dropped at the merge, with no AW and no header. A frame with no complete tile
-writes nothing and is not counted. A ``pix_sof`` beat waits in the skid
-register, with ``pix_ready`` low behind it, while the descriptor that it would
-take still has an unwritten burst, so a third frame never overwrites the
-descriptor of the first. A frame starts only with settings
+writes nothing and is not counted. The settings of a frame are those applied
+in the clock that its ``pix_sof`` beat is accepted at the pins. The beat then
+waits in the skid register while the descriptor that it would take still has
+an unwritten burst, so a third frame never overwrites the descriptor of the
+first. The skid register holds two beats, so the ``pix_sof`` beat and at most
+one beat after it are accepted before ``pix_ready`` falls, and a set applied
+while they wait belongs to the next frame. A frame starts only with settings
 present and ``ENABLE`` set; otherwise its beats are dropped up to the next
 ``pix_sof``. After a core reset, beats are dropped up to the next
 ``pix_sof``.
@@ -387,7 +391,25 @@ Sizes and floorplan
 
 Cells are counted at the first full synthesis, and ``NUM_LANES`` (6 or 8) is
 then set to the count that brings the total nearest 215,000 cells, 8 on a tie.
-The count and the choice are recorded here once made.
+The first full synthesis (slow corner, registers kept, before scan) gave:
+
+=============================== ==========
+item                            cells
+=============================== ==========
+``fbc_lane``                    28,579
+``fbc_top`` alone, 8 lanes      27,783
+``fbc_top`` alone, 6 lanes      26,355
+total with 8 lanes              256,415
+total with 6 lanes              197,829
+=============================== ==========
+
+Six lanes come to 17,171 cells from 215,000 and eight to 41,415, so
+``NUM_LANES`` is 6. The lane is 3,600 cells over its estimate, mostly the
+10-word write queue, and the top is 8,800 over, mostly the staging pool, the
+write FIFO and the stations. Six lanes code six tiles every 128 clocks, which
+is three pixels a clock and carries 8K at 90 Hz. The block then has 18 SRAM
+macros. The throughput goal of four pixels a clock is kept for eight lanes and
+is open at six (see the pending list).
 
 ================================ ============================================
 estimate before synthesis        figure
@@ -428,7 +450,10 @@ level.
 Throughput
 ~~~~~~~~~~
 
-Input and lanes carry four pixels a clock. All-raw content needs 128 data beats
-and one header beat for every 128 clocks, so it runs at 128/129 of four pixels
-a clock (3.97), above the 8K120 rate of 3.82 at 1.1 GHz. Content that saves a
-beat in every group sustains four pixels a clock.
+Each lane codes one tile every 128 clocks, so ``NUM_LANES`` lanes carry
+``NUM_LANES / 2`` pixels a clock: four with eight lanes (8K at 120 Hz needs
+3.82 at 1.1 GHz) and three with six (8K at 90 Hz). The input and the AXI port
+carry four pixels a clock, so the lanes set the rate. With eight lanes,
+all-raw content needs 128 data beats and one header beat for every 128 clocks,
+so it runs at 128/129 of four pixels a clock (3.97), and content that saves a
+beat in every group sustains four.

@@ -8,6 +8,7 @@ module fbc_frame_desc (
   input  logic [39:9]      cfg_frame_base,
   input  logic [39:5]      cfg_header_base,
   input  logic [19:0]      cfg_tiles,
+  input  logic             settings_hold,     // a pix_sof beat waits in the skid register
 
   output logic             start_allowed,
   output logic [19:0]      frame_tiles,
@@ -29,18 +30,22 @@ module fbc_frame_desc (
   // SETTINGS REGISTER
 
   // Every user of the settings reads this one copy, so a set applied in mid-clock is seen whole.
+  // The copy is taken in the clock that a pix_sof beat is accepted at the pins and held while the
+  // beat waits, so a set applied later belongs to the next frame.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_allowed <= 1'b0;
-    end else begin
+    end else if (!settings_hold) begin
       start_allowed <= cfg_ready & cfg_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    settings_frame_base <= cfg_frame_base;
-    settings_header_base <= cfg_header_base;
-    frame_tiles <= cfg_tiles;
+    if (!settings_hold) begin
+      settings_frame_base <= cfg_frame_base;
+      settings_header_base <= cfg_header_base;
+      frame_tiles <= cfg_tiles;
+    end
   end
 
   // DESCRIPTORS

@@ -1,6 +1,6 @@
 // Top level of the frame-buffer compressor with its lanes and shared logic.
 module fbc_top #(
-  parameter int NUM_LANES = 8
+  parameter int NUM_LANES = 6
 ) (
   input  logic [255:0]             pix_data,
   input  logic                     pix_valid,
@@ -87,6 +87,23 @@ module fbc_top #(
   );
 
   assign pix_ready = skid_ready & core_rst_n;
+
+  // SOF BEATS IN THE SKID REGISTER
+
+  logic [1:0] sof_waiting;
+  logic       sof_accepted;
+  logic       sof_taken;
+
+  assign sof_accepted = pix_valid & pix_ready & pix_sof;
+  assign sof_taken = beat_valid & beat_take & beat_sof;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      sof_waiting <= '0;
+    end else begin
+      sof_waiting <= sof_waiting + 2'(sof_accepted) - 2'(sof_taken);
+    end
+  end
 
   // STAGING POOL
 
@@ -185,6 +202,7 @@ module fbc_top #(
     .cfg_frame_base  (cfg_frame_base),
     .cfg_header_base (cfg_header_base),
     .cfg_tiles       (cfg_tiles),
+    .settings_hold   (sof_waiting != 2'd0),
     .start_allowed   (start_allowed),
     .frame_tiles     (frame_tiles),
     .busy            (desc_busy),
