@@ -26,7 +26,7 @@ define logged
 endef
 
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
-    early-lane early-top early-top-placed check-floorplan check-floorplan-top pictures ci-flow clean-flow
+    early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow
 
 all: place-top
 
@@ -175,8 +175,15 @@ $(TOP)/3_place.hash: $(TOP)/2_3_pdn.done FORCE
 
 $(TOP)/3_place.done: $(TOP)/3_place.hash
 	$(call logged,$(TOP)/3_place.log,env $(TOP_ENV) $(PNR) flow/top/place.tcl)
-	@grep -h "^worst slack\|^tns\|^lane 7" $(TOP)/3_place.log
+	@grep -h "^worst slack\|^tns\|^lane [0-9]\|crossing:" $(TOP)/3_place.log
 	@touch $@
+
+# TOP CONGESTION
+# A global route of the placed top, for the ring sizes. Nothing is kept.
+congestion-top: $(TOP)/3_place.done
+	$(call logged,$(TOP)/3_congestion.log,env $(TOP_ENV) $(PNR) flow/top/congestion.tcl)
+	@grep -h -A11 "Final congestion report" $(TOP)/3_congestion.log
+	@grep -h "Tightest" $(TOP)/3_congestion.log
 
 # TOP CHECKS
 early-top: $(TOP)/1_synth.done
@@ -189,12 +196,17 @@ check-floorplan-top: $(TOP)/3_place.done
 	python3 scripts/check_floorplan.py top $(TOP)
 
 # PICTURES
+# The viewer leaves out cells that are under a pixel, so each level is drawn
+# finely and then scaled down to a small file.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
+SHRINK = convert -resize 60% -colors 64
 
 $(LANE)/fbc_lane_place.png: $(LANE)/3_place.done
-	$(call logged,$(LANE)/picture.log,env $(LANE_ENV) PICTURE_DEF=$(LANE)/3_place.def PICTURE_PNG=$@ \
-	    PICTURE_RESOLUTION=0.15 $(PICTURE))
+	$(call logged,$(LANE)/picture.log,env $(LANE_ENV) PICTURE_DEF=$(LANE)/3_place.def PICTURE_PNG=$(LANE)/picture_full.png \
+	    PICTURE_RESOLUTION=0.12 $(PICTURE))
+	$(SHRINK) $(LANE)/picture_full.png $@
 
 $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
-	$(call logged,$(TOP)/picture.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$@ \
-	    PICTURE_RESOLUTION=0.2 $(PICTURE))
+	$(call logged,$(TOP)/picture.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/picture_full.png \
+	    PICTURE_RESOLUTION=0.25 $(PICTURE))
+	$(SHRINK) $(TOP)/picture_full.png $@

@@ -84,10 +84,37 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n}]
 # CLOCK CROSSINGS
 # clk_core and clk_fabric are asynchronous, and every path between them ends
 # at a synchronizer or at a register that a synchronized handshake enables.
-# One core period bounds the skew between the bits of a Gray count and keeps
-# the holding register ahead of its request.
+# One core period bounds each such path that has no tighter bound below.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core] $core_period
 # Hold between asynchronous clocks has no meaning, since every phase occurs.
+# This also cuts hold on the bounded paths below.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+
+# SETTINGS CROSSING
+# The holding register is loaded one fabric period before the request rises
+# and does not change until the handshake ends. The core loads the applied
+# settings two synchronizer stages after the request arrives, so one core
+# period on these wires keeps every bit settled well before that load.
+set hold_register [get_cells u_control.u_config_send.hold_*]
+set applied [get_cells {u_control.u_config_receive.cfg_enable* u_control.u_config_receive.cfg_frame_base*
+    u_control.u_config_receive.cfg_header_base* u_control.u_config_receive.cfg_tiles*}]
+set_max_delay -ignore_clock_latency -from $hold_register -to $applied $core_period
+
+# STATUS CROSSING
+# A Gray count can step on consecutive core clocks. Every bit reaches the
+# first synchronizer stage within 800 ps of its launch, below one core
+# period, so a step has landed before the next one leaves and the fabric side
+# never samples two changing bits. The 109 ps left over cover the clock skew
+# between the count registers, which the bound ignores.
+set gray_bound 800
+set_max_delay -ignore_clock_latency -from [get_cells u_control.u_status_cross.error_gray*] \
+    -to [get_cells u_control.u_status_cross.u_error_sync.stage1*] $gray_bound
+set_max_delay -ignore_clock_latency -from [get_cells u_control.u_status_cross.frame_gray*] \
+    -to [get_cells u_control.u_status_cross.u_frame_sync.stage1*] $gray_bound
+# The counts clear one core clock after cfg_ready falls. The same bound on
+# the ready level lets the fabric side see CORE_READY low no later than the
+# jump to zero.
+set_max_delay -ignore_clock_latency -from [get_cells u_control.u_config_receive.cfg_ready*] \
+    -to [get_cells u_control.u_config_send.u_ready_sync.stage1*] $gray_bound

@@ -33,7 +33,7 @@ output link    ``out_ready``, ``out_size[4:0]``, out   636.3     7.0 ns   30%
 reset          ``rst_core_n``                    in    545.4     6.0 ns   40%
 scan           ``scan_en``, ``scan_in[3:0]``     in    545.4     6.0 ns   40%
 scan           ``scan_out[3:0]``                 out   636.3     7.0 ns   30%
-clock          ``clk_core``                      in    driver only
+clock          ``clk_core``                      in                       no budget
 ============== ================================= ===== ========= ======== =========
 
 The budgets are written in ``constraints/fbc_lane.func.sdc`` and
@@ -45,9 +45,9 @@ Why each group has its share
 ----------------------------
 
 * Input link. The flit register of a stream sits in the distributor in the
-  west column and feeds four lanes along its strip. The farthest input pins
-  are those of ``u_lane_7`` (column 3, north row), about 500 um of wire from
-  the distributor. That wire needs repeaters and most of the period, so the
+  west column and feeds three lanes along its strip. The farthest input pins
+  are those of ``u_lane_5`` (column 2, north row), about 420 um of wire from
+  the flit register. That wire needs repeaters and most of the period, so the
   top keeps 60%. Inside the lane the pins of the input link lie over the west
   third of the north edge, right above the port registers.
 * Input credit. ``in_credit`` leaves the lane from a register and ends at the
@@ -68,23 +68,27 @@ Why each group has its share
 Results at placement
 --------------------
 
-We placed the lane alone with these budgets and the top with the lane's
-abstract, both at the slow corner with ideal clocks, derates and uncertainty.
-Figures that rest on the SRAM views are estimates, because those views are
+We placed the lane alone with these budgets (``make place-lane``, outline
+138.672 x 92.88 um) and the top with six lanes and the lane's abstract
+(``make place-top``), both at the slow corner with ideal clocks, derates and
+uncertainty. The top's figures are those of the two lanes in the last column
+(column 2), which are the farthest from the distributor. Figures that rest on the SRAM
+views or on the lane abstract are estimates, because the SRAM views are
 typical only.
 
-==================== ====================== ===================================
-port group           worst slack, lane (ps) worst slack at the top, ``u_lane_7``
-==================== ====================== ===================================
-input link, in       257.6                  56.4 (flit register to ``in_data``)
-input link, out      111.5                  365.7 (``in_credit`` to capture)
-output link, in      238.0                  572.8 (issuer to ``out_credit``)
-output link, out     102.6                  195.7 (``out_valid`` to station)
-reset                307.5                  not reported
-scan in              274.2                  not reported
-scan out             92.1                   not reported
-==================== ====================== ===================================
+================ ========= ================= ================= ===============================
+port group       lane (ps) top, ``u_lane_4`` top, ``u_lane_5`` path at the top
+================ ========= ================= ================= ===============================
+input flits      258.1     87.3              53.2              flit register to ``in_data``
+input credit     114.9     544.3             291.7             ``in_credit`` to capture
+output credit    253.6     496.2             264.0             issuer to ``out_credit``
+output words     101.9     245.6             322.1             ``out_valid`` or ``out_data``
+                                                               to station
+reset            274.5     not reported      not reported
+scan in          269.1     not reported      not reported
+scan out         99.1      not reported      not reported
+================ ========= ================= ================= ===============================
 
-The tightest share is the top's part of the input link, so that is where a
-budget would move first. Routing and the clock tree have not been run yet,
-so none of these figures is final.
+The tightest share is still the top's part of the input link, so that is
+where a budget would move first. Routing and the clock tree have not been run
+yet, so none of these figures is final.

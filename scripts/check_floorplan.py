@@ -9,6 +9,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan as plan  # noqa: E402
 
 LANE_UTILIZATION = (54.0, 58.0)   # percent, the specification's 56% at RTL freeze
+LANE_COUNT = 6                    # NUM_LANES after the first full synthesis
+DIE_RATIO = (1.9, 2.1)            # width over height
+SLVT_LIMIT = 28.0                 # percent of the standard cells, taps aside
 CHANNEL_LIMIT = 10.0              # um, widest channel between lanes
 LANE_GAP_X = 5.0                  # um, between neighbours in a row
 LANE_GAP_Y = 4.0                  # um, between the rows
@@ -123,8 +126,10 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def overlap(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+def overlap(first, second, slack=0.0005):
+    # Boxes that only abut do not overlap, whatever the rounding of the sums.
+    return (first[0] < second[2] - slack and second[0] < first[2] - slack and
+            first[1] < second[3] - slack and second[1] < first[3] - slack)
 
 
 def inside(inner, outer, slack=0.001):
@@ -164,6 +169,40 @@ def check_utilization(report, level, design, sizes, macros):
     else:
         report.item("utilization", percent <= 100, f"{text}, lanes included")
     return core
+
+
+def check_outline(report, level, design, sizes):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    lane = plan.lane_outline()
+    if level == "lane":
+        good = abs(width - lane[0]) < 0.001 and abs(height - lane[1]) < 0.001
+        report.item("outline", good, f"{width:.3f} x {height:.3f} um, the plan's lane is "
+                    f"{lane[0]:.3f} x {lane[1]:.3f} um")
+        return
+    faults = []
+    if "fbc_lane" not in sizes:
+        fail("no LEF size for fbc_lane")
+    if max(abs(sizes["fbc_lane"][0] - lane[0]), abs(sizes["fbc_lane"][1] - lane[1])) > 0.001:
+        faults.append(f"the lane abstract is {sizes['fbc_lane'][0]:.3f} x {sizes['fbc_lane'][1]:.3f} um, "
+                      f"not the plan's {lane[0]:.3f} x {lane[1]:.3f} um")
+    ratio = width / height
+    low, high = DIE_RATIO
+    if not low <= ratio <= high:
+        faults.append(f"the die is {ratio:.2f} times as wide as tall, outside {low} to {high}")
+    report.item("outline", not faults, "; ".join(faults) or
+                f"{width:.3f} x {height:.3f} um ({width * height:.0f} um2), {ratio:.2f} to 1")
+
+
+def check_thresholds(report, design):
+    cells = [component[0] for component in design["components"].values()
+             if re.search(r"_ASAP7_75t_(R|L|SL)$", component[0]) and not component[0].startswith("TAPCELL")]
+    if not cells:
+        fail("no standard cells in the DEF")
+    fast = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100 * fast / len(cells)
+    report.item("slvt", share <= SLVT_LIMIT, f"{fast} of {len(cells)} cells ({share:.1f}%) are SLVT, "
+                f"at most {SLVT_LIMIT:.0f}%")
 
 
 def check_keepouts(report, design, sizes, macros):
@@ -245,8 +284,8 @@ def check_macros(report, level, design, macros):
                 continue
             lanes[int(match.group(1))] = name
         count = len(lanes)
-        if count not in (6, 8) or sorted(lanes) != list(range(count)):
-            faults.append(f"lanes {sorted(lanes)}")
+        if sorted(lanes) != list(range(LANE_COUNT)):
+            faults.append(f"lanes {sorted(lanes)}, not 0 to {LANE_COUNT - 1}")
         for index, name in lanes.items():
             turned = ORIENTATIONS[components[name][3]]
             wanted = "MX" if index % 2 == 0 else "R0"
@@ -366,6 +405,9 @@ def check_chains(report, level, design, flops, macros):
     for index, lane in lanes.items():
         for bit in range(4):
             chain = 4 * index + bit
+            if f"scan_in[{chain}]" not in design["pins"]:
+                faults.append(f"no port scan_in[{chain}] for {lane}")
+                continue
             if (lane, f"scan_in[{bit}]") not in reach(design["pins"][f"scan_in[{chain}]"]["net"]):
                 faults.append(f"scan_in[{chain}] does not reach {lane}")
             if ("PIN", f"scan_out[{chain}]") not in reach(net_of.get((lane, f"scan_out[{bit}]"))):
@@ -435,7 +477,9 @@ def main():
                   if component[0] in ("fakeregfile_64x64", "fakeram7_64x256", "fbc_lane")}
 
         report = Report()
+        check_outline(report, args.level, design, sizes)
         check_utilization(report, args.level, design, sizes, macros)
+        check_thresholds(report, design)
         check_keepouts(report, design, sizes, macros)
         check_pins(report, args.level, design)
         check_macros(report, args.level, design, macros)

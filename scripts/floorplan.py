@@ -13,10 +13,12 @@ LANE_X_GRID = 0.432        # common multiple of the site and the M5 pitch
 LANE_Y_GRID = 2.16         # common multiple of the row and the M4 pitch
 
 # LANE OUTLINE
-# Cells, taps and SRAMs of the first full placement (6,765 um2) fill 56% of
-# this core.
-LANE_WIDTH = 118.8
-LANE_HEIGHT = 105.84
+# Cells, taps and SRAMs of the placed lane (6,932 um2) fill 56% of a core of
+# 12,380 um2. Three columns of lanes make the die 3w + 40.6 um wide and two
+# rows 2h + 40.2 um tall. A height of 43 grid steps and the width that then
+# gives that core make the die 2.02 times as wide as tall.
+LANE_WIDTH = 138.672
+LANE_HEIGHT = 92.88
 CORE_MARGIN = 1.08         # four rows, twenty sites
 MACRO_KEEPOUT = 1.08
 MACRO_GAP = 0.54           # between the two stacked tile RAMs
@@ -24,7 +26,11 @@ MACRO_GAP = 0.54           # between the two stacked tile RAMs
 # TOP OUTLINE
 LANE_GAP_X = 5.0
 LANE_GAP_Y = 4.0
-COLUMN_WIDTH = 12.0
+WEST_COLUMN_WIDTH = 12.0
+# The east column carries the write FIFO's words up to the AXI pins. At 12 um
+# global routing overflowed on 944 edges there, and at 18 um on about 20 in
+# the whole die.
+EAST_COLUMN_WIDTH = 18.0
 STRIP_HEIGHT = 18.0
 
 # PINS
@@ -169,7 +175,8 @@ def top_plan(ports, macros):
     lane_width, lane_height = lane_outline()
     gap_x = snap_up(LANE_GAP_X, LANE_X_GRID)
     gap_y = snap_up(LANE_GAP_Y, ROW_HEIGHT)
-    column = snap_up(COLUMN_WIDTH, LANE_X_GRID)
+    west_column = snap_up(WEST_COLUMN_WIDTH, LANE_X_GRID)
+    east_column = snap_up(EAST_COLUMN_WIDTH, LANE_X_GRID)
     strip = snap_up(STRIP_HEIGHT, ROW_HEIGHT)
 
     lanes = {}
@@ -183,7 +190,7 @@ def top_plan(ports, macros):
         sys.exit(f"floorplan.py: lanes {sorted(lanes)} are not 0 to 5 or 0 to 7")
     columns = count // 2
 
-    width = 2 * column + columns * lane_width + (columns - 1) * gap_x
+    width = west_column + east_column + columns * lane_width + (columns - 1) * gap_x
     height = 2 * strip + 2 * lane_height + gap_y
     core = (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN)
     out = [f"set die_area {{0 0 {fmt(width)} {fmt(height)}}}",
@@ -197,23 +204,23 @@ def top_plan(ports, macros):
     north_y = strip + lane_height + gap_y
     macro_places = []
     for index in range(count):
-        x = column + (index // 2) * (lane_width + gap_x)
+        x = west_column + (index // 2) * (lane_width + gap_x)
         y, orientation = (south_y, "MX") if index % 2 == 0 else (north_y, "R0")
         macro_places.append(f"{{{lanes[index]}}} {fmt(x)} {fmt(y)} {orientation}")
     out.append(tcl_list("macro_places", macro_places))
 
     # RING
-    west = (core[0], core[1], column, core[3])
-    east = (width - column, core[1], core[2], core[3])
-    south = (column, core[1], width - column, south_y)
-    north = (column, north_y + lane_height, width - column, core[3])
+    west = (core[0], core[1], west_column, core[3])
+    east = (width - east_column, core[1], core[2], core[3])
+    south = (west_column, core[1], width - east_column, south_y)
+    north = (west_column, north_y + lane_height, width - east_column, core[3])
     for label, box in (("west", west), ("east", east), ("south", south), ("north", north)):
         out.append(f"set ring_{label} {{{' '.join(fmt(value) for value in box)}}}")
     channels = []
     for index in range(columns - 1):
-        x0 = column + (index + 1) * lane_width + index * gap_x
+        x0 = west_column + (index + 1) * lane_width + index * gap_x
         channels.append((x0, south_y, x0 + gap_x, north_y + lane_height))
-    channels.append((column, south_y + lane_height, width - column, north_y))
+    channels.append((west_column, south_y + lane_height, width - east_column, north_y))
     out.append("set lane_channels {" + " ".join(
         "{" + " ".join(fmt(value) for value in box) + "}" for box in channels) + "}")
 

@@ -15,6 +15,27 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-M7 -clock M2-M7
 check_constraints $results/3_constraints.txt
 
+# RESET SYNCHRONIZER
+# The synchronized core reset gates axi_awvalid, axi_wvalid and axi_bready
+# on their way to the east pins, and the placer otherwise pulls its flops
+# towards the control block in the north strip. They are held just inside
+# the reset pin through global placement, and legalized with the other cells.
+set block [ord::get_db_block]
+set pin_box [[lindex [[$block findBTerm rst_core_n] getBPins] 0] getBBox]
+set reset_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set reset_y [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 2.16]}]
+set reset_flops {}
+foreach inst [$block getInsts] {
+    if {[string match u_core_reset.* [$inst getName]]} {
+        $inst setLocation $reset_x $reset_y
+        $inst setPlacementStatus FIRM
+        lappend reset_flops $inst
+    }
+}
+if {![llength $reset_flops]} {
+    error "no flops of the core reset synchronizer"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.7
 
@@ -26,6 +47,9 @@ exec python3 scripts/scan_chains.py $results/3_flops.tsv $results/3_chains.txt \
     {*}[top_chain_options] --style ring --pins south
 stitch_scan_chains $results/3_chains.txt
 global_placement -incremental -timing_driven -density 0.7
+foreach inst $reset_flops {
+    $inst setPlacementStatus PLACED
+}
 
 # REPAIR
 estimate_parasitics -placement
@@ -42,12 +66,26 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 10 -format end > $results/3_endpoints.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/3_paths.txt
-set lane [get_full_name [get_cells -hierarchical *u_lane_7]]
+# The two lanes of the last column are the farthest from the distributor.
 set flops [all_registers -clock clk_core -cells]
-report_group "lane 7 flit" $flops [get_pins "$lane/in_valid $lane/in_data\[*\]"]
-report_group "lane 7 input credit" [get_pins $lane/in_credit] $flops
-report_group "lane 7 output credit" $flops [get_pins $lane/out_credit]
-report_group "lane 7 words" [get_pins "$lane/out_valid $lane/out_data\[*\]"] $flops
+set count [llength [get_cells -hierarchical -filter "ref_name == fbc_lane" *]]
+foreach index [list [expr {$count - 2}] [expr {$count - 1}]] {
+    set lane [get_full_name [get_cells -hierarchical *u_lane_$index]]
+    report_group "lane $index flit" $flops [get_pins "$lane/in_valid $lane/in_data\[*\]"]
+    report_group "lane $index input credit" [get_pins $lane/in_credit] $flops
+    report_group "lane $index output credit" $flops [get_pins $lane/out_credit]
+    report_group "lane $index words" [get_pins "$lane/out_valid $lane/out_data\[*\]"] $flops
+}
+
+# The bounded crossings of the control block.
+report_group "settings crossing" [get_cells u_control.u_config_send.hold_*] \
+    [get_cells u_control.u_config_receive.cfg_*]
+report_group "error count crossing" [get_cells u_control.u_status_cross.error_gray*] \
+    [get_cells u_control.u_status_cross.u_error_sync.stage1*]
+report_group "frame count crossing" [get_cells u_control.u_status_cross.frame_gray*] \
+    [get_cells u_control.u_status_cross.u_frame_sync.stage1*]
+report_group "ready crossing" [get_cells u_control.u_config_receive.cfg_ready*] \
+    [get_cells u_control.u_config_send.u_ready_sync.stage1*]
 
 write_def $results/3_place.def
 write_verilog -remove_cells {TAPCELL*} $results/3_place.v
