@@ -1,5 +1,5 @@
 Design review table
-==================
+===================
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each finding was worked through a concrete

@@ -158,22 +158,25 @@ The registers are 32 bits wide, on ``clk_fabric``, and cleared by
 ``rst_fabric_n`` unless stated. Bits not listed read as zero and are not
 written.
 
-========== =============== ==== ============================================
-address    name            type fields
-========== =============== ==== ============================================
-``0x00``   ``CTRL``        RW   bit 0 ``ENABLE``
-``0x04``   ``FRAME_BASE``  RW   bits 31:9 of the frame base address
-``0x08``   ``FRAME_BASE_H``RW   bits 7:0 give address bits 39:32
-``0x0C``   ``HEADER_BASE`` RW   bits 31:5 of the header base address
-``0x10``   ``HEADER_BASE_H``RW  bits 7:0 give address bits 39:32
-``0x14``   ``TILES``       RW   bits 19:0, tiles in a frame (0 means 2^20)
-``0x18``   ``COMMIT``      RW1  write bit 0 as 1 to send the settings; reads
-                                bit 0 as 1 while a commit waits or crosses
-``0x1C``   ``STATUS``      RO   bit 0 ``CORE_READY``, bits 15:8
-                                ``ERROR_COUNT``, bits 31:16 ``FRAME_COUNT``
-``0x20``   ``IRQ_STATUS``  W1C  bit 0 ``AXI_ERROR``, bit 1 ``FRAME_DONE``
-``0x24``   ``IRQ_ENABLE``  RW   bit 0 and bit 1 enable the two sources
-========== =============== ==== ============================================
+========== ================== ==== =========================================
+address    name               type fields
+========== ================== ==== =========================================
+``0x00``   ``CTRL``           RW   bit 0 ``ENABLE``
+``0x04``   ``FRAME_BASE``     RW   bits 31:9 of the frame base address
+``0x08``   ``FRAME_BASE_H``   RW   bits 7:0 give address bits 39:32
+``0x0C``   ``HEADER_BASE``    RW   bits 31:5 of the header base address
+``0x10``   ``HEADER_BASE_H``  RW   bits 7:0 give address bits 39:32
+``0x14``   ``TILES``          RW   bits 19:0, tiles in a frame (0 means
+                                   2^20)
+``0x18``   ``COMMIT``         RW1  write bit 0 as 1 to send the settings;
+                                   reads bit 0 as 1 while a commit waits or
+                                   crosses
+``0x1C``   ``STATUS``         RO   bit 0 ``CORE_READY``, bits 15:8
+                                   ``ERROR_COUNT``, bits 31:16
+                                   ``FRAME_COUNT``
+``0x20``   ``IRQ_STATUS``     W1C  bit 0 ``AXI_ERROR``, bit 1 ``FRAME_DONE``
+``0x24``   ``IRQ_ENABLE``     RW   bit 0 and bit 1 enable the two sources
+========== ================== ==== =========================================
 
 ``CTRL``, the two bases and ``TILES`` are the settings. Writing them changes
 nothing in the core. A write of ``COMMIT`` copies all settings at once into the

@@ -39,14 +39,14 @@ mantissa ``m[9:0]``. Since the exponent is on top, ``m`` is a log-domain
 magnitude and is predicted as an unsigned integer, per component, from the same
 component of the neighbours ``a`` (left), ``b`` (upper) and ``d`` (upper-left):
 
-================= =======================================
-position          prediction ``P``
-================= =======================================
-``row = 0, col = 0`` 0
-``row = 0, col > 0`` ``a``
-``row > 0, col = 0`` ``b``
-otherwise         ``median(a, b, a + b - d)``
-================= =======================================
+======================== =======================================
+position                 prediction ``P``
+======================== =======================================
+``row = 0, col = 0``     0
+``row = 0, col > 0``     ``a``
+``row > 0, col = 0``     ``b``
+otherwise                ``median(a, b, a + b - d)``
+======================== =======================================
 
 The median is taken in the usual way: ``min(a, b)`` if ``d >= max(a, b)``,
 ``max(a, b)`` if ``d <= min(a, b)``, and ``a + b - d`` otherwise. ``P`` always
@@ -411,22 +411,35 @@ is three pixels a clock and carries 8K at 90 Hz. The block then has 18 SRAM
 macros. The throughput goal of four pixels a clock is kept for eight lanes and
 is open at six (see the pending list).
 
+The floorplan is derived from the placed lane of run trial-2 (see the runs
+table). The lane needs 4,866 um2 of cells, 42 um2 of taps and 2,024 um2 of
+macros, so 56% utilization asks for a core of about 12,400 um2. The lane is
+shaped so that three columns of lanes give a die of about two to one:
+
 ================================ ============================================
-estimate before synthesis        figure
+item                             figure
 ================================ ============================================
-lane cells                       25,000, with about 6,500 flops
-lane macros                      2 x 234 + 1,556 = 2,024 um2
-top cells                        19,000, with about 8,500 flops
-die                              about 459 x 226 um, 2.0 to 1
+lane outline                     138.672 x 92.88 um (12,880 um2)
+lane core                        136.512 x 90.72 um, 56.1% utilized placed
+channels between lanes           5.184 um in a row, 4.05 um between rows
+west column, east column         12.096 um, 18.144 um
+south strip, north strip         18.09 um each
+die                              456.624 x 225.99 um (103,192 um2), 2.02 to 1
 ================================ ============================================
+
+The east column is wider than the west one because a global route of the
+placed top overflowed on 944 edges in the east column at 12 um, and on 23 at
+18 um. The lane outline is fixed at RTL freeze from the placed freeze
+database with its hold buffers, so these figures will move once.
 
 The lane master has all signal pins on its north edge: the input link in the
 west third, clock, reset and scan in the middle, the output link in the east.
 The tile RAMs sit at the north-west next to the input pins, the pack RAM at the
 east with its pin edge (west, M4) facing the coder in the middle. Lanes stand
-in two rows of four, 4 um apart, with 5 um between neighbours in a row. Column
-``c`` holds lane ``2c`` in the south row (MX) and ``2c + 1`` in the north row
-(R0), so every lane's pins face the strip outside it. The top's logic is a
+in two rows of ``NUM_LANES / 2``, about 4 um apart, with about 5 um between
+neighbours in a row. Column ``c`` holds lane ``2c`` in the south row (MX) and
+``2c + 1`` in the north row (R0), so every lane's pins face the strip outside
+it. The top's logic is a
 ring: the west column holds the stream pins, skid register, pool and
 distributor; the east column the merge, write FIFO, issuer, AXI master and
 pins; the south strip stream A, the south stations and the clock, reset and
