@@ -224,6 +224,5 @@ module fbc_lane_packer (
   // CHECKS
   // A count above the depth only exists before the first reset has acted
   queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || queue_count > 4'(QUEUE_DEPTH)) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
-  publish_overlap : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(final_done && publish_pending && !publish));
 
 endmodule

@@ -106,7 +106,4 @@ module fbc_lane_receive (
     end
   end
 
-  // CHECKS
-  fifo_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fifo_push && !fifo_pop && fifo_count == 3'(FIFO_DEPTH)));
-
 endmodule

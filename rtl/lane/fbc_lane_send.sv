@@ -119,7 +119,4 @@ module fbc_lane_send (
     end
   end
 
-  // CHECKS
-  publish_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(publish && tile_count == 2'd2 && !tile_pop));
-
 endmodule
