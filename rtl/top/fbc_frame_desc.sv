@@ -8,7 +8,8 @@ module fbc_frame_desc (
   input  logic [39:9]      cfg_frame_base,
   input  logic [39:5]      cfg_header_base,
   input  logic [19:0]      cfg_tiles,
-  input  logic             settings_hold,     // a pix_sof beat waits in the skid register
+  input  logic             settings_push,     // a pix_sof beat is accepted at the pins
+  input  logic             settings_pop,      // the distributor takes a pix_sof beat
 
   output logic             start_allowed,
   output logic [19:0]      frame_tiles,
@@ -24,29 +25,49 @@ module fbc_frame_desc (
   output logic [1:0][39:5] header_base
 );
 
-  logic [39:9] settings_frame_base;
-  logic [39:5] settings_header_base;
+  // SETTINGS OF WAITING FRAME STARTS
 
-  // SETTINGS REGISTER
+  // Each pix_sof beat takes a copy of the applied settings when it is accepted
+  // at the pins and keeps it while it waits in the two-beat skid register, so a
+  // set applied later belongs to the next frame. The copy at the head serves
+  // the pix_sof beat that the distributor sees.
+  logic             head;
+  logic             tail;
+  logic [1:0]       copy_allowed;
+  logic [1:0][39:9] copy_frame_base;
+  logic [1:0][39:5] copy_header_base;
+  logic [1:0][19:0] copy_tiles;
+  logic [39:9]      settings_frame_base;
+  logic [39:5]      settings_header_base;
 
-  // Every user of the settings reads this one copy, so a set applied in mid-clock is seen whole.
-  // The copy is taken in the clock that a pix_sof beat is accepted at the pins and held while the
-  // beat waits, so a set applied later belongs to the next frame.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_allowed <= 1'b0;
-    end else if (!settings_hold) begin
-      start_allowed <= cfg_ready & cfg_enable;
+      head <= 1'b0;
+      tail <= 1'b0;
+      copy_allowed <= '0;
+    end else begin
+      if (settings_push) begin
+        tail <= !tail;
+        copy_allowed[tail] <= cfg_ready & cfg_enable;
+      end
+      if (settings_pop) begin
+        head <= !head;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!settings_hold) begin
-      settings_frame_base <= cfg_frame_base;
-      settings_header_base <= cfg_header_base;
-      frame_tiles <= cfg_tiles;
+    if (settings_push) begin
+      copy_frame_base[tail] <= cfg_frame_base;
+      copy_header_base[tail] <= cfg_header_base;
+      copy_tiles[tail] <= cfg_tiles;
     end
   end
+
+  assign start_allowed = copy_allowed[head];
+  assign frame_tiles = copy_tiles[head];
+  assign settings_frame_base = copy_frame_base[head];
+  assign settings_header_base = copy_header_base[head];
 
   // DESCRIPTORS
 

@@ -90,20 +90,11 @@ module fbc_top #(
 
   // SOF BEATS IN THE SKID REGISTER
 
-  logic [1:0] sof_waiting;
-  logic       sof_accepted;
-  logic       sof_taken;
+  logic sof_accepted;
+  logic sof_taken;
 
   assign sof_accepted = pix_valid & pix_ready & pix_sof;
   assign sof_taken = beat_valid & beat_take & beat_sof;
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      sof_waiting <= '0;
-    end else begin
-      sof_waiting <= sof_waiting + 2'(sof_accepted) - 2'(sof_taken);
-    end
-  end
 
   // STAGING POOL
 
@@ -202,7 +193,8 @@ module fbc_top #(
     .cfg_frame_base  (cfg_frame_base),
     .cfg_header_base (cfg_header_base),
     .cfg_tiles       (cfg_tiles),
-    .settings_hold   (sof_waiting != 2'd0),
+    .settings_push   (sof_accepted),
+    .settings_pop    (sof_taken),
     .start_allowed   (start_allowed),
     .frame_tiles     (frame_tiles),
     .busy            (desc_busy),
