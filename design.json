@@ -71,7 +71,8 @@
    "+test=fabric_reset",
    "+test=resets +seed=1",
    "+test=resets +seed=2",
-   "+test=sweep"
+   "+test=sweep",
+   "+test=sof_wait"
   ]
  },
  "spec": "doc/specification.rst",

@@ -49,7 +49,8 @@
    "+test=longest",
    "+test=write_queue",
    "+test=reset +seed=1",
-   "+test=reset +seed=2 +access_delay=2"
+   "+test=reset +seed=2 +access_delay=2",
+   "+test=halving"
   ]
  },
  "spec": "doc/specification.rst",

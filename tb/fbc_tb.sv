@@ -4,7 +4,15 @@ module fbc_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SCAN_WIDTH = 4 * 8 + 6;
+  // Lane count of the specification, section Sizes and floorplan. The bench
+  // cannot read the design's parameter, so a change there must be made here too.
+  localparam int LANES = 6;
+  localparam int SCAN_WIDTH = 4 * LANES + 6;
+
+  // Pixels a kilocycle. Each lane codes a tile every 128 clocks, and all-raw
+  // content adds a header beat to every 128 data beats.
+  localparam int LANE_RATE = LANES * 64 * 1000 / 128;
+  localparam int RAW_RATE = LANE_RATE < 4 * 128 * 1000 / 129 ? LANE_RATE : 4 * 128 * 1000 / 129;
   localparam int MAX_FRAMES = 512;
   localparam int FILE_WORDS = 8192;
   localparam int OUTSTANDING_LIMIT = 16;
@@ -580,6 +588,8 @@ module fbc_tb;
   longint first_accept_cycle = -1;
   longint last_accept_cycle = -1;
   longint sof_cycle [int];
+  int label_beats [int];
+  longint third_beat_cycle [int];   // beat 2 of a frame, the second after its pix_sof
 
   always @(posedge clk_core) begin
     if (pixel_flush) begin
@@ -596,6 +606,11 @@ module fbc_tb;
         last_accept_cycle = core_cycle;
         if (pix_sof)
           sof_cycle[pixel_queue_label[0]] = core_cycle;
+        if (!label_beats.exists(pixel_queue_label[0]))
+          label_beats[pixel_queue_label[0]] = 0;
+        if (label_beats[pixel_queue_label[0]] == 2)
+          third_beat_cycle[pixel_queue_label[0]] = core_cycle;
+        label_beats[pixel_queue_label[0]]++;
         void'(pixel_queue_data.pop_front());
         void'(pixel_queue_sof.pop_front());
         void'(pixel_queue_label.pop_front());
@@ -618,18 +633,22 @@ module fbc_tb;
     end
   end
 
-  function automatic void push_tiles(int set, int tiles, bit sof, int label);
+  function automatic void push_beats(int set, int beats, bit sof, int label);
     int first;
-    if (tiles > set_tiles[set]) begin
+    if (beats > 16 * set_tiles[set]) begin
       fail($sformatf("set %s has only %0d tiles", set_name[set], set_tiles[set]));
       return;
     end
     first = set_first_pixel[set];
-    for (int beat = 0; beat < 16 * tiles; beat++) begin
+    for (int beat = 0; beat < beats; beat++) begin
       pixel_queue_data.push_back(pixel_words[first + beat]);
       pixel_queue_sof.push_back(sof && beat == 0);
       pixel_queue_label.push_back(label);
     end
+  endfunction
+
+  function automatic void push_tiles(int set, int tiles, bit sof, int label);
+    push_beats(set, 16 * tiles, sof, label);
   endfunction
 
   function automatic void flush_pixels();
@@ -646,6 +665,7 @@ module fbc_tb;
   int b_valid_percent = 100;
   int b_delay_longest = 0;
   bit wait_for_aw = 1'b0;
+  bit w_gapless = 1'b0;   // a burst's beats must follow each other while WREADY is high
   bit b_hold = 1'b0;
   longint stall_until = 0;
 
@@ -798,6 +818,9 @@ module fbc_tb;
       w_held_data = axi_wdata;
       w_held_strobes = axi_wstrb;
       w_held_last = axi_wlast;
+
+      if (w_gapless && w_beats_open > 0 && axi_wready && !axi_wvalid)
+        fail($sformatf("gap in W after beat %0d of a burst while WREADY is high", w_beats_open));
 
       // Handshakes
       if (axi_awvalid && axi_awready)
@@ -1358,8 +1381,9 @@ module fbc_tb;
   localparam int SET_MIXED = 3;
   localparam int SET_SMALL_A = 4;
   localparam int SET_SMALL_B = 5;
+  localparam int SET_CODING = 6;
   int set_count;
-  string set_files [6] = '{"workload_a", "workload_b", "noise", "mixed", "small_a", "small_b"};
+  string set_files [7] = '{"workload_a", "workload_b", "noise", "mixed", "small_a", "small_b", "coding"};
 
   // A count of -1 stands for what the slave saw, taken once the design is quiet
   task automatic finish_test(int frames, int errors);
@@ -1377,6 +1401,7 @@ module fbc_tb;
     longint pixels;
     longint cycles;
     longint figure;
+    w_gapless = 1'b1;
     start_up(1'b0);
     configure(0, 64, 1'b1);
     reg_write(IRQ_ENABLE, 32'h2);
@@ -1396,8 +1421,8 @@ module fbc_tb;
     cycles = last_accept_cycle - first_accept_cycle + 1;
     figure = pixels * 1000 / cycles;
     $display("FIGURE pixels_per_kcycle %0d", figure);
-    if (figure < 4000)
-      fail($sformatf("%0d pixels in %0d cycles is below four pixels a clock", pixels, cycles));
+    if (figure < LANE_RATE)
+      fail($sformatf("%0d pixels in %0d cycles is below %0d pixels a kilocycle", pixels, cycles, LANE_RATE));
     reg_expect(IRQ_STATUS, 32'h2, "FRAME_DONE after two frames");
     if (ahb_irq !== 1'b1)
       fail("ahb_irq is low with FRAME_DONE pending and enabled");
@@ -1411,6 +1436,7 @@ module fbc_tb;
     start_up(1'b0);
     configure(1, 64, 1'b1);
     wait_for_aw = 1'b1;
+    w_gapless = 1'b1;
     measure_start();
     send_frame(label, SET_NOISE, 64);
     wait_quiet(20000);
@@ -1418,9 +1444,20 @@ module fbc_tb;
     figure = 64 * 64 * 1000 / cycles;
     $display("%0d W beats in %0d cycles", w_beats_total, cycles);
     $display("FIGURE noise_pixels_per_kcycle %0d", figure);
-    if (figure < 3968)
-      fail($sformatf("raw tiles left gaps on W: %0d beats in %0d cycles", w_beats_total, cycles));
-    finish_test(1, 0);
+    if (figure < RAW_RATE)
+      fail($sformatf("raw tiles left gaps on W: %0d beats in %0d cycles, below %0d pixels a kilocycle", w_beats_total,
+                     cycles, RAW_RATE));
+
+    // Lane corner cases on every lane, first at full speed and then with W stalls that space the credits
+    wait_for_aw = 1'b0;
+    w_gapless = 1'b0;
+    configure(2, 72, 1'b1);
+    send_frame(label, SET_CODING, 72);
+    wait_quiet(20000);
+    slave_mode(100, 35, 100, 2);
+    configure(3, 72, 1'b1);
+    send_frame(label, SET_CODING, 72);
+    finish_test(3, 0);
   endtask
 
   task automatic test_stalls();
@@ -1480,6 +1517,8 @@ module fbc_tb;
     int label;
     int first;
     int third;
+    longint commit_cycle;
+    longint last_b;
     slave_mode(80, 80, 90, 3);
     start_up(1'b0);
 
@@ -1528,8 +1567,9 @@ module fbc_tb;
     reg_expect(TILES, 32'd16, "TILES read back");
     reg_expect(FRAME_BASE, {buffer_frame[2][31:9], 9'b0}, "FRAME_BASE read back");
 
-    // Three frames of eight tiles while no B returns. The third pix_sof waits for the first frame, and a
-    // commit made once it is taken must not reach that frame.
+    // Three frames of eight tiles while no B returns. The third pix_sof is accepted with its settings and
+    // waits in the skid register for the first frame's descriptor. A commit that lands while it waits
+    // belongs to the fourth frame.
     configure(0, 8, 1'b1);
     b_hold = 1'b1;
     send_frame(first, SET_SMALL_A, 8);
@@ -1539,20 +1579,43 @@ module fbc_tb;
     wait_sof(label, 1000);
     configure(3, 8, 1'b1);
     send_frame(third, SET_SMALL_A, 8);
-    for (int waited = 0; waited < 1500 && !sof_cycle.exists(third); waited++)
-      @(posedge clk_core);
-    if (!sof_cycle.exists(third)) begin
-      b_hold = 1'b0;
-      wait_sof(third, 3000);
-    end
+    wait_sof(third, 1500);
     configure(2, 8, 1'b1);
+    commit_cycle = core_cycle;
     send_frame(label, SET_SMALL_B, 8);
+    repeat (200) @(posedge clk_core);
+    if (label_beats[third] > 2)
+      fail($sformatf("%0d beats of the third frame accepted while both descriptors wait for B", label_beats[third]));
     b_hold = 1'b0;
     wait_quiet(20000);
-    if (frame_last_b_cycle[slot_of_label[first]] < 0 || sof_cycle[third] <= frame_last_b_cycle[slot_of_label[first]])
-      fail($sformatf("third pix_sof accepted in cycle %0d, before the first frame's last B in cycle %0d", sof_cycle[third],
-                     frame_last_b_cycle[slot_of_label[first]]));
-    finish_test(12, 0);
+    last_b = frame_last_b_cycle[slot_of_label[first]];
+    $display("note: third pix_sof accepted in cycle %0d, its second beat after in cycle %0d, first frame's last B in cycle %0d",
+             sof_cycle[third], third_beat_cycle[third], last_b);
+    if (last_b < 0 || commit_cycle >= last_b)
+      fail($sformatf("the commit of cycle %0d did not land while the third frame waited for the B of cycle %0d",
+                     commit_cycle, last_b));
+    if (third_beat_cycle[third] <= last_b)
+      fail($sformatf("second beat after the third pix_sof accepted in cycle %0d, before the first frame's last B in cycle %0d",
+                     third_beat_cycle[third], last_b));
+
+    // A frame ended by a pix_sof in mid-tile keeps its complete tiles, and a frame of one beat writes
+    // nothing. They start while no B returns, so that their pix_sof beats wait for a descriptor.
+    configure(1, 0, 1'b1);
+    b_hold = 1'b1;
+    label = frames_sent++;
+    push_beats(SET_SMALL_A, 16 * 13 + 5, 1'b1, label);
+    void'(expect_frame(label, SET_SMALL_A, 13, applied_frame, applied_header, 1'b0));
+    label = frames_sent++;
+    push_beats(SET_SMALL_B, 1, 1'b1, label);
+    label = frames_sent++;
+    push_beats(SET_SMALL_B, 16 * 12 + 8, 1'b1, label);
+    void'(expect_frame(label, SET_SMALL_B, 12, applied_frame, applied_header, 1'b0));
+    repeat (600) @(posedge clk_core);
+    b_hold = 1'b0;
+    wait_sof(label, 3000);
+    configure(0, 11, 1'b1);
+    send_frame(label, SET_SMALL_B, 16);
+    finish_test(15, 0);
   endtask
 
   task automatic test_errors();
@@ -1592,6 +1655,8 @@ module fbc_tb;
     expect_error(1'b0, 8'hFC, 3'd2);
     ahb(BUS_IDLE, 1'b1, CTRL, 32'h1, 3'd2, 2'b00, 1'b1, 32'h0, "IDLE");
     ahb(BUS_IDLE, 1'b1, CTRL, 32'h1, 3'd2, 2'b01, 1'b1, 32'h0, "BUSY");
+    ahb(BUS_IDLE, 1'b0, 8'hFC, 32'h0, 3'd2, 2'b00, 1'b1, 32'h0, "IDLE");
+    ahb(BUS_IDLE, 1'b1, 8'h02, 32'h1, 3'd1, 2'b01, 1'b1, 32'h0, "BUSY");
     reg_expect(CTRL, 32'h0, "after refused writes to CTRL");
     reg_expect(COMMIT, 32'h0, "after refused writes");
 
@@ -1637,7 +1702,14 @@ module fbc_tb;
     reg_expect(IRQ_STATUS, 32'h3, "after an error on a frame's last burst");
     if (ahb_irq !== 1'b1)
       fail("ahb_irq low after an error on a frame's last burst");
-    finish_test(2, 3);
+
+    // Every burst of a frame answered with an error, which takes the count past 16
+    configure(2, 16, 1'b1);
+    for (int burst = 0; burst < 18; burst++)
+      error_plan[bursts_paired + burst] = burst % 2 ? DECERR : SLVERR;
+    send_frame(label, SET_SMALL_A, 16);
+    wait_quiet(20000);
+    finish_test(3, 21);
   endtask
 
   task automatic test_core_reset();
@@ -1656,6 +1728,9 @@ module fbc_tb;
     check_status(1, 1);
     error_plan.delete();
     configure(0, 32, 1'b1);
+
+    // Bases written without a commit stay out of the set that the fabric side sends again
+    write_bases(3);
 
     // Core reset in the middle of a burst, with an AHB read while it lasts
     send_frame(label, SET_MIXED, 32);
@@ -1791,6 +1866,36 @@ module fbc_tb;
     finish_test(-1, -1);
   endtask
 
+  // Frames of one beat fill the skid register with pix_sof beats while no B returns, so that the pix_sof
+  // of the frame after them waits at the pins. A commit that lands then belongs to that frame.
+  task automatic test_sof_wait();
+    int label;
+    slave_mode(80, 80, 90, 3);
+    start_up(1'b0);
+    configure(1, 0, 1'b1);
+    b_hold = 1'b1;
+    label = frames_sent++;
+    push_beats(SET_SMALL_A, 16 * 13 + 5, 1'b1, label);
+    void'(expect_frame(label, SET_SMALL_A, 13, applied_frame, applied_header, 1'b0));
+    repeat (3) begin
+      label = frames_sent++;
+      push_beats(SET_SMALL_B, 1, 1'b1, label);
+    end
+    label = frames_sent++;
+    push_beats(SET_SMALL_B, 16 * 12 + 8, 1'b1, label);
+    repeat (600) @(posedge clk_core);
+    configure(0, 11, 1'b1);
+    if (sof_cycle.exists(label))
+      fail($sformatf("pix_sof of frame %0d accepted in cycle %0d while the frames before it wait for B", label,
+                     sof_cycle[label]));
+    void'(expect_frame(label, SET_SMALL_B, 11, applied_frame, applied_header, 1'b0));
+    $display("note: commit of the next settings complete in cycle %0d, before the pix_sof of frame %0d", core_cycle, label);
+    b_hold = 1'b0;
+    wait_sof(label, 3000);
+    $display("note: pix_sof of frame %0d accepted in cycle %0d", label, sof_cycle[label]);
+    finish_test(2, 0);
+  endtask
+
   // Fabric and then core resets swept over the cycles after a COMMIT write
   task automatic test_sweep();
     int label;
@@ -1866,7 +1971,7 @@ module fbc_tb;
     fabric_reset_min_ps = (4 * fabric_period_ps > 2 * core_period_ps ? 4 * fabric_period_ps : 2 * core_period_ps) + 1;
     $display("test %s, seed %0d, clk_core %0d ps, clk_fabric %0d ps from %0d ps", test_name, seed, core_period_ps,
              fabric_period_ps, fabric_offset_ps);
-    set_count = 6;
+    set_count = 7;
     for (int index = 0; index < set_count; index++)
       void'(load_set(set_files[index]));
 
@@ -1895,6 +2000,7 @@ module fbc_tb;
       "fabric_reset": test_fabric_reset();
       "resets": test_resets();
       "sweep": test_sweep();
+      "sof_wait": test_sof_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

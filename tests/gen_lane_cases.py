@@ -9,7 +9,9 @@ sys.path.insert(0, str(ROOT))
 
 from model import cases  # noqa: E402
 from model.fbc_model import (  # noqa: E402
-    BEATS_PER_TILE, FLITS_PER_TILE, decode_tile, encode_tile, flits_from_pixels,
+    BEATS_PER_TILE, CLOCKS_PER_TILE, FLITS_PER_TILE, MANTISSA_BITS, MANTISSA_K_MAX, PIXELS_PER_TILE, TILE_WIDTH,
+    WORD_BITS, ContextState, codeword, context_of, decode_tile, encode_tile, flits_from_pixels, make_pixel, predict,
+    residuals, sample_code, samples_from_pixels, split_sample,
 )
 
 OUTPUT = ROOT / "tests" / "cases" / "lane"
@@ -51,12 +53,74 @@ def same_context():
     rng = random.Random(1104)
     tiles = cases.same_context_tiles()
     tiles.insert(2, cases.natural_tile(rng))
-    return [(tile, 0) for tile in tiles]
+    return [(tile, 0) for tile in tiles + parameter_step_tiles()]
+
+
+# Tiles in which a sample meets its context's Am at most 16 above N << k, for
+# every step k of the mantissa parameter and for both samples of a clock. The
+# search keeps a tile when clearing bit 4 of Am in the compare of step k alone
+# would change a codeword.
+MANTISSA_STEPS = range(MANTISSA_K_MAX)
+
+
+def parameter_step_hits(tile):
+    code = encode_tile(tile)
+    if code.raw:
+        return set()
+    hits = set()
+    samples = samples_from_pixels(tile)
+    magnitudes = [[split_sample(samples[4 * p + c])[1] for p in range(PIXELS_PER_TILE)] for c in range(4)]
+    state = ContextState()
+    for clock in range(CLOCKS_PER_TILE):
+        updates = []
+        for position, s in enumerate((2 * clock, 2 * clock + 1)):
+            p, c = divmod(s, 4)
+            prediction = predict(magnitudes[c], p)
+            context = context_of(prediction)
+            ue, um = residuals(split_sample(samples[s])[1], prediction)
+            km = state.parameters(context)[1]
+            for step in MANTISSA_STEPS:
+                changed = mantissa_parameter_without_bit(state.am[context], state.n[context], step)
+                if changed != km and codeword(um, changed, MANTISSA_BITS) != codeword(um, km, MANTISSA_BITS):
+                    hits.add((position, step))
+            updates.append((context, ue, um))
+        state.update(updates)
+    return hits
+
+
+def mantissa_parameter_without_bit(accumulator, count, step):
+    for k in range(MANTISSA_K_MAX + 1):
+        if count << k >= (accumulator & ~16 if k == step else accumulator):
+            return k
+    return MANTISSA_K_MAX
+
+
+def mantissa_noise_tile(rng, amplitude):
+    exponent = rng.randrange(1, 30)
+    bases = [rng.getrandbits(MANTISSA_BITS) for _ in range(4)]
+    return [make_pixel(*((exponent << MANTISSA_BITS) | ((bases[c] + rng.randrange(amplitude)) & 0x3FF)
+                         for c in range(4))) for _ in range(PIXELS_PER_TILE)]
+
+
+def parameter_step_tiles():
+    rng = random.Random(1111)
+    wanted = {(position, step) for position in range(2) for step in MANTISSA_STEPS}
+    tiles = []
+    for _ in range(5000):
+        tile = mantissa_noise_tile(rng, rng.choice((16, 32, 48, 64, 96, 128, 256, 512)))
+        hits = parameter_step_hits(tile) & wanted
+        if hits:
+            tiles.append(tile)
+            wanted -= hits
+        if not wanted:
+            return tiles
+    raise RuntimeError("no tile reaches the parameter steps %s" % sorted(wanted))
 
 
 def raw_threshold():
     rng = random.Random(1105)
-    targets = (4096, 4097, 4096, 4097, 3840, 3841, 4095)
+    # Streams that end on a word boundary past the limit come in both slot parities
+    targets = (4096, 4097, 4096, 4097, 3840, 3841, 4095, 4352, 4608, 4608, 4352)
     tiles = []
     for bits in targets:
         tile = cases.tile_with_bits(rng, bits)
@@ -65,7 +129,110 @@ def raw_threshold():
         if code.bits != bits or code.raw != (bits > 4096) or code.size != size:
             raise RuntimeError("tile for %d bits came out as %d bits, %d words" % (bits, code.bits, code.size))
         tiles.append((tile, 0))
+    tiles += overflow_pairs(rng, len(tiles))
+    return tiles + pending_pairs(rng)
+
+
+# A raw tile waits for its credits while the next tile codes two or three
+# words past 4,096 bits, so a coded word written beyond the sixteenth into the
+# other slot would reach the waiting tile's words before they are read. The
+# natural tile between the pairs puts the second pair in the other parity.
+OVERFLOW_DELAY = 160
+
+
+def overflow_pairs(rng, first_index):
+    tiles = []
+    for _ in range(2):
+        waiting = cases.noise_tile(rng)
+        coding = cases.noise_tile(rng)
+        if not encode_tile(waiting).raw or len(encode_tile(coding).coded_words) < BEATS_PER_TILE + 2:
+            raise RuntimeError("noise tile does not code past seventeen words")
+        tiles += [(waiting, OVERFLOW_DELAY), (coding, 0), (cases.natural_tile(rng), 0)]
+    if first_index % 2 == (first_index + 3) % 2:
+        raise RuntimeError("the overflow pairs must start in both slot parities")
     return tiles
+
+
+# The first tile of each pair waits for its credits until the second one is
+# published too, and the two differ in the raw flag.
+PENDING_DELAY = 200
+
+
+def pending_pairs(rng):
+    coded = cases.natural_tile(rng)
+    raw = cases.noise_tile(rng)
+    if encode_tile(coded).raw or not encode_tile(raw).raw:
+        raise RuntimeError("pending pair tiles do not differ in the raw flag")
+    return [(coded, PENDING_DELAY), (raw, 0), (raw, PENDING_DELAY), (coded, 0)]
+
+
+def halving():
+    return [(tile, 0) for tile in halving_tiles()]
+
+
+def halving_tiles():
+    # Pixels alternate between exponents low and low + 4 in a checkerboard,
+    # so each sample is predicted exactly from its unlike neighbours: context
+    # low takes exponent residual 4 and context low + 4 takes -4. Every
+    # context passes N = 64 twice in its tile, and the residuals are large
+    # enough that halving the exponent accumulator moves its parameter.
+    rng = random.Random(1110)
+    tiles = []
+    for low in (0, 1, 2, 3, 8, 9, 10, 11, 16, 17, 18, 19, 24, 25, 26, 27):
+        bases = [rng.getrandbits(MANTISSA_BITS - 1) for _ in range(4)]
+        tile = []
+        for p in range(PIXELS_PER_TILE):
+            row, col = divmod(p, TILE_WIDTH)
+            exponent = low + 4 * ((row + col) % 2)
+            tile.append(make_pixel(*((rng.getrandbits(1) << 15) | (exponent << MANTISSA_BITS)
+                                     | (bases[c] + rng.getrandbits(4)) for c in range(4))))
+        code = encode_tile(tile)
+        if code.raw:
+            raise RuntimeError("halving tile for context %d is raw" % low)
+        for context in (low, low + 4):
+            if code.contexts.count(context) <= 64:
+                raise RuntimeError("context %d is selected only %d times" % (context, code.contexts.count(context)))
+            if stream_with_exponent_kept(tile, context) == (code.bits, coded_stream(code)):
+                raise RuntimeError("halving context %d changes no parameter" % context)
+        tiles.append(tile)
+    return tiles
+
+
+class KeptExponentState(ContextState):
+    # as ContextState, but one context's exponent accumulator is never halved
+    def __init__(self, context):
+        super().__init__()
+        self.kept = context
+
+    def update(self, hits):
+        total = self.ae[self.kept] + sum(ue for context, ue, _ in hits if context == self.kept)
+        super().update(hits)
+        self.ae[self.kept] = total
+
+
+def coded_stream(code):
+    return sum(word << (WORD_BITS * index) for index, word in enumerate(code.coded_words))
+
+
+def stream_with_exponent_kept(tile, kept):
+    samples = samples_from_pixels(tile)
+    magnitudes = [[split_sample(samples[4 * p + c])[1] for p in range(PIXELS_PER_TILE)] for c in range(4)]
+    state = KeptExponentState(kept)
+    stream = 0
+    position = 0
+    for clock in range(CLOCKS_PER_TILE):
+        hits = []
+        for s in (2 * clock, 2 * clock + 1):
+            p, c = divmod(s, 4)
+            sign, magnitude = split_sample(samples[s])
+            prediction = predict(magnitudes[c], p)
+            ue, um = residuals(magnitude, prediction)
+            value, length = sample_code(sign, ue, um, *state.parameters(context_of(prediction)))
+            stream |= value << position
+            position += length
+            hits.append((context_of(prediction), ue, um))
+        state.update(hits)
+    return position, stream
 
 
 def longest():
@@ -105,6 +272,7 @@ CASES = {
     "longest": longest,
     "write_queue": write_queue,
     "reset": reset,
+    "halving": halving,
 }
 
 

@@ -8,8 +8,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.cases import (  # noqa: E402
-    longest_code_tile, natural_frame, natural_tile, noise_tile, special_tiles, tile_with_bits,
+    longest_code_tile, natural_frame, natural_tile, noise_tile, noisy_tail_tile, special_tiles, tile_with_bits,
 )
+from gen_lane_cases import halving_tiles  # noqa: E402
 from model.fbc_model import beats_from_pixels, decode_tile, encode_tile, frame_writes  # noqa: E402
 
 # LINE KINDS
@@ -32,6 +33,32 @@ def line(kind, low=0, strobes=0):
     return "%080x" % ((kind << 312) | (strobes << 256) | low)
 
 
+# Each kind of tile is repeated on this many consecutive tiles, so that it
+# reaches every lane at six or eight lanes.
+LANE_SPREAD = 8
+
+
+def with_signs(tile, rng):
+    # sign bits cost one bit each, so the coded size does not change
+    return [pixel ^ (rng.getrandbits(48) & 0x0000_8000_8000_8000) for pixel in tile]
+
+
+def coding_tiles(rng):
+    kinds = [
+        special_tiles(rng)["zero"],
+        with_signs(natural_tile(rng), rng),
+        tile_with_bits(rng, 4096),
+        tile_with_bits(rng, 4097),
+        tile_with_bits(rng, 4352),
+        longest_code_tile(),
+        noisy_tail_tile(rng),
+    ]
+    tiles = halving_tiles()
+    for kind in kinds:
+        tiles += [kind] * LANE_SPREAD
+    return tiles
+
+
 def mixed_tiles(rng):
     specials = special_tiles(rng)
     tiles = []
@@ -39,7 +66,7 @@ def mixed_tiles(rng):
         if index % 4 == 1:
             tiles.append(noise_tile(rng))
         else:
-            tiles.append(natural_tile(rng))
+            tiles.append(with_signs(natural_tile(rng), rng))
     tiles[3] = specials["zero"]
     tiles[6] = tile_with_bits(rng, 4096)
     tiles[7] = tile_with_bits(rng, 4097)
@@ -88,6 +115,7 @@ def main():
         "mixed": (mixed_tiles(rng), [32, 21, 16, 12, 8]),
         "small_a": (natural_frame(rng, 4, 4), [16, 13, 12, 8]),
         "small_b": (natural_frame(rng, 4, 4), [16, 12, 11, 8]),
+        "coding": (coding_tiles(rng), [72]),
     }
 
     for name, (tiles, counts) in sets.items():
