@@ -7,3 +7,10 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SYNTHESIZE = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = python3 tools/equivalence.py --threads $(THREADS)
+
+# LAYOUT OPTIONS
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
+# top could not hold 25 ps (CTS-0911 asked for about 90), so it gets 60.
+LANE_CTS_OPTIONS := -max_skew 25
+TOP_CTS_OPTIONS := -max_skew 60
+export PNR_HOOKS := tools/pnr_hooks.tcl
