@@ -13,6 +13,7 @@ TOP_RTL ?= $(call design_files,design.json)
 
 COMMON_TCL := flow/common/libraries.tcl flow/common/procs.tcl flow/common/cells.tcl
 SCAN_FILES := flow/common/scan.tcl scripts/scan_chains.py
+REPAIR_TCL := flow/common/corners.tcl flow/common/cells.tcl flow/common/procs.tcl flow/common/layout.tcl tools/pnr_hooks.tcl
 
 # A stage runs again only when the hash of what it reads has moved. Every
 # hash rule runs on each call, and rewrites its file only on a change.
@@ -26,6 +27,7 @@ define logged
 endef
 
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
+    cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow
 
 all: place-top
@@ -37,11 +39,17 @@ FORCE:
 
 synth-lane: $(LANE)/1_synth.done
 place-lane: $(LANE)/3_place.done
-abstract-lane: $(LANE)/4_abstract.done
+abstract-lane: $(LANE)/7_abstract.done
+cts-lane: $(LANE)/4_cts.done
+route-lane: $(LANE)/5_route.done
+gds-lane: $(LANE)/6_final.done
 synth-top: $(TOP)/1_synth.done
 place-top: $(TOP)/3_place.done
+cts-top: $(TOP)/4_cts.done
+route-top: $(TOP)/5_route.done
+gds-top: $(TOP)/6_final.done
 equivalence-lane: $(LANE)/5_equivalence.done
-pictures: $(LANE)/fbc_lane_place.png $(TOP)/fbc_top_place.png
+pictures: $(LANE)/fbc_lane_place.png $(TOP)/fbc_top_place.png $(LANE)/fbc_lane_route.png $(TOP)/fbc_top_route.png
 
 ci-flow: synth-lane place-lane equivalence-lane early-lane check-floorplan synth-top early-top
 
@@ -95,9 +103,51 @@ $(LANE)/3_place.done: $(LANE)/3_place.hash
 	@grep -h "^worst slack\|^tns\|^context\|^port" $(LANE)/3_place.log
 	@touch $@
 
-# LANE ABSTRACT
+# LANE CLOCK TREE
+# The hold margin covers the few picoseconds by which flat timing at the top
+# reads hold inside a lane worse than the lane alone.
+LANE_HOLD_MARGIN ?= 10
+LANE_REPAIR_ENV = $(LANE_ENV) HOLD_MARGIN=$(LANE_HOLD_MARGIN) CTS_OPTIONS="$(LANE_CTS_OPTIONS)"
+
+$(LANE)/4_cts.hash: $(LANE)/3_place.done FORCE
+	@$(call stamp,$@,$(LANE)/3_place.def flow/lane/cts.tcl $(REPAIR_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_HOLD_MARGIN) $(LANE_CTS_OPTIONS))
+
+$(LANE)/4_cts.done: $(LANE)/4_cts.hash
+	$(call logged,$(LANE)/4_cts.log,env $(LANE_REPAIR_ENV) $(PNR) flow/lane/cts.tcl)
+	@grep -h "^worst slack\|^tns\|^clock: [0-9]* port" $(LANE)/4_cts.log
+	@touch $@
+
+# LANE ROUTE
+# Detailed routing starts only from a global route without overflow whose
+# setup slack is above minus the floor.
+ROUTE_SETUP_FLOOR ?= 10
+
+$(LANE)/5_route.hash: $(LANE)/4_cts.done FORCE
+	@$(call stamp,$@,$(LANE)/4_cts.def flow/lane/route.tcl $(REPAIR_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR))
+
+$(LANE)/5_route.done: $(LANE)/5_route.hash
+	$(call logged,$(LANE)/5_route.log,env $(LANE_REPAIR_ENV) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) $(PNR) flow/lane/route.tcl)
+	@grep -h "^worst slack\|^tns\|^route:" $(LANE)/5_route.log
+	@touch $@
+
+# LANE FINAL
+$(LANE)/6_final.hash: $(LANE)/5_route.done FORCE
+	@$(call stamp,$@,$(LANE)/5_route.def flow/common/final.tcl $(REPAIR_TCL) $(LANE_SDC) scripts/stream_gds.py,$(PNR_VERSION))
+
+$(LANE)/6_final.done: $(LANE)/6_final.hash
+	$(call logged,$(LANE)/6_final.log,env $(LANE_ENV) SDC_FILE=$(LANE_SDC) $(PNR) flow/common/final.tcl)
+	$(call logged,$(LANE)/6_gds.log,python3 scripts/stream_gds.py --def $(LANE)/6_final.def --out $(LANE)/6_final.gds \
+	    --allow-empty 'fake.*')
+	@grep -h "^worst slack\|^tns\|^final:" $(LANE)/6_final.log
+	@touch $@
+
+# LANE ABSTRACTS
 # One session a corner, since a view written with several corners loaded
-# takes the slow clock-to-output.
+# takes the slow clock-to-output. The placed lane's views in $(LANE) serve the
+# top's synthesis and the early checks, the routed lane's in $(LANE_VIEWS) the
+# top's layout and its sign-off.
+LANE_VIEWS := $(LANE)/routed
+
 $(LANE)/4_abstract.hash: $(LANE)/3_place.done FORCE
 	@$(call stamp,$@,$(LANE)/3_place.def flow/lane/abstract.tcl $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION))
 
@@ -105,6 +155,16 @@ $(LANE)/4_abstract.done: $(LANE)/4_abstract.hash
 	$(call logged,$(LANE)/4_abstract_SS.log,env $(LANE_ENV) CORNER=SS $(PNR) flow/lane/abstract.tcl)
 	$(call logged,$(LANE)/4_abstract_TT.log,env $(LANE_ENV) CORNER=TT $(PNR) flow/lane/abstract.tcl)
 	$(call logged,$(LANE)/4_abstract_FF.log,env $(LANE_ENV) CORNER=FF $(PNR) flow/lane/abstract.tcl)
+	@touch $@
+
+$(LANE)/7_abstract.hash: $(LANE)/6_final.done FORCE
+	@$(call stamp,$@,$(LANE)/6_final.def flow/lane/views.tcl $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION))
+
+$(LANE)/7_abstract.done: $(LANE)/7_abstract.hash
+	@mkdir -p $(LANE_VIEWS)
+	$(call logged,$(LANE)/7_abstract_SS.log,env $(LANE_ENV) VIEW_DIR=$(LANE_VIEWS) CORNER=SS $(PNR) flow/lane/views.tcl)
+	$(call logged,$(LANE)/7_abstract_TT.log,env $(LANE_ENV) VIEW_DIR=$(LANE_VIEWS) CORNER=TT $(PNR) flow/lane/views.tcl)
+	$(call logged,$(LANE)/7_abstract_FF.log,env $(LANE_ENV) VIEW_DIR=$(LANE_VIEWS) CORNER=FF $(PNR) flow/lane/views.tcl)
 	@touch $@
 
 # LANE CHECKS
@@ -145,11 +205,11 @@ $(TOP)/1_synth.done: $(TOP)/1_synth.hash
 	@touch $@
 
 # TOP LAYOUT
-TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE)/fbc_lane.lef EXTRA_LIBS=$(LANE)/fbc_lane_CORNER.lib
+TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib
 TOP_SDC := constraints/fbc_top.func.sdc
-TOP_VIEWS = $(LANE)/fbc_lane.lef $(LANE)/fbc_lane_SS.lib
+TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib
 
-$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.done FORCE
+$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.done $(LANE)/7_abstract.done FORCE
 	@$(call stamp,$@,$(TOP)/1_synth.v $(TOP_VIEWS) flow/top/floorplan.tcl scripts/floorplan.py $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))
 
 $(TOP)/2_1_floorplan.done: $(TOP)/2_1_floorplan.hash
@@ -178,6 +238,41 @@ $(TOP)/3_place.done: $(TOP)/3_place.hash
 	@grep -h "^worst slack\|^tns\|^lane [0-9]\|crossing:" $(TOP)/3_place.log
 	@touch $@
 
+# TOP CLOCK TREE
+# The lane's whole run read hold 0.05 ps above the flow's own figure, so the
+# top's margin covers only the difference between estimates and extraction.
+TOP_HOLD_MARGIN ?= 3
+TOP_REPAIR_ENV = $(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_OPTIONS="$(TOP_CTS_OPTIONS)"
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.done FORCE
+	@$(call stamp,$@,$(TOP)/3_place.def $(TOP_VIEWS) flow/top/cts.tcl $(REPAIR_TCL) $(SCAN_FILES) scripts/scan_leaves.py $(TOP_SDC),$(PNR_VERSION) $(TOP_HOLD_MARGIN) $(TOP_CTS_OPTIONS))
+
+$(TOP)/4_cts.done: $(TOP)/4_cts.hash
+	$(call logged,$(TOP)/4_cts.log,env $(TOP_REPAIR_ENV) $(PNR) flow/top/cts.tcl)
+	@grep -h "^worst slack\|^tns\|^clock: " $(TOP)/4_cts.log
+	@touch $@
+
+# TOP ROUTE
+$(TOP)/5_route.hash: $(TOP)/4_cts.done FORCE
+	@$(call stamp,$@,$(TOP)/4_cts.def $(TOP_VIEWS) flow/top/route.tcl $(REPAIR_TCL) $(TOP_SDC),$(PNR_VERSION) $(TOP_HOLD_MARGIN) $(ROUTE_SETUP_FLOOR))
+
+$(TOP)/5_route.done: $(TOP)/5_route.hash
+	$(call logged,$(TOP)/5_route.log,env $(TOP_REPAIR_ENV) ROUTE_SETUP_FLOOR=$(ROUTE_SETUP_FLOOR) $(PNR) flow/top/route.tcl)
+	@grep -h "^worst slack\|^tns\|^route:" $(TOP)/5_route.log
+	@touch $@
+
+# TOP FINAL
+# The lane's GDS goes in as the child cell of every lane instance.
+$(TOP)/6_final.hash: $(TOP)/5_route.done $(LANE)/6_final.done FORCE
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) $(LANE)/6_final.gds flow/common/final.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION))
+
+$(TOP)/6_final.done: $(TOP)/6_final.hash
+	$(call logged,$(TOP)/6_final.log,env $(TOP_ENV) SDC_FILE=$(TOP_SDC) $(PNR) flow/common/final.tcl)
+	$(call logged,$(TOP)/6_gds.log,python3 scripts/stream_gds.py --def $(TOP)/6_final.def --out $(TOP)/6_final.gds \
+	    --lef $(LANE_VIEWS)/fbc_lane.lef --block-gds $(LANE)/6_final.gds --allow-empty 'fake.*')
+	@grep -h "^worst slack\|^tns\|^final:" $(TOP)/6_final.log
+	@touch $@
+
 # TOP CONGESTION
 # A global route of the placed top, for the ring sizes. Nothing is kept.
 congestion-top: $(TOP)/3_place.done
@@ -187,13 +282,31 @@ congestion-top: $(TOP)/3_place.done
 
 # TOP CHECKS
 early-top: $(TOP)/1_synth.done
-	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top --early $(TOP)/1_synth.v
+	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top --early $(TOP)/1_synth.v \
+	    -D lane_views=$(LANE)
 
 early-top-placed: $(TOP)/3_place.done
-	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top.placed --early $(TOP)/3_place.def
+	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top.placed --early $(TOP)/3_place.def \
+	    -D lane_views=$(LANE_VIEWS)
 
 check-floorplan-top: $(TOP)/3_place.done
 	python3 scripts/check_floorplan.py top $(TOP)
+
+# SIGN-OFF
+# Whole runs, one at a time, since a level's run can take most of the
+# machine's memory. The top's run reads the lane's for its levels check.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT := build/signoff
+
+signoff-lane: $(LANE)/6_final.done
+	signoff run signoff/fbc_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_lane
+
+signoff-top: $(TOP)/6_final.done signoff-lane
+	signoff run signoff/fbc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_top \
+	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
+
+signoff: signoff-top
+	bash tests/run_checks.sh
 
 # PICTURES
 # The viewer leaves out cells that are under a pixel, so each level is drawn
@@ -205,6 +318,16 @@ $(LANE)/fbc_lane_place.png: $(LANE)/3_place.done
 	$(call logged,$(LANE)/picture.log,env $(LANE_ENV) PICTURE_DEF=$(LANE)/3_place.def PICTURE_PNG=$(LANE)/picture_full.png \
 	    PICTURE_RESOLUTION=0.12 $(PICTURE))
 	$(SHRINK) $(LANE)/picture_full.png $@
+
+$(LANE)/fbc_lane_route.png: $(LANE)/6_final.done
+	$(call logged,$(LANE)/picture_route.log,env $(LANE_ENV) PICTURE_DEF=$(LANE)/6_final.def \
+	    PICTURE_PNG=$(LANE)/picture_route_full.png PICTURE_RESOLUTION=0.12 $(PICTURE))
+	$(SHRINK) $(LANE)/picture_route_full.png $@
+
+$(TOP)/fbc_top_route.png: $(TOP)/6_final.done
+	$(call logged,$(TOP)/picture_route.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/6_final.def \
+	    PICTURE_PNG=$(TOP)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
+	$(SHRINK) $(TOP)/picture_route_full.png $@
 
 $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
 	$(call logged,$(TOP)/picture.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/picture_full.png \

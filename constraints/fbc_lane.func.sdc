@@ -9,6 +9,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # that hold repair also covers the chains.
 if {![info exists ::scan_free] || !$::scan_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is constant in both sign-off modes, and the flow times it only
+    # to build its buffer tree. Setup to the clock gate's test enable is cut,
+    # because the gate sits at the root of the tree, where a budget counted
+    # from the mean register arrival can never be met.
+    set_false_path -setup -from [get_ports scan_en] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 }
 
 # DERATES

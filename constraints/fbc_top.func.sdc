@@ -11,6 +11,17 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # that hold repair also covers the chains.
 if {![info exists ::scan_free] || !$::scan_free} {
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} else {
+    # scan_mode is constant in both sign-off modes and opens no shift path.
+    # It is cut rather than held, so that its net, which reaches the reset
+    # gates all over the die, still gets repaired for slew and load.
+    set_false_path -from [get_ports scan_mode]
+    # scan_en is constant in both sign-off modes, and the flow times it only
+    # for hold on the chains. Its setup is cut: the clock gates near the root
+    # of the tree, the fabric registers behind the crossing bound and the
+    # lanes' enable trees could never meet a budget counted from the mean
+    # register arrival, and sign-off never asks them to.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES

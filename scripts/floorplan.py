@@ -24,9 +24,15 @@ MACRO_KEEPOUT = 1.08
 MACRO_GAP = 0.54           # between the two stacked tile RAMs
 
 # TOP OUTLINE
-LANE_GAP_X = 5.0
+# The channel between columns 1 and 2 carries the words of the south
+# stations and the settings up to the merge. At 5.2 um the global route
+# overflowed there on every run.
+LANE_GAP_X = 7.0
 LANE_GAP_Y = 4.0
-WEST_COLUMN_WIDTH = 12.0
+# The west column holds the staging pool, the distributor and the skid, some
+# 4,000 registers. At 12 um its clock leaves took detours in the global route
+# that spread their arrivals by 100 ps, which asked for 4,800 hold buffers.
+WEST_COLUMN_WIDTH = 18.0
 # The east column carries the write FIFO's words up to the AXI pins. At 12 um
 # global routing overflowed on 944 edges there, and at 18 um on about 20 in
 # the whole die.
@@ -147,8 +153,11 @@ def lane_plan(ports, macros):
     odd_y = snap_down(even_y - MACRO_GAP - macro_height, TRACK_PITCH)
     macro_places.append(f"{{{name}}} {fmt(core[0])} {fmt(odd_y)} MY")
     name, macro_width, macro_height = roles["u_pack_ram"]
+    # The pack RAM's pins lie on M4 tracks only when its origin is on the
+    # track pitch, or the router finds no way into them.
     pack_x = snap_down(core[2] - macro_width, SITE_WIDTH)
-    macro_places.append(f"{{{name}}} {fmt(pack_x)} {fmt(core[1])} R0")
+    pack_y = snap_up(core[1], TRACK_PITCH)
+    macro_places.append(f"{{{name}}} {fmt(pack_x)} {fmt(pack_y)} R0")
     out.append(tcl_list("macro_places", macro_places))
 
     # PINS

@@ -3,7 +3,8 @@ design = "designs/fbc_lane.json"
 
 [files]
 synth = "build/flow/fbc_lane/1_synth.v"
-def = "build/flow/fbc_lane/3_place.def"
+def = "build/flow/fbc_lane/6_final.def"
+gds = "build/flow/fbc_lane/6_final.gds"
 
 [[mode]]
 name = "func"

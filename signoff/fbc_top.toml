@@ -1,9 +1,14 @@
 include = "signoff/fbc_top.limits.toml"
 design = "design.json"
 
+[vars]
+lane_views = "build/flow/fbc_lane/routed"
+lane_run = "build/signoff/fbc_lane"
+
 [files]
 synth = "build/flow/fbc_top/1_synth.v"
-def = "build/flow/fbc_top/3_place.def"
+def = "build/flow/fbc_top/6_final.def"
+gds = "build/flow/fbc_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -129,10 +134,14 @@ to = ["u_control.u_config_receive.cfg_enable", "u_control.u_config_receive.cfg_f
     "u_control.u_config_receive.cfg_header_base", "u_control.u_config_receive.cfg_tiles"]
 reason = "holding register, loaded only while request and acknowledge are both low and still until the handshake ends; the core loads it into the applied settings when the synchronized request rises"
 
+# The routed lane's views. Early runs, which come before the lane is routed,
+# take the placed lane's with -D lane_views=build/flow/fbc_lane.
 [[macro]]
 name = "fbc_lane"
-lef = "build/flow/fbc_lane/fbc_lane.lef"
-lib = { slow = "build/flow/fbc_lane/fbc_lane_SS.lib", typical = "build/flow/fbc_lane/fbc_lane_TT.lib", fast = "build/flow/fbc_lane/fbc_lane_FF.lib" }
+lef = "$lane_views/fbc_lane.lef"
+gds = "build/flow/fbc_lane/6_final.gds"
+report = "$lane_run/report.json"
+lib = { slow = "$lane_views/fbc_lane_SS.lib", typical = "$lane_views/fbc_lane_TT.lib", fast = "$lane_views/fbc_lane_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"

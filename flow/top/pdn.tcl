@@ -14,7 +14,9 @@ set_voltage_domain -power VDD -ground VSS
 # RING GRID
 # The ring's rails and straps match the lane's. M7 straps run over the whole
 # die and carry the M8 and M9 mesh down to the lanes' M6 pins and to the ring.
-# The M9 straps are the block's supply pins.
+# The M9 straps are the block's supply pins. At a pitch of 21.6 um the M8
+# and M9 straps left 2.74% of drop at the lanes of the outer columns, against
+# 2.25%, so they stand twice as dense.
 # Vias between M6 and M7 and between M8 and M9 are spread to the cut
 # spacing of the rule deck.
 define_pdn_grid -name core -pins M9
@@ -23,8 +25,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

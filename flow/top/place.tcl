@@ -36,6 +36,41 @@ if {![llength $reset_flops]} {
     error "no flops of the core reset synchronizer"
 }
 
+# FENCES
+# Keeps the cells of one instance inside a box during placement.
+proc fence {name pattern box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no cells of $pattern to fence"
+    }
+    puts "fence $name: $count cells in [join $box { }]"
+}
+
+# axi_awready reaches the clock gates of the AW skid with half the period
+# already spent outside, and the tree clocks a gate well before its
+# registers. The skid is fenced into the east column beside the AW and B
+# pins, so that the enable's wire stays short.
+source $results/2_1_plan.tcl
+set aw_top 0
+foreach term [$block getBTerms] {
+    if {[regexp {^axi_(aw|b)} [$term getName]]} {
+        set aw_top [tcl::mathfunc::max $aw_top [[[lindex [$term getBPins] 0] getBBox] yMax]]
+    }
+}
+lassign $ring_east east_x0 east_y0 east_x1 east_y1
+set skid_top [expr {[ord::dbu_to_microns $aw_top] + 10}]
+fence aw_skid u_axi_master.u_aw_skid.* [list $east_x0 $east_y0 $east_x1 $skid_top]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.7
 

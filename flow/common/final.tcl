@@ -1,0 +1,50 @@
+source flow/common/corners.tcl
+source flow/common/procs.tcl
+source flow/common/layout.tcl
+set results $::env(RESULTS_DIR)
+
+# DESIGN
+read_def $results/5_route.def
+
+# FILL
+# The placer keeps the implants apart, so each threshold gets its own fill.
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+check_supplies
+
+# OUTPUTS
+# The database and the DEF are written before extraction, which drops the
+# router's patches.
+write_db $results/6_final.odb
+write_def $results/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
+
+# TIMING
+# A first timing of the fast corner warns about arcs that its views lack, and
+# the constraints are read again only after that.
+set scan_free 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/6_final.spef
+read_spef $results/6_final.spef
+report_worst_slack -max -digits 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+    report_checks -path_delay max -scene $corner -group_path_count 5 -fields {fanout cap slew} > $results/6_paths_max_$corner.txt
+    report_checks -path_delay min -scene $corner -group_path_count 5 -fields {fanout cap slew} > $results/6_paths_min_$corner.txt
+}
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_design_area
+check_router_markers $results/6_final_drc.rpt final

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from collections import defaultdict
+
+from scan_chains import end_on_plain_flop, read_flops
+
+
+def read_leaves(path):
+    leaves = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                sys.exit(f"scan_leaves.py: {path}:{number}: unreadable line: {line.strip()}")
+            leaves[fields[0]] = fields[1]
+    return leaves
+
+
+def ring_of_leaves(flops, leaves, count, centre):
+    """Orders the clock leaves by the angle of their centre round the die's
+    centre and cuts them into chains of near equal length. A leaf's flops stay
+    together, so that most shift paths run between flops of one leaf."""
+    def angle(x, y):
+        return (math.atan2(y - centre[1], x - centre[0]) + math.pi / 2) % (2 * math.pi)
+
+    groups = defaultdict(list)
+    for flop in flops:
+        if flop[0] not in leaves:
+            sys.exit(f"scan_leaves.py: no clock leaf for {flop[0]}")
+        groups[leaves[flop[0]]].append(flop)
+    ordered = []
+    for leaf, members in groups.items():
+        x = sum(flop[1] for flop in members) / len(members)
+        y = sum(flop[2] for flop in members) / len(members)
+        ordered.append((angle(x, y), leaf, members))
+    ordered.sort()
+
+    size = len(flops) / count
+    chains = [[] for _ in range(count)]
+    for _, _, members in ordered:
+        # A leaf goes to the chain in which its first flop falls.
+        position = sum(len(chain) for chain in chains)
+        index = min(count - 1, int(position / size))
+        chains[index] += sorted(members, key=lambda flop: (angle(flop[1], flop[2]), flop[0]))
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("flops", help="table of name, x, y, clock and first-stage flag")
+    parser.add_argument("leaves", help="table of flop name and clock leaf net")
+    parser.add_argument("order", help="file to write, one chain a line")
+    parser.add_argument("--chain", nargs=3, action="append", required=True,
+                        metavar=("CLOCK", "SCAN_IN", "SCAN_OUT"))
+    parser.add_argument("--centre", nargs=2, type=float, required=True)
+    args = parser.parse_args()
+
+    flops = read_flops(args.flops)
+    leaves = read_leaves(args.leaves)
+    by_clock = defaultdict(list)
+    for flop in flops:
+        by_clock[flop[3]].append(flop)
+    ports = defaultdict(list)
+    for clock, scan_in, scan_out in args.chain:
+        ports[clock].append((scan_in, scan_out))
+    unchained = sorted(set(by_clock) - set(ports))
+    if unchained:
+        sys.exit(f"scan_leaves.py: flops of clocks {unchained} have no chain")
+
+    lines = []
+    for clock in sorted(ports):
+        chains = ring_of_leaves(by_clock[clock], leaves, len(ports[clock]), args.centre)
+        for (scan_in, scan_out), chain in zip(ports[clock], chains):
+            if not chain:
+                sys.exit(f"scan_leaves.py: chain {scan_out} is empty")
+            chain = end_on_plain_flop(chain, scan_out)
+            lines.append(" ".join([scan_in, scan_out] + [flop[0] for flop in chain]))
+
+    with open(args.order, "w") as order:
+        order.write("\n".join(lines) + "\n")
+    sizes = [len(line.split()) - 2 for line in lines]
+    print(f"scan_leaves.py: {len(lines)} chains of {min(sizes)} to {max(sizes)} flops")
+
+
+if __name__ == "__main__":
+    main()
