@@ -420,16 +420,27 @@ shaped so that three columns of lanes give a die of about two to one:
 item                             figure
 ================================ ============================================
 lane outline                     138.672 x 92.88 um (12,880 um2)
-lane core                        136.512 x 90.72 um, 56.1% utilized placed
-channels between lanes           5.184 um in a row, 4.05 um between rows
-west column, east column         12.096 um, 18.144 um
+lane core                        136.512 x 90.72 um, 56.1% placed, 57.6%
+                                 routed with clock tree and hold buffers
+channels between lanes           7.344 um in a row, 4.05 um between rows
+west column, east column         18.144 um each
 south strip, north strip         18.09 um each
-die                              456.624 x 225.99 um (103,192 um2), 2.02 to 1
+die                              466.992 x 225.99 um (105,536 um2), 2.07 to 1
 ================================ ============================================
 
-The east column is wider than the west one because a global route of the
-placed top overflowed on 944 edges in the east column at 12 um, and on 23 at
-18 um. The lane outline is fixed at RTL freeze from the placed freeze
+The columns and the channels in a row are wider than the plan's first
+figures (12 um and 5 um) because the routed runs needed them (run trial-3):
+
+* a global route of the placed top overflowed on 944 edges in the east column
+  at 12 um, and on 23 at 18 um;
+* in a 12 um west column the clock leaves of the staging pool and the skid
+  register came out up to 126 ps apart, which took 4,800 hold buffers; at
+  18 um, 435 endpoints stood under 3 ps of hold instead of 1,824;
+* the channel between columns 1 and 2 carries the south stations' words and
+  overflowed at 5.2 um on every run; at 7.344 um it routed, still within the
+  10 um limit.
+
+The lane outline is fixed at RTL freeze from the placed freeze
 database with its hold buffers, so these figures will move once.
 
 The lane master has all signal pins on its north edge: the input link in the

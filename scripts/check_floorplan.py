@@ -13,8 +13,8 @@ LANE_COUNT = 6                    # NUM_LANES after the first full synthesis
 DIE_RATIO = (1.9, 2.1)            # width over height
 SLVT_LIMIT = 28.0                 # percent of the standard cells, taps aside
 CHANNEL_LIMIT = 10.0              # um, widest channel between lanes
-LANE_GAP_X = 5.0                  # um, between neighbours in a row
-LANE_GAP_Y = 4.0                  # um, between the rows
+LANE_GAP_X = plan.LANE_GAP_X      # um, between neighbours in a row
+LANE_GAP_Y = plan.LANE_GAP_Y      # um, between the rows
 TOLERANCE = 0.6                   # um, for gaps snapped to the grid
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "FW": "MX90", "E": "R270", "FE": "MY90"}
