@@ -11,12 +11,21 @@ trial-1   ee2acc7  lane      placement      +43.1      0       not run   none  1
 trial-1   ee2acc7  top (8)   placement      -13.0      -16.7   not run   none  514.9 x 252.7 um
 trial-2   fa5db36  lane      placement      +36.1      0       not run   none  138.672 x 92.88 um
 trial-2   fa5db36  top (6)   placement      +8.1       0       not run   none  456.624 x 225.99 um
+trial-3   139d97e  lane      GDS, sign-off  +36.6      0       +10.1     0     138.672 x 92.88 um
+trial-3   8b84605  top (6)   GDS            -22.7      -95.7   +3.8      0     466.992 x 225.99 um
 ========= ======== ========= ============== ========== ======= ========= ===== ==================
+
+Trial-3 slacks of the lane are sign-off's (slow corner for setup, worst
+corner for hold); the top's are the flow's own extraction of its last route,
+made at ``146c3f3`` with the flow of ``8b84605``. Trial-3 routes had no
+global-route overflow and no router markers at either level.
 
 Overflow: trial-2's global route of the top overflowed on 23 edges with an
 18 um east column (944 at 12 um). The lane's global route was a scratch run,
 2 edges.
 
 Records: ``trial-1.rst`` (first synthesis, lane count, first placement) and
-``trial-2.rst`` (six lanes on the derived floorplan). Pictures are in
+``trial-2.rst`` (six lanes on the derived floorplan), ``trial-3-lane.rst``
+and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
+sign-off runs). Pictures are in
 ``pictures/``.

@@ -9,28 +9,30 @@ own slot in memory through a 256-bit AXI4 write master, with a size header per
 tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane holds
 three SRAM macros, so the block has 18.
 
-![Top level placed, six lanes (run trial-2)](runs/pictures/trial-2-top-placed.png)
+![Top level routed, six lanes (run trial-3)](runs/pictures/trial-3-top-routed.png)
 
-The design is **not signed off**. Both levels are placed on the designed
-floorplan; clock trees, routing and the whole sign-off runs are the next work.
+The design is **not signed off**. Both levels have been routed to GDS. The
+lane's whole sign-off run passed every check but `record` (run trial-3); the
+top's last route misses setup by 22.7 ps, and its open checks are listed in
+`signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at placement (slow corner) | 0.909 ns, WNS within -45 ps | lane +36.1 ps, top +8.1 ps, TNS 0 | trial-2, fa5db36 |
-| fabric clock | 2.5 ns | crossings bounded, +625 ps or more | trial-2, fa5db36 |
-| hold at SS and FF | no violation | not run (no clock tree yet) | open |
-| lane utilization at RTL freeze | 56% | 56.1% at placement, no hold buffers yet | trial-2, fa5db36 |
-| channels between lanes | at most 10 um | 5.184 um in a row, 4.05 um between rows | trial-2, fa5db36 |
-| die | about 2 to 1 | 456.624 x 225.99 um, 2.02 to 1 | trial-2, fa5db36 |
-| SLVT share | at most 28% | lane 7.7%, top 5.2% (placed) | trial-2, fa5db36 |
-| static IR drop | 3% per rail (0.75% lane, 2.25% top) | not run | open |
-| credit round trip | at most 5 core cycles | 4 clocks by construction; the lane testbench checks the lane's part (flit pin to credit pin) on every uncongested flit; no top-level measurement yet | open |
+| core clock, setup (slow corner) | 0.909 ns, no negative slack | lane +36.6 ps (sign-off); top -22.7 ps (flow's extraction), open | trial-3, 139d97e (lane), 8b84605 (top) |
+| hold, all corners | no negative slack | lane +10.1 ps (sign-off); top +3.8 ps (flow's extraction) | trial-3 |
+| fabric clock | 2.5 ns | crossings bounded, +625 ps or more at placement | trial-2, fa5db36 |
+| lane utilization at RTL freeze | 56% | 56.1% placed, 57.6% routed with tree and hold buffers; RTL not frozen yet | trial-2, trial-3 |
+| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-3 |
+| die | about 2 to 1 | 466.992 x 225.99 um, 2.07 to 1 | trial-3 |
+| SLVT share | at most 28% | lane 7.7%, top 5.5% | trial-2 (lane), trial-3 (top) |
+| static IR drop | 0.75% lane, 2.25% top | lane passed sign-off's ir check; top 2.74% (VDD) and 2.77% (VSS) before the M8/M9 pitch was halved, not judged since | trial-3, open |
+| credit round trip | at most 5 core cycles | 4 clocks by construction; the lane testbench checks the lane's part on every uncongested flit; no top-level measurement yet | open |
 | context update loop | one cycle | +125.4 ps slack at placement | trial-2, fa5db36 |
-| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench |
-| block throughput | four pixels a clock | 3087 pixels per 1000 clocks with six lanes; open (see below) | top testbench |
-| sign-off | SIGNOFF PASS at both levels | function and early checks only | open |
+| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, 6e550c2 |
+| block throughput | four pixels a clock | 3087 pixels per 1000 clocks with six lanes; open (see below) | top testbench, 6e550c2 |
+| sign-off | SIGNOFF PASS at both levels | lane OPEN (record only); top FAIL on its first whole run | trial-3 |
 
 `NUM_LANES` is 6. The specification's sizing rule takes the lane count that
 brings the first full synthesis nearest 215,000 cells: 28,579 cells a lane
@@ -39,9 +41,10 @@ eight. Six lanes carry three pixels a clock (8K at 90 Hz), so the locked
 throughput goal of 4000 pixels per 1000 clocks, which belongs to eight lanes,
 stands open in `signoff/pending`.
 
-Figures at placement use ideal clocks, and the top is timed with an abstract
-of the placed lane. SRAM timing rests on typical-only views derated by 10%, so
-every figure that crosses an SRAM is an estimate.
+Figures at placement use ideal clocks. The top is timed with the routed
+lane's abstract, and flat timing across both levels has not been run. SRAM
+timing rests on typical-only views derated by 10%, so every figure that
+crosses an SRAM is an estimate.
 
 ## Tools and checks
 
@@ -74,4 +77,6 @@ floorplan check, and ends with a count of passed and failed checks.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
 
-`make` places both levels into `build/`, which is never committed.
+`make` places both levels into `build/`, which is never committed, and
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs both
+whole sign-off runs and the checks above.
