@@ -12,12 +12,13 @@ trial-1   ee2acc7  top (8)   placement      -13.0      -16.7   not run   none  5
 trial-2   fa5db36  lane      placement      +36.1      0       not run   none  138.672 x 92.88 um
 trial-2   fa5db36  top (6)   placement      +8.1       0       not run   none  456.624 x 225.99 um
 trial-3   139d97e  lane      GDS, sign-off  +36.6      0       +10.1     0     138.672 x 92.88 um
-trial-3   8b84605  top (6)   GDS            -22.7      -95.7   +3.8      0     466.992 x 225.99 um
+trial-3   8b84605  top (6)   GDS, sign-off  -8.0       -12.2   +3.8      0     466.992 x 225.99 um
 ========= ======== ========= ============== ========== ======= ========= ===== ==================
 
-Trial-3 slacks of the lane are sign-off's (slow corner for setup, worst
-corner for hold); the top's are the flow's own extraction of its last route,
-made at ``146c3f3`` with the flow of ``8b84605``. Trial-3 routes had no
+Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
+the top's last route (made at ``146c3f3`` with the flow of ``8b84605``; the
+flow's own extraction read -22.7 ps there). Hold is sign-off's for the lane
+and the flow's extraction for the top. Trial-3 routes had no
 global-route overflow and no router markers at either level.
 
 Overflow: trial-2's global route of the top overflowed on 23 edges with an

@@ -12,27 +12,27 @@ three SRAM macros, so the block has 18.
 ![Top level routed, six lanes (run trial-3)](runs/pictures/trial-3-top-routed.png)
 
 The design is **not signed off**. Both levels have been routed to GDS. The
-lane's whole sign-off run passed every check but `record` (run trial-3); the
-top's last route misses setup by 22.7 ps, and its open checks are listed in
+lane reached SIGNOFF PASS in its whole run (trial-3); the top's whole run
+misses setup by 8.0 ps on two endpoints, and its open checks are listed in
 `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup (slow corner) | 0.909 ns, no negative slack | lane +36.6 ps (sign-off); top -22.7 ps (flow's extraction), open | trial-3, 139d97e (lane), 8b84605 (top) |
+| core clock, setup (slow corner) | 0.909 ns, no negative slack | lane +36.6 ps; top -8.0 ps on 2 of 23,991 endpoints (TNS -12.2 ps), open; both sign-off's | trial-3, 146c3f3 with the flow of 8b84605 |
 | hold, all corners | no negative slack | lane +10.1 ps (sign-off); top +3.8 ps (flow's extraction) | trial-3 |
 | fabric clock | 2.5 ns | crossings bounded, +625 ps or more at placement | trial-2, fa5db36 |
 | lane utilization at RTL freeze | 56% | 56.1% placed, 57.6% routed with tree and hold buffers; RTL not frozen yet | trial-2, trial-3 |
 | channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-3 |
 | die | about 2 to 1 | 466.992 x 225.99 um, 2.07 to 1 | trial-3 |
 | SLVT share | at most 28% | lane 7.7%, top 5.5% | trial-2 (lane), trial-3 (top) |
-| static IR drop | 0.75% lane, 2.25% top | lane passed sign-off's ir check; top 2.74% (VDD) and 2.77% (VSS) before the M8/M9 pitch was halved, not judged since | trial-3, open |
+| static IR drop | 0.75% lane, 2.25% top | lane within 0.75% (sign-off's ir check); top 1.86% (VDD) and 1.79% (VSS) with the M8/M9 pitch halved, 2.74% and 2.77% before; the sum of both levels has no own script yet | trial-3 |
 | credit round trip | at most 5 core cycles | 4 clocks by construction; the lane testbench checks the lane's part on every uncongested flit; no top-level measurement yet | open |
 | context update loop | one cycle | +125.4 ps slack at placement | trial-2, fa5db36 |
 | lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, 6e550c2 |
 | block throughput | four pixels a clock | 3087 pixels per 1000 clocks with six lanes; open (see below) | top testbench, 6e550c2 |
-| sign-off | SIGNOFF PASS at both levels | lane OPEN (record only); top FAIL on its first whole run | trial-3 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top open (see `signoff/pending`) | trial-3 |
 
 `NUM_LANES` is 6. The specification's sizing rule takes the lane count that
 brings the first full synthesis nearest 215,000 cells: 28,579 cells a lane
