@@ -114,3 +114,19 @@ the function checks and are not treated here.
 
 Not checked here: flat timing across the lanes, and hold inside a lane seen
 from the top (the lane keeps a 10 ps margin for it).
+
+Whole run on the last route
+---------------------------
+
+``signoff run signoff/fbc_top.toml -j 4`` on the last route (commit
+``146c3f3``, flow of ``8b84605``), with the M8 and M9 straps at a 10.8 um
+pitch::
+
+    OPEN  slack  setup/func/SS: -0.007981 ns, u_lane_2/out_valid to u_station_2.down_data[100]; 2 of 23991 endpoints miss, by 0.01221 ns in all
+    PASS  ir     VDD 1.86 %, VSS 1.79 % (at most 2.25)
+    PASS  electrical, gatesim, bench, coverage, mutants, drc, lvs, routing
+    SIGNOFF OPEN fbc_top (not signed off): 26 passed; open: slack, levels, goals, record
+
+``levels`` read the lane's run from before its record row existed (OPEN);
+the lane's later run ended SIGNOFF PASS. ``goals`` is the throughput goal of
+eight lanes (see the pending list).

@@ -32,7 +32,7 @@ misses setup by 8.0 ps on two endpoints, and its open checks are listed in
 | context update loop | one cycle | +125.4 ps slack at placement | trial-2, fa5db36 |
 | lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, 6e550c2 |
 | block throughput | four pixels a clock | 3087 pixels per 1000 clocks with six lanes; open (see below) | top testbench, 6e550c2 |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top open (see `signoff/pending`) | trial-3 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, 26 checks passed, open: slack, levels (its lane run was read before the lane passed), goals, record | trial-3 |
 
 `NUM_LANES` is 6. The specification's sizing rule takes the lane count that
 brings the first full synthesis nearest 215,000 cells: 28,579 cells a lane
