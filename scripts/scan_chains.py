@@ -64,6 +64,20 @@ def end_on_plain_flop(chain, label):
     sys.exit(f"scan_chains.py: chain {label} holds only synchronizer first stages")
 
 
+def group_by_clock(flops, chain_ports, script):
+    """Flops and chain ports of each clock; every clock with flops needs a chain."""
+    by_clock = defaultdict(list)
+    for flop in flops:
+        by_clock[flop[3]].append(flop)
+    ports = defaultdict(list)
+    for clock, scan_in, scan_out in chain_ports:
+        ports[clock].append((scan_in, scan_out))
+    unchained = sorted(set(by_clock) - set(ports))
+    if unchained:
+        sys.exit(f"{script}: flops of clocks {unchained} have no chain")
+    return by_clock, ports
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flops", help="table of name, x, y, clock and first-stage flag")
@@ -75,17 +89,7 @@ def main():
     parser.add_argument("--centre", nargs=2, type=float, default=(0.0, 0.0))
     args = parser.parse_args()
 
-    flops = read_flops(args.flops)
-    by_clock = defaultdict(list)
-    for flop in flops:
-        by_clock[flop[3]].append(flop)
-    ports = defaultdict(list)
-    for clock, scan_in, scan_out in args.chain:
-        ports[clock].append((scan_in, scan_out))
-
-    unchained = sorted(set(by_clock) - set(ports))
-    if unchained:
-        sys.exit(f"scan_chains.py: flops of clocks {unchained} have no chain")
+    by_clock, ports = group_by_clock(read_flops(args.flops), args.chain, "scan_chains.py")
     lines = []
     for clock in sorted(ports):
         count = len(ports[clock])

@@ -4,7 +4,7 @@ import math
 import sys
 from collections import defaultdict
 
-from scan_chains import end_on_plain_flop, read_flops
+from scan_chains import end_on_plain_flop, group_by_clock, read_flops
 
 
 def read_leaves(path):
@@ -59,17 +59,8 @@ def main():
     parser.add_argument("--centre", nargs=2, type=float, required=True)
     args = parser.parse_args()
 
-    flops = read_flops(args.flops)
+    by_clock, ports = group_by_clock(read_flops(args.flops), args.chain, "scan_leaves.py")
     leaves = read_leaves(args.leaves)
-    by_clock = defaultdict(list)
-    for flop in flops:
-        by_clock[flop[3]].append(flop)
-    ports = defaultdict(list)
-    for clock, scan_in, scan_out in args.chain:
-        ports[clock].append((scan_in, scan_out))
-    unchained = sorted(set(by_clock) - set(ports))
-    if unchained:
-        sys.exit(f"scan_leaves.py: flops of clocks {unchained} have no chain")
 
     lines = []
     for clock in sorted(ports):

@@ -194,3 +194,18 @@ proc loop_registers {cells} {
     }
     return $loop
 }
+
+# CONSTRAINTS FOR TIMING VIEWS
+# A copy of the constraints without the driving cells, which a timing model
+# would count into every arc.
+proc write_constraints_without_drivers {source_path copy_path} {
+    set source [open $source_path]
+    set copy [open $copy_path w]
+    foreach line [split [read $source] \n] {
+        if {![string match set_driving_cell* $line]} {
+            puts $copy $line
+        }
+    }
+    close $source
+    close $copy
+}

@@ -5,17 +5,8 @@ set results $::env(RESULTS_DIR)
 # DESIGN
 read_def $results/3_place.def
 
-# The view is written from a copy of the constraints without the driving
-# cells, which the timing model would count into every arc.
-set source [open constraints/fbc_lane.func.sdc]
-set copy [open $results/4_abstract.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
+# The view is written from a copy of the constraints without the driving cells.
+write_constraints_without_drivers constraints/fbc_lane.func.sdc $results/4_abstract.sdc
 set scan_free 1
 read_constraints $results/4_abstract.sdc
 source $platform/setRC.tcl

@@ -8,17 +8,8 @@ read_def $results/6_final.def
 
 # CONSTRAINTS
 # The view is written from a copy of the constraints without the driving
-# cells, which the timing model would count into every arc. It is read a
-# second time once the tree's arrivals are known.
-set source [open constraints/fbc_lane.func.sdc]
-set copy [open $views/fbc_lane.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match set_driving_cell* $line]} {
-        puts $copy $line
-    }
-}
-close $source
-close $copy
+# cells. It is read a second time once the tree's arrivals are known.
+write_constraints_without_drivers constraints/fbc_lane.func.sdc $views/fbc_lane.sdc
 set scan_free 1
 read_constraints $views/fbc_lane.sdc
 source $platform/setRC.tcl
