@@ -7,6 +7,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 SYNTHESIZE = gatesyn tools/synth.tcl
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = python3 tools/equivalence.py --threads $(THREADS)
+export SIMULATE := python3 tools/simulate.py
 
 # LAYOUT OPTIONS
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. The
