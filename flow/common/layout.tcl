@@ -248,3 +248,35 @@ proc interpolate {points values at} {
     set y1 [lindex $values [expr {$i + 1}]]
     return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
 }
+
+# GLOBAL ROUTE AND REPAIR
+# Without -allow_congestion the first global route stops on any overflow.
+# The nets are routed again as a whole after the repairs, which stops the
+# stage on overflow where the incremental route would only warn. Detailed
+# routing starts only where the global route leaves setup within the floor.
+proc global_route_and_repair {results repair_design} {
+    global_route -congestion_report_file $results/5_congestion.rpt -verbose
+
+    # REPAIR
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    if {$repair_design} {
+        repair_design
+    }
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_report_file $results/5_congestion.rpt -verbose
+    check_placement
+
+    # GATE
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup < -$::env(ROUTE_SETUP_FLOOR)} {
+        error "setup slack $setup ps at global route, below -$::env(ROUTE_SETUP_FLOOR) ps"
+    }
+}

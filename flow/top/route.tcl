@@ -21,36 +21,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# GLOBAL ROUTE
-# Without -allow_congestion the stage stops on any overflow.
-global_route -congestion_report_file $results/5_congestion.rpt -verbose
-
-# REPAIR
-estimate_parasitics -global_routing
-global_route -start_incremental
-# No repair_design here: on global routes it took 3,098 nets for long wires
-# and added 20,060 buffers, which overflowed the strips, while slew and load
-# had one violation each. Setup repair buffers where timing asks for it.
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-# The nets are routed again as a whole after the repairs, which stops the
-# stage on overflow where the incremental route would only warn.
-global_route -end_incremental -allow_congestion
-global_route -congestion_report_file $results/5_congestion.rpt -verbose
-check_placement
-
-# GATE
-# Detailed routing starts only where the global route leaves setup within a
-# few picoseconds of met.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup < -$::env(ROUTE_SETUP_FLOOR)} {
-    error "setup slack $setup ps at global route, below -$::env(ROUTE_SETUP_FLOOR) ps"
-}
+# GLOBAL ROUTE AND REPAIR
+# No repair_design at the top: on global routes it took 3,098 nets for long
+# wires and added 20,060 buffers, which overflowed the strips, while slew and
+# load had one violation each. Setup repair buffers where timing asks for it.
+global_route_and_repair $results 0
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
