@@ -11,9 +11,9 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LANE_RTL ?= $(call design_files,designs/fbc_lane.json)
 TOP_RTL ?= $(call design_files,design.json)
 
-COMMON_TCL := flow/common/libraries.tcl flow/common/procs.tcl flow/common/cells.tcl
+COMMON_TCL := flow/common/technology.tcl flow/common/libraries.tcl flow/common/procs.tcl flow/common/cells.tcl
 SCAN_FILES := flow/common/scan.tcl scripts/scan_chains.py
-REPAIR_TCL := flow/common/corners.tcl flow/common/cells.tcl flow/common/procs.tcl flow/common/layout.tcl tools/pnr_hooks.tcl
+REPAIR_TCL := flow/common/technology.tcl flow/common/corners.tcl flow/common/cells.tcl flow/common/procs.tcl flow/common/layout.tcl tools/pnr_hooks.tcl
 
 # A stage runs again only when the hash of what it reads has moved. Every
 # hash rule runs on each call, and rewrites its file only on a change.
@@ -205,9 +205,10 @@ $(TOP)/1_synth.done: $(TOP)/1_synth.hash
 	@touch $@
 
 # TOP LAYOUT
-TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib
+TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib \
+    LANE_CHAINS=$(LANE)/3_chains.txt
 TOP_SDC := constraints/fbc_top.func.sdc
-TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib
+TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib $(LANE)/3_chains.txt
 
 $(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.done $(LANE)/7_abstract.done FORCE
 	@$(call stamp,$@,$(TOP)/1_synth.v $(TOP_VIEWS) flow/top/floorplan.tcl scripts/floorplan.py $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))

@@ -8,7 +8,8 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan as plan  # noqa: E402
 
-LANE_UTILIZATION = (54.0, 58.0)   # percent, the specification's 56% at RTL freeze
+LANE_UTILIZATION = (54.0, 58.0)   # percent, placed, before the tree and hold buffers
+FREEZE_UTILIZATION = (55.0, 57.0) # percent, routed, the specification's 56% at RTL freeze
 LANE_COUNT = 6                    # NUM_LANES after the first full synthesis
 DIE_RATIO = (1.9, 2.1)            # width over height
 SLVT_LIMIT = 28.0                 # percent of the standard cells, taps aside
@@ -16,6 +17,7 @@ CHANNEL_LIMIT = 10.0              # um, widest channel between lanes
 LANE_GAP_X = plan.LANE_GAP_X      # um, between neighbours in a row
 LANE_GAP_Y = plan.LANE_GAP_Y      # um, between the rows
 TOLERANCE = 0.6                   # um, for gaps snapped to the grid
+CHAIN_BALANCE = 1.05              # longest over shortest core chain
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
                 "W": "R90", "FW": "MX90", "E": "R270", "FE": "MY90"}
 
@@ -152,7 +154,7 @@ class Report:
             self.failed += 1
 
 
-def check_utilization(report, level, design, sizes, macros):
+def check_utilization(report, level, design, sizes, macros, freeze=False):
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + plan.ROW_HEIGHT)
@@ -164,7 +166,7 @@ def check_utilization(report, level, design, sizes, macros):
     percent = 100 * used / core_area
     text = f"{percent:.1f}% of {core_area:.0f} um2 (cells, taps and {len(macros)} macros)"
     if level == "lane":
-        low, high = LANE_UTILIZATION
+        low, high = FREEZE_UTILIZATION if freeze else LANE_UTILIZATION
         report.item("utilization", low <= percent <= high, f"{text}, target {low:.0f} to {high:.0f}%")
     else:
         report.item("utilization", percent <= 100, f"{text}, lanes included")
@@ -333,7 +335,21 @@ def read_flop_table(path):
     return flops
 
 
-def check_chains(report, level, design, flops, macros):
+def read_chain_lengths(path):
+    """Flops of each lane chain, by its scan_out port, from the lane's chain file."""
+    if not os.path.isfile(path):
+        fail(f"missing lane chain file {path}")
+    lengths = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if len(fields) < 3:
+                fail(f"{path}:{number}: unreadable line")
+            lengths[fields[1]] = len(fields) - 2
+    return lengths
+
+
+def check_chains(report, level, design, flops, macros, lane_inside):
     nets = design["nets"]
     net_of = {}
     for net, terms in nets.items():
@@ -368,55 +384,79 @@ def check_chains(report, level, design, flops, macros):
                         queue.append(output)
         return terms
 
-    seen = set()
-    lengths = []
-    for chain in range(first_own, first_own + own):
-        net = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
-        end = f"scan_out[{chain}]"
-        members = []
+    def walk(net, end):
+        """Top flops from a net to the port end, through lane chains; None on a break."""
+        members, through = [], []
         while net is not None:
             terms = reach(net)
             if ("PIN", end) in terms:
-                break
+                return members, through
+            entries = [(component, pin) for component, pin in terms
+                       if component in lane_names and re.fullmatch(r"scan_in\[\d\]", pin)]
+            if len(entries) == 1:
+                lane, pin = entries[0]
+                through.append((lane, pin))
+                net = net_of.get((lane, pin.replace("scan_in", "scan_out")))
+                continue
             following = [component for component, pin in terms if pin == "SI"]
-            if len(following) != 1:
-                faults.append(f"chain {chain} breaks at net {net} with {len(following)} scan inputs")
-                members = None
-                break
+            if len(following) != 1 or entries:
+                faults.append(f"{end} breaks at net {net} with {len(following)} scan inputs")
+                return None, through
             members.append(following[0])
             net = net_of.get((following[0], "QN"))
-        if not members:
-            if members is not None:
-                faults.append(f"chain {chain} holds no flop")
+        faults.append(f"{end} is never reached")
+        return None, through
+
+    lane_names = set(lanes.values())
+    seen = set()
+    core_lengths, lengths = [], []
+    chain_count = first_own + own
+    for chain in range(chain_count):
+        end = f"scan_out[{chain}]"
+        start = design["pins"].get(f"scan_in[{chain}]", {}).get("net")
+        if start is None:
+            faults.append(f"no net on scan_in[{chain}]")
             continue
-        if net is None:
-            faults.append(f"chain {chain} never reaches {end}")
+        members, through = walk(start, end)
+        if members is None:
+            continue
+        if chain < first_own:
+            index, bit = divmod(chain, 4)
+            expected = [(lanes.get(index), f"scan_in[{bit}]")]
+            if through != expected:
+                faults.append(f"chain {chain} runs through {through or 'no lane'}, not {expected}")
+        elif through:
+            faults.append(f"own chain {chain} runs through {through}")
+        if not members and not through:
+            faults.append(f"chain {chain} holds no flop")
+            continue
         clocks = {flops.get(name, ("unknown", False))[0] for name in members}
+        if through:
+            clocks.add("clk_core")
         if len(clocks) != 1 or "unknown" in clocks:
             faults.append(f"chain {chain} mixes clocks {sorted(clocks)}")
-        if flops.get(members[-1], ("", True))[1]:
+        if members and flops.get(members[-1], ("", True))[1]:
             faults.append(f"chain {chain} ends on {members[-1]}, whose data comes straight from a port "
                           "or another clock, as at a synchronizer's first stage")
-        if level == "top" and chain == first_own + own - 1 and clocks != {"clk_fabric"}:
+        if level == "top" and chain == chain_count - 1 and clocks != {"clk_fabric"}:
             faults.append(f"chain {chain} is not the fabric chain")
         seen.update(members)
-        lengths.append(len(members))
+        inside = sum(lane_inside.get(pin.replace("scan_in", "scan_out"), 0) for _, pin in through)
+        lengths.append(len(members) + inside)
+        if clocks == {"clk_core"}:
+            core_lengths.append(len(members) + inside)
 
-    for index, lane in lanes.items():
-        for bit in range(4):
-            chain = 4 * index + bit
-            if f"scan_in[{chain}]" not in design["pins"]:
-                faults.append(f"no port scan_in[{chain}] for {lane}")
-                continue
-            if (lane, f"scan_in[{bit}]") not in reach(design["pins"][f"scan_in[{chain}]"]["net"]):
-                faults.append(f"scan_in[{chain}] does not reach {lane}")
-            if ("PIN", f"scan_out[{chain}]") not in reach(net_of.get((lane, f"scan_out[{bit}]"))):
-                faults.append(f"{lane} does not drive scan_out[{chain}]")
+    # BALANCE
+    # Chains of one clock shift together, so the longest sets the test time.
+    if core_lengths and max(core_lengths) > CHAIN_BALANCE * min(core_lengths):
+        faults.append(f"core chains of {min(core_lengths)} to {max(core_lengths)} flops are not balanced")
     missing = [name for name in scan if name not in seen]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
-    text = (f"{own} own chains of {min(lengths)} to {max(lengths)} flops"
-            if lengths else "no chains") + (f", {4 * len(lanes)} lane chains" if lanes else "")
+    text = (f"{len(lengths)} chains, core chains of {min(core_lengths)} to {max(core_lengths)} flops"
+            if core_lengths else "no chains")
+    if lanes:
+        text += f", lanes' own flops included, fabric chain of {lengths[-1]}"
     report.item("chains", not faults, "; ".join(faults[:4]) or text)
 
 
@@ -456,6 +496,8 @@ def main():
     parser.add_argument("level", choices=["lane", "top"])
     parser.add_argument("results", help="the level's build folder")
     parser.add_argument("--def", dest="def_path", help="placed DEF, by default 3_place.def there")
+    parser.add_argument("--freeze", action="store_true",
+                        help="the DEF is the routed lane at RTL freeze, with its tree and hold buffers")
     args = parser.parse_args()
 
     name = "fbc_lane" if args.level == "lane" else "fbc_top"
@@ -478,14 +520,18 @@ def main():
 
         report = Report()
         check_outline(report, args.level, design, sizes)
-        check_utilization(report, args.level, design, sizes, macros)
+        check_utilization(report, args.level, design, sizes, macros, args.freeze)
         check_thresholds(report, design)
         check_keepouts(report, design, sizes, macros)
         check_pins(report, args.level, design)
         check_macros(report, args.level, design, macros)
         if args.level == "top":
             check_channels(report, design, macros)
-        check_chains(report, args.level, design, flops, macros)
+        lane_inside = {}
+        if args.level == "top":
+            lane_inside = read_chain_lengths(os.path.join(os.path.dirname(os.path.normpath(args.results)),
+                                                          "fbc_lane", "3_chains.txt"))
+        check_chains(report, args.level, design, flops, macros, lane_inside)
         check_layers(report, args.level, design, limits)
     except Failure as error:
         print(f"FAIL  {name}: {error}")

@@ -64,6 +64,60 @@ def end_on_plain_flop(chain, label):
     sys.exit(f"scan_chains.py: chain {label} holds only synchronizer first stages")
 
 
+def read_lane_chains(options, script):
+    """Lane chains that the top extends: lane scan_out pin, top scan_out port,
+    pin centre and the flops that the chain already holds inside the lane."""
+    chains = []
+    for pin, port, x, y, length in options:
+        try:
+            chains.append((pin, port, float(x), float(y), int(length)))
+        except ValueError:
+            sys.exit(f"{script}: unreadable lane chain {pin} {port} {x} {y} {length}")
+    return chains
+
+
+def lane_segments(flops, lane_chains, own_count):
+    """Top flops that extend each lane chain, so that the lane chains and the
+    top's own chains of the clock come out near equal in length. Each segment
+    takes the free flops nearest to its lane pin and runs from there in
+    nearest-neighbour order. Returns the segments and the flops left over."""
+    total = len(flops) + sum(chain[4] for chain in lane_chains)
+    target = total / (len(lane_chains) + own_count)
+    free = {flop[0]: flop for flop in flops}
+    segments = []
+    for pin, port, x, y, length in lane_chains:
+        want = max(0, round(target - length))
+        nearest = sorted(free.values(), key=lambda flop: (abs(flop[1] - x) + abs(flop[2] - y), flop[0]))[:want]
+        for flop in nearest:
+            del free[flop[0]]
+        segment, here = [], (x, y)
+        remaining = {flop[0]: flop for flop in nearest}
+        while remaining:
+            step = min(remaining.values(), key=lambda flop: (abs(flop[1] - here[0]) + abs(flop[2] - here[1]), flop[0]))
+            segment.append(step)
+            del remaining[step[0]]
+            here = (step[1], step[2])
+        segments.append(segment)
+    left = [flop for flop in flops if flop[0] in free]
+    return segments, left
+
+
+def chain_summary(lines, lane_chains):
+    """Lengths of the own chains and of the lane chains, lane flops included."""
+    inside = {chain[0]: chain[4] for chain in lane_chains}
+    own, lanes = [], []
+    for line in lines:
+        fields = line.split()
+        if fields[0] in inside:
+            lanes.append(len(fields) - 2 + inside[fields[0]])
+        else:
+            own.append(len(fields) - 2)
+    text = f"{len(own)} own chains of {min(own)} to {max(own)} flops"
+    if lanes:
+        text += f", {len(lanes)} lane chains of {min(lanes)} to {max(lanes)} flops with the lanes' own"
+    return text
+
+
 def group_by_clock(flops, chain_ports, script):
     """Flops and chain ports of each clock; every clock with flops needs a chain."""
     by_clock = defaultdict(list)
@@ -87,26 +141,37 @@ def main():
     parser.add_argument("--style", choices=["columns", "ring"], required=True)
     parser.add_argument("--pins", choices=["north", "south"], required=True)
     parser.add_argument("--centre", nargs=2, type=float, default=(0.0, 0.0))
+    parser.add_argument("--lane-chain", nargs=5, action="append", default=[],
+                        metavar=("LANE_PIN", "SCAN_OUT", "X", "Y", "LENGTH"),
+                        help="a lane chain of the first clock given, extended by top flops")
     args = parser.parse_args()
 
     by_clock, ports = group_by_clock(read_flops(args.flops), args.chain, "scan_chains.py")
+    lane_chains = read_lane_chains(args.lane_chain, "scan_chains.py")
+    lane_clock = args.chain[0][0]
     lines = []
     for clock in sorted(ports):
         count = len(ports[clock])
-        if len(by_clock[clock]) < count:
-            sys.exit(f"scan_chains.py: {len(by_clock[clock])} flops of {clock} for {count} chains")
+        flops = by_clock[clock]
+        if clock == lane_clock and lane_chains:
+            segments, flops = lane_segments(flops, lane_chains, count)
+            for (pin, port, _, _, _), segment in zip(lane_chains, segments):
+                if segment:
+                    segment = end_on_plain_flop(segment, port)
+                lines.append(" ".join([pin, port] + [flop[0] for flop in segment]))
+        if len(flops) < count:
+            sys.exit(f"scan_chains.py: {len(flops)} flops of {clock} for {count} chains")
         if args.style == "columns":
-            chains = columns(by_clock[clock], count, args.pins == "north")
+            chains = columns(flops, count, args.pins == "north")
         else:
-            chains = ring(by_clock[clock], count, args.centre)
+            chains = ring(flops, count, args.centre)
         for (scan_in, scan_out), chain in zip(ports[clock], chains):
             chain = end_on_plain_flop(chain, scan_out)
             lines.append(" ".join([scan_in, scan_out] + [flop[0] for flop in chain]))
 
     with open(args.order, "w") as order:
         order.write("\n".join(lines) + "\n")
-    sizes = [len(line.split()) - 2 for line in lines]
-    print(f"scan_chains.py: {len(lines)} chains of {min(sizes)} to {max(sizes)} flops")
+    print("scan_chains.py: " + chain_summary(lines, lane_chains))
 
 
 if __name__ == "__main__":

@@ -4,7 +4,7 @@ import math
 import sys
 from collections import defaultdict
 
-from scan_chains import end_on_plain_flop, group_by_clock, read_flops
+from scan_chains import chain_summary, end_on_plain_flop, group_by_clock, read_flops, read_lane_chains
 
 
 def read_leaves(path):
@@ -49,6 +49,48 @@ def ring_of_leaves(flops, leaves, count, centre):
     return chains
 
 
+def lane_leaf_segments(flops, leaves, lane_chains, own_count):
+    """Whole clock leaves that extend each lane chain, nearest to its lane pin
+    first, until the chain reaches its share of the clock's flops. Returns the
+    segments and the flops left over."""
+    total = len(flops) + sum(chain[4] for chain in lane_chains)
+    target = total / (len(lane_chains) + own_count)
+    groups = defaultdict(list)
+    for flop in flops:
+        if flop[0] not in leaves:
+            sys.exit(f"scan_leaves.py: no clock leaf for {flop[0]}")
+        groups[leaves[flop[0]]].append(flop)
+    centres = {leaf: (sum(flop[1] for flop in members) / len(members),
+                      sum(flop[2] for flop in members) / len(members))
+               for leaf, members in groups.items()}
+
+    def distance(point, other):
+        return abs(point[0] - other[0]) + abs(point[1] - other[1])
+
+    segments = []
+    for pin, port, x, y, length in lane_chains:
+        want = target - length
+        chosen, count = [], 0
+        for leaf in sorted(groups, key=lambda leaf: (distance(centres[leaf], (x, y)), leaf)):
+            if count >= want - len(groups[leaf]) / 2:
+                break
+            chosen.append(leaf)
+            count += len(groups[leaf])
+        segment, here = [], (x, y)
+        while chosen:
+            leaf = min(chosen, key=lambda leaf: (distance(centres[leaf], here), leaf))
+            chosen.remove(leaf)
+            members = groups.pop(leaf)
+            while members:
+                step = min(members, key=lambda flop: (distance((flop[1], flop[2]), here), flop[0]))
+                members.remove(step)
+                segment.append(step)
+                here = (step[1], step[2])
+        segments.append(segment)
+    left = [flop for members in groups.values() for flop in members]
+    return segments, left
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("flops", help="table of name, x, y, clock and first-stage flag")
@@ -57,14 +99,26 @@ def main():
     parser.add_argument("--chain", nargs=3, action="append", required=True,
                         metavar=("CLOCK", "SCAN_IN", "SCAN_OUT"))
     parser.add_argument("--centre", nargs=2, type=float, required=True)
+    parser.add_argument("--lane-chain", nargs=5, action="append", default=[],
+                        metavar=("LANE_PIN", "SCAN_OUT", "X", "Y", "LENGTH"),
+                        help="a lane chain of the first clock given, extended by top flops")
     args = parser.parse_args()
 
     by_clock, ports = group_by_clock(read_flops(args.flops), args.chain, "scan_leaves.py")
     leaves = read_leaves(args.leaves)
+    lane_chains = read_lane_chains(args.lane_chain, "scan_leaves.py")
+    lane_clock = args.chain[0][0]
 
     lines = []
     for clock in sorted(ports):
-        chains = ring_of_leaves(by_clock[clock], leaves, len(ports[clock]), args.centre)
+        flops = by_clock[clock]
+        if clock == lane_clock and lane_chains:
+            segments, flops = lane_leaf_segments(flops, leaves, lane_chains, len(ports[clock]))
+            for (pin, port, _, _, _), segment in zip(lane_chains, segments):
+                if segment:
+                    segment = end_on_plain_flop(segment, port)
+                lines.append(" ".join([pin, port] + [flop[0] for flop in segment]))
+        chains = ring_of_leaves(flops, leaves, len(ports[clock]), args.centre)
         for (scan_in, scan_out), chain in zip(ports[clock], chains):
             if not chain:
                 sys.exit(f"scan_leaves.py: chain {scan_out} is empty")
@@ -73,8 +127,7 @@ def main():
 
     with open(args.order, "w") as order:
         order.write("\n".join(lines) + "\n")
-    sizes = [len(line.split()) - 2 for line in lines]
-    print(f"scan_leaves.py: {len(lines)} chains of {min(sizes)} to {max(sizes)} flops")
+    print("scan_leaves.py: " + chain_summary(lines, lane_chains))
 
 
 if __name__ == "__main__":

@@ -101,7 +101,8 @@ proc net_source {net} {
 
 # STITCHING
 # Each line of the order file holds scan_in, scan_out and the flops in shift
-# order. A chain inverts at every flop, since SDFH has only QN. The scan_out
+# order. In place of a scan_in port a line may start at a lane's scan_out
+# pin, which then drives its first flop. A chain inverts at every flop, since SDFH has only QN. The scan_out
 # port joins the net of the last flop, and the tie-off that the RTL left on
 # the port goes.
 proc stitch_scan_chains {order_path} {
@@ -115,7 +116,11 @@ proc stitch_scan_chains {order_path} {
     set chains 0
     while {[gets $file line] >= 0} {
         set flops [lassign [regexp -all -inline {\S+} $line] scan_in scan_out]
-        set source [[$block findBTerm $scan_in] getNet]
+        if {[regexp {^(.+)/([^/]+)$} $scan_in -> inst_name term_name]} {
+            set source [[[$block findInst $inst_name] findITerm $term_name] getNet]
+        } else {
+            set source [[$block findBTerm $scan_in] getNet]
+        }
         foreach name $flops {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} {
@@ -182,20 +187,47 @@ proc lane_chain_options {} {
     return $options
 }
 
-# The chain options of scan_chains.py for the top's own registers.
+# The chain options of scan_chains.py for the top's own registers. Chains
+# 4N to 4N+4 take the core registers of the top and chain 4N+5 its fabric
+# registers, where N is the number of lanes. Each lane chain is extended by
+# top registers near its lane's pin, so that all core chains come out near
+# equal in length. The lane's chain file gives the flops inside the lane.
 proc top_chain_options {} {
-    set lanes 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    set inside {}
+    set file [open $::env(LANE_CHAINS)]
+    while {[gets $file line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields]} {
+            dict set inside [lindex $fields 1] [expr {[llength $fields] - 2}]
+        }
+    }
+    close $file
+    set lanes {}
+    foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq "fbc_lane"} {
-            incr lanes
+            regexp {u_lane_(\d+)$} [$inst getName] -> index
+            dict set lanes $index $inst
         }
     }
     set options {}
-    for {set chain [expr {4 * $lanes}]} {$chain < 4 * $lanes + 5} {incr chain} {
+    set count [dict size $lanes]
+    for {set chain [expr {4 * $count}]} {$chain < 4 * $count + 5} {incr chain} {
         lappend options --chain clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
     lappend options --chain clk_fabric "scan_in\[$chain\]" "scan_out\[$chain\]"
-    set core [[ord::get_db_block] getCoreArea]
+    foreach index [lsort -integer [dict keys $lanes]] {
+        set inst [dict get $lanes $index]
+        foreach bit {0 1 2 3} {
+            set term [$inst findITerm "scan_out\[$bit\]"]
+            set box [$term getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend options --lane-chain "[$inst getName]/scan_out\[$bit\]" \
+                "scan_out\[[expr {4 * $index + $bit}]\]" $x $y [dict get $inside "scan_out\[$bit\]"]
+        }
+    }
+    set core [$block getCoreArea]
     lappend options --centre [ord::dbu_to_microns [expr {([$core xMin] + [$core xMax]) / 2}]] \
         [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
     return $options

@@ -44,7 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $leaves
 exec python3 scripts/scan_leaves.py $results/4_flops.tsv $results/4_leaves.tsv $results/4_chains.txt \
-    {*}[lrange [top_chain_options] 0 end-3] --centre {*}[lrange [top_chain_options] end-1 end]
+    {*}[top_chain_options]
 stitch_scan_chains $results/4_chains.txt
 
 # PORT BUDGETS

@@ -12,9 +12,7 @@ read_constraints constraints/fbc_top.func.sdc
 insert_scan_flops scan_en
 
 # FIRST STITCH
-# Chains 4N to 4N+4 take the core registers of the top and chain 4N+5 its
-# fabric registers, where N is the number of lanes. The chains follow
-# netlist order until placement gives the flops a place.
+# The chains follow netlist order until placement gives the flops a place.
 write_scan_table $results/2_2_flops.tsv
 exec python3 scripts/scan_chains.py $results/2_2_flops.tsv $results/2_2_chains.txt \
     {*}[top_chain_options] --style ring --pins south
