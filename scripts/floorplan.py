@@ -13,12 +13,13 @@ LANE_X_GRID = 0.432        # common multiple of the site and the M5 pitch
 LANE_Y_GRID = 2.16         # common multiple of the row and the M4 pitch
 
 # LANE OUTLINE
-# Cells, taps and SRAMs of the placed lane (6,932 um2) fill 56% of a core of
-# 12,380 um2. Three columns of lanes make the die 3w + 40.6 um wide and two
-# rows 2h + 40.2 um tall. A height of 43 grid steps and the width that then
-# gives that core make the die 2.02 times as wide as tall.
-LANE_WIDTH = 138.672
-LANE_HEIGHT = 92.88
+# Fixed at RTL freeze from the routed lane of run trial-3: its cells, taps,
+# tree and hold buffers and its three SRAMs take 7,121 um2, which is 56.0% of
+# a core of 12,719 um2. Three columns of lanes make the die 3w + 51.0 um wide
+# and two rows 2h + 40.2 um tall. A height of 44 grid steps and the width that
+# then gives that core make the die 2.03 times as wide as tall.
+LANE_WIDTH = 139.104
+LANE_HEIGHT = 95.04
 CORE_MARGIN = 1.08         # four rows, twenty sites
 MACRO_KEEPOUT = 1.08
 MACRO_GAP = 0.54           # between the two stacked tile RAMs
