@@ -130,9 +130,22 @@ $(LANE)/5_route.done: $(LANE)/5_route.hash
 	@grep -h "^worst slack\|^tns\|^route:" $(LANE)/5_route.log
 	@touch $@
 
+# LANE ECO
+# Setup and hold on the routed lane, extracted, are repaired in place when
+# either misses; otherwise the stage passes the routed lane on.
+ECO_HOLD_FLOOR ?= 0
+
+$(LANE)/5_eco.hash: $(LANE)/5_route.done FORCE
+	@$(call stamp,$@,$(LANE)/5_route.def flow/common/eco.tcl $(REPAIR_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_HOLD_MARGIN) $(ECO_HOLD_FLOOR))
+
+$(LANE)/5_eco.done: $(LANE)/5_eco.hash
+	$(call logged,$(LANE)/5_eco.log,env $(LANE_REPAIR_ENV) SDC_FILE=$(LANE_SDC) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) $(PNR) flow/common/eco.tcl)
+	@grep -h "^worst slack\|^tns\|^eco:" $(LANE)/5_eco.log
+	@touch $@
+
 # LANE FINAL
-$(LANE)/6_final.hash: $(LANE)/5_route.done FORCE
-	@$(call stamp,$@,$(LANE)/5_route.def flow/common/final.tcl $(REPAIR_TCL) $(LANE_SDC) scripts/stream_gds.py,$(PNR_VERSION))
+$(LANE)/6_final.hash: $(LANE)/5_eco.done FORCE
+	@$(call stamp,$@,$(LANE)/5_eco.def flow/common/final.tcl $(REPAIR_TCL) $(LANE_SDC) scripts/stream_gds.py,$(PNR_VERSION))
 
 $(LANE)/6_final.done: $(LANE)/6_final.hash
 	$(call logged,$(LANE)/6_final.log,env $(LANE_ENV) SDC_FILE=$(LANE_SDC) $(PNR) flow/common/final.tcl)
@@ -262,10 +275,19 @@ $(TOP)/5_route.done: $(TOP)/5_route.hash
 	@grep -h "^worst slack\|^tns\|^route:" $(TOP)/5_route.log
 	@touch $@
 
+# TOP ECO
+$(TOP)/5_eco.hash: $(TOP)/5_route.done FORCE
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(PNR_VERSION) $(TOP_HOLD_MARGIN) $(ECO_HOLD_FLOOR))
+
+$(TOP)/5_eco.done: $(TOP)/5_eco.hash
+	$(call logged,$(TOP)/5_eco.log,env $(TOP_REPAIR_ENV) SDC_FILE=$(TOP_SDC) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) $(PNR) flow/common/eco.tcl)
+	@grep -h "^worst slack\|^tns\|^eco:" $(TOP)/5_eco.log
+	@touch $@
+
 # TOP FINAL
 # The lane's GDS goes in as the child cell of every lane instance.
-$(TOP)/6_final.hash: $(TOP)/5_route.done $(LANE)/6_final.done FORCE
-	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) $(LANE)/6_final.gds flow/common/final.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION))
+$(TOP)/6_final.hash: $(TOP)/5_eco.done $(LANE)/6_final.done FORCE
+	@$(call stamp,$@,$(TOP)/5_eco.def $(TOP_VIEWS) $(LANE)/6_final.gds flow/common/final.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION))
 
 $(TOP)/6_final.done: $(TOP)/6_final.hash
 	$(call logged,$(TOP)/6_final.log,env $(TOP_ENV) SDC_FILE=$(TOP_SDC) $(PNR) flow/common/final.tcl)

@@ -4,7 +4,7 @@ source flow/common/layout.tcl
 set results $::env(RESULTS_DIR)
 
 # DESIGN
-read_def $results/5_route.def
+read_def $results/5_eco.def
 
 # FILL
 # The placer keeps the implants apart, so each threshold gets its own fill.

@@ -280,3 +280,49 @@ proc global_route_and_repair {results repair_design} {
         error "setup slack $setup ps at global route, below -$::env(ROUTE_SETUP_FLOOR) ps"
     }
 }
+
+# ECO
+# The master, place and signal nets of every cell, to find what a repair
+# changed.
+proc eco_cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        set nets {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+            [$inst getOrient] [lsort $nets]]
+    }
+    return $states
+}
+
+# Nets with a wire whose pins a repair added, removed, resized or moved.
+proc eco_touched_nets {block before} {
+    set after [eco_cell_states $block]
+    set names {}
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            lappend names {*}[lindex $state 3]
+            if {[dict exists $before $name]} {
+                lappend names {*}[lindex [dict get $before $name] 3]
+            }
+        }
+    }
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            lappend names {*}[lindex $state 3]
+        }
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}

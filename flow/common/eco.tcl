@@ -1,0 +1,64 @@
+source flow/common/corners.tcl
+source flow/common/procs.tcl
+source flow/common/layout.tcl
+set results $::env(RESULTS_DIR)
+
+# DESIGN
+read_db $results/5_route.odb
+set scan_free 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# PARASITICS
+# The routed wires are extracted as the final stage extracts them, and each
+# corner reads them on its own.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_eco_before.spef
+read_spef -corner slow $results/5_eco_before.spef
+read_spef -corner fast $results/5_eco_before.spef
+report_worst_slack -max -digits 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/5_eco_paths_before.txt
+
+if {$setup >= 0 && $hold >= $::env(ECO_HOLD_FLOOR)} {
+    puts "eco: setup $setup ps and hold $hold ps, nothing to repair"
+} else {
+    # REPAIR
+    # Cells that the repair adds, resizes or moves lose their wires, and the
+    # router connects them again within the routed design.
+    set block [ord::get_db_block]
+    set before [eco_cell_states $block]
+    global_route -start_incremental
+    repair_timing -setup -skip_cell_moves
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    set touched [eco_touched_nets $block $before]
+    foreach net $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
+
+    # TIMING AFTER
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/5_eco_after.spef
+    read_spef -corner slow $results/5_eco_after.spef
+    read_spef -corner fast $results/5_eco_after.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/5_eco_paths.txt
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
+check_router_markers $results/5_eco_check.rpt eco
