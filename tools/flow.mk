@@ -5,7 +5,7 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 SYNTHESIZE = gatesyn tools/synth.tcl
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+export PNR = laypnr -threads $(THREADS) -no_splash -exit
 EQUIVALENCE = python3 tools/equivalence.py --threads $(THREADS)
 export SIMULATE := python3 tools/simulate.py
 
