@@ -28,7 +28,8 @@ endef
 
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
-    early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow
+    early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck credit-round-trip
 
 all: place-top
 
@@ -330,6 +331,35 @@ signoff-top: $(TOP)/6_final.done signoff-lane
 
 signoff: signoff-top
 	bash tests/run_checks.sh
+
+# OWN CHECKS
+# What the sign-off command does not judge: the two levels' IR drops added
+# per rail, the context loop on the routed lane, and flat timing of the top
+# with its lanes, each corner and mode in a session of its own beside each
+# level alone.
+FLAT_OUT := $(BUILD)/flat_timing
+
+check-ir-sum:
+	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/fbc_lane $(SIGNOFF_OUT)/fbc_top
+
+check-context-loop: $(LANE)/6_final.done
+	env $(LANE_ENV) python3 scripts/check_context_loop.py run $(LANE)
+
+flat-timing: private THREADS := 4
+flat-timing: $(LANE)/6_final.done $(TOP)/6_final.done $(LANE)/7_abstract.done
+	python3 scripts/flat_timing.py --top-netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
+	    --top-spef $(TOP)/6_final.spef --lane-spef $(LANE)/6_final.spef --lane-views $(LANE_VIEWS) --out $(FLAT_OUT)
+
+# Four-state reset of both levels, and the credit round trip of every lane
+# under the top testbench's traffic.
+reset-xcheck:
+	python3 scripts/sim_checks.py --check reset --work $(BUILD)/sim_checks
+
+credit-round-trip:
+	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
+
+check-floorplan-freeze: $(LANE)/5_route.done
+	python3 scripts/check_floorplan.py lane $(LANE) --def $(LANE)/5_route.def --freeze
 
 # PICTURES
 # The viewer leaves out cells that are under a pixel, so each level is drawn

@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PASSED, FAILED, NOT_RUN = 0, 1, 2
+RUN_TIMEOUT = 300                     # seconds a simulation
+LANES = 6
+NOTES_SHOWN = 12
+CELL_MODELS = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"   # the clock gate cell
+
+# MUTANTS
+# Each one edits a copy of one RTL file, and each edit must match exactly once.
+CREDIT_DELAY_DECLARATION = """  logic [NUM_LANES-1:0] credit_capture;
+  logic [1:0][NUM_LANES-1:0] credit_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_late <= '0;
+    end else begin
+      credit_late <= {credit_late[0], lane_in_credit};
+    end
+  end
+"""
+
+MUTANTS = {
+    "lane_reset": {
+        "file": "rtl/lane/fbc_lane_receive.sv",
+        "edits": [("      fifo_count <= '0;\n", "")],
+        "breaks": "lane-reset",
+        "what": "the lane's input FIFO count has no reset",
+    },
+    "top_reset": {
+        "file": "rtl/top/fbc_skid.sv",
+        "edits": [("      spare_valid <= 1'b0;\n", "")],
+        "breaks": "top-reset",
+        "what": "the skid registers' spare valid has no reset",
+    },
+    "credit_delay": {
+        "file": "rtl/top/fbc_distributor.sv",
+        "edits": [("  logic [NUM_LANES-1:0] credit_capture;\n", CREDIT_DELAY_DECLARATION),
+                  ("credit_capture <= lane_in_credit;", "credit_capture <= credit_late[1];")],
+        "breaks": "credit",
+        "what": "two more register stages in front of the credit capture register",
+    },
+}
+
+CHECKS = ("lane-reset", "top-reset", "credit")
+GROUPS = {"reset": ("lane-reset", "top-reset"), "all": CHECKS}
+
+
+class NotRun(Exception):
+    pass
+
+
+# SOURCES
+
+def read_json(path):
+    try:
+        return json.loads((ROOT / path).read_text())
+    except (OSError, ValueError) as error:
+        raise NotRun(f"cannot read {path}: {error}")
+
+
+def macro_models(config):
+    try:
+        data = tomllib.loads((ROOT / config).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise NotRun(f"cannot read {config}: {error}")
+    models = []
+    for macro in data.get("macro", []):
+        models += macro.get("model", [])
+    return models
+
+
+def cell_models():
+    platform = os.environ.get("PLATFORM_DIR")
+    if not platform:
+        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+        platform = os.path.join(flow_home, "platforms", "asap7")
+    path = Path(platform) / CELL_MODELS
+    if not path.is_file():
+        raise NotRun(f"missing cell models {path}")
+    return str(path)
+
+
+def make_mutant(name, files, work):
+    mutant = MUTANTS[name]
+    text = (ROOT / mutant["file"]).read_text()
+    for old, new in mutant["edits"]:
+        if text.count(old) != 1:
+            raise NotRun(f"mutant {name}: {old.strip()!r} found {text.count(old)} times in {mutant['file']}")
+        text = text.replace(old, new)
+    copy = work / "mutants" / name / mutant["file"]
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text)
+    return [str(copy) if path == mutant["file"] else path for path in files]
+
+
+def write_filelist(path, rtl, bench):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(rtl + bench) + "\n")
+    return path
+
+
+# RUNS
+
+def simulate(command, top, filelist, plusargs, log, threads):
+    arguments = command + ["--top", top, "--filelist", str(filelist), "--threads", str(threads),
+                           "--timeout", str(RUN_TIMEOUT), "--log", str(log)]
+    for word in plusargs:
+        arguments += ["--plusarg", word.lstrip("+")]
+    start = time.monotonic()
+    try:
+        result = subprocess.run(arguments, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=RUN_TIMEOUT + 60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise NotRun(f"simulation did not finish: {error}")
+    output = result.stdout
+    log.write_text(output)
+    return result.returncode, output, time.monotonic() - start
+
+
+def judge(code, output, pass_marks, fail_pattern):
+    failures = [line for line in output.splitlines() if re.search(fail_pattern, line)]
+    if failures:
+        return FAILED, failures
+    if all(mark in output for mark in pass_marks):
+        if code == 0:
+            return PASSED, []
+        return FAILED, [f"the simulation exited {code} although the checks passed"]
+    tail = output.strip().splitlines()[-5:]
+    return NOT_RUN, [f"no verdict, exit {code}"] + tail
+
+
+def run_reset(name, command, rtl, work, threads):
+    top = "fbc_lane_reset_tb" if name == "lane-reset" else "fbc_reset_tb"
+    bench = f"tb/{top}.sv"
+    filelist = write_filelist(work / f"{name}.f", rtl, [bench])
+    code, output, seconds = simulate(command, top, filelist, [], work / f"{name}.log", threads)
+    verdict, notes = judge(code, output, ["RESET XCHECK PASS"], r"^(UNKNOWN |RESET XCHECK FAIL)")
+    summary = [line for line in output.splitlines() if line.startswith(("pass ", "checked ", "not checked"))]
+    return [(name, "", verdict, seconds, notes, summary)]
+
+
+LANE_LINE = re.compile(r"^credit round trip lane (\d+): (\d+) measured, min (\d+), max (\d+) clocks")
+
+
+def run_credit(command, rtl, work, threads):
+    bench = read_json("design.json")["bench"]
+    filelist = write_filelist(work / "credit.f", rtl, bench["files"] + ["tb/fbc_credit_monitor.sv"])
+    results = []
+    lanes = {}
+    for index, run in enumerate(bench["plusargs"]):
+        plusargs = run.split()
+        code, output, seconds = simulate(command, bench["top"], filelist, plusargs, work / f"credit_{index}.log",
+                                         threads)
+        verdict, notes = judge(code, output, ["BENCH PASS", "CREDIT ROUND TRIP PASS"],
+                               r"^(BENCH FAIL|CREDIT ROUND TRIP (FAIL|lane)|CREDIT FAULT)")
+        found = [LANE_LINE.match(line) for line in output.splitlines()]
+        found = [match for match in found if match]
+        if verdict == PASSED and sorted(int(match[1]) for match in found) != list(range(LANES)):
+            verdict, notes = NOT_RUN, [f"expected a round trip line for each of {LANES} lanes, read {len(found)}"]
+        for match in found:
+            lane, count, low, high = (int(value) for value in match.groups())
+            total = lanes.setdefault(lane, [0, None, 0])
+            total[0] += count
+            if count:
+                total[1] = low if total[1] is None else min(total[1], low)
+                total[2] = max(total[2], high)
+        summary = [line for line in output.splitlines() if line.startswith("credit round trip lane")]
+        results.append(("credit", run, verdict, seconds, notes, summary))
+    return results, lanes
+
+
+# MAIN
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Four-state reset checks of the lane and the top, and the credit round trip of every lane in the "
+                    "top testbench's runs. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check could not run.",
+        epilog="mutants: " + "; ".join(f"{name}, {mutant['what']} (fails {mutant['breaks']})"
+                                        for name, mutant in MUTANTS.items()))
+    parser.add_argument("--check", action="append", choices=sorted(CHECKS + tuple(GROUPS)),
+                        help="check or group to run, repeatable (default: all)")
+    parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this fault")
+    parser.add_argument("--work", default="build/sim_checks", help="folder for file lists, copies and logs")
+    parser.add_argument("--threads", type=int, default=2)
+    args = parser.parse_args()
+
+    checks = []
+    for name in args.check or ["all"]:
+        for check in GROUPS.get(name, (name,)):
+            if check not in checks:
+                checks.append(check)
+
+    command = shlex.split(os.environ.get("SIMULATE", ""))
+    if not command:
+        print("sim_checks: SIMULATE is not set; run through make, which takes it from the tool settings")
+        return NOT_RUN
+
+    work = Path(args.work)
+    if not work.is_absolute():
+        work = ROOT / work
+    work = work / (args.mutant or "rtl")
+    work.mkdir(parents=True, exist_ok=True)
+    if args.mutant:
+        print(f"mutant {args.mutant}: {MUTANTS[args.mutant]['what']}")
+
+    results = []
+    lanes = {}
+    try:
+        models = macro_models("signoff/fbc_top.toml") + [cell_models()]
+        top_rtl = read_json("design.json")["files"]
+        lane_rtl = read_json("designs/fbc_lane.json")["files"]
+        if args.mutant:
+            if MUTANTS[args.mutant]["file"] not in top_rtl + lane_rtl:
+                raise NotRun(f"mutant {args.mutant}: {MUTANTS[args.mutant]['file']} is in neither design's files")
+            if MUTANTS[args.mutant]["file"] in top_rtl:
+                top_rtl = make_mutant(args.mutant, top_rtl, work)
+            if MUTANTS[args.mutant]["file"] in lane_rtl:
+                lane_rtl = make_mutant(args.mutant, lane_rtl, work)
+        for check in checks:
+            if check == "credit":
+                credit_results, lanes = run_credit(command, top_rtl + models, work, args.threads)
+                results += credit_results
+            else:
+                rtl = lane_rtl if check == "lane-reset" else top_rtl
+                results += run_reset(check, command, rtl + models, work, args.threads)
+    except NotRun as error:
+        print(f"sim_checks: {error}")
+        return NOT_RUN
+
+    # REPORT
+    words = {PASSED: "PASS", FAILED: "FAIL", NOT_RUN: "NOT RUN"}
+    for name, run, verdict, seconds, notes, summary in results:
+        print(f"{words[verdict]:8s}{name:12s}{run:36s}{seconds:6.1f} s")
+        lines = summary if name != "credit" or verdict != PASSED else []
+        if len(notes) > NOTES_SHOWN:
+            notes = notes[:NOTES_SHOWN] + [f"... {len(notes) - NOTES_SHOWN} more in the log"]
+        for line in lines + notes:
+            print(f"        {line}")
+    if lanes:
+        print("lane  measured  min  max  (clocks, all credit runs)")
+        for lane in sorted(lanes):
+            count, low, high = lanes[lane]
+            print(f"{lane:4d}  {count:8d}  {low if low is not None else '-':>3}  {high if count else '-':>3}")
+
+    verdicts = [result[2] for result in results]
+    print(f"sim_checks: {verdicts.count(PASSED)} passed, {verdicts.count(FAILED)} failed, "
+          f"{verdicts.count(NOT_RUN)} not run, in {work}")
+    if FAILED in verdicts:
+        return FAILED
+    if NOT_RUN in verdicts or not verdicts:
+        return NOT_RUN
+    return PASSED
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,81 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import sim_checks  # noqa: E402
+
+# The make include sets the same command for make's own targets.
+DEFAULT_SIMULATE = "python3 tools/simulate.py"
+
+
+def run_checks(work, *arguments, simulate=None):
+    environment = dict(os.environ)
+    environment["SIMULATE"] = os.environ.get("SIMULATE", DEFAULT_SIMULATE) if simulate is None else simulate
+    if not environment["SIMULATE"]:
+        del environment["SIMULATE"]
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "sim_checks.py"), "--work", str(work), *arguments],
+                          cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                          timeout=900)
+
+
+# CHECKS THAT CANNOT RUN
+
+def test_missing_command(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-reset", simulate="")
+    assert result.returncode == 2, result.stdout
+
+
+def test_simulation_without_verdict(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-reset", simulate=f"{sys.executable} -c pass")
+    assert result.returncode == 2, result.stdout
+    assert "no verdict" in result.stdout
+
+
+def test_unknown_mutant(tmp_path):
+    result = run_checks(tmp_path, "--mutant", "no_such_fault")
+    assert result.returncode == 2, result.stdout
+
+
+def test_stale_mutant_edit(tmp_path, monkeypatch):
+    stale = dict(sim_checks.MUTANTS["top_reset"], edits=[("text that is not in the file", "")])
+    monkeypatch.setitem(sim_checks.MUTANTS, "top_reset", stale)
+    with pytest.raises(sim_checks.NotRun):
+        sim_checks.make_mutant("top_reset", ["rtl/top/fbc_skid.sv"], tmp_path)
+
+
+# RESET
+
+def test_lane_reset_passes(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-reset")
+    assert result.returncode == 0, result.stdout
+
+
+def test_lane_reset_finds_unreset_fifo_count(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-reset", "--mutant", "lane_reset")
+    assert result.returncode == 1, result.stdout
+    assert "UNKNOWN in_credit" in result.stdout
+
+
+def test_top_reset_finds_unreset_skid(tmp_path):
+    result = run_checks(tmp_path, "--check", "top-reset", "--mutant", "top_reset")
+    assert result.returncode == 1, result.stdout
+    assert "UNKNOWN pix_ready" in result.stdout
+    assert "UNKNOWN axi_awvalid" in result.stdout
+
+
+# CREDIT ROUND TRIP
+
+def test_credit_round_trip_passes(tmp_path):
+    result = run_checks(tmp_path, "--check", "credit")
+    assert result.returncode == 0, result.stdout
+
+
+def test_credit_round_trip_finds_late_credit(tmp_path):
+    result = run_checks(tmp_path, "--check", "credit", "--mutant", "credit_delay")
+    assert result.returncode == 1, result.stdout
+    assert "6 clocks for the flit" in result.stdout
