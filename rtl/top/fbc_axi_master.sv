@@ -101,13 +101,19 @@ module fbc_axi_master #(
     end
   end
 
+  // WLAST is a control output, so it is reset with WVALID and kept on the
+  // free clock rather than with the gated data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
+      axi_wlast <= 1'b0;
     end else begin
       if (w_free) begin
         w_valid_q <= spare_valid_q || fifo_pop;
+      end
+      if (w_load) begin
+        axi_wlast <= spare_valid_q ? spare_last_q : fifo_last;
       end
       if (w_free) begin
         spare_valid_q <= 1'b0;
@@ -137,11 +143,9 @@ module fbc_axi_master #(
   always_ff @(posedge w_clk) begin
     if (spare_valid_q) begin
       axi_wdata <= spare_data_q;
-      axi_wlast <= spare_last_q;
       w_strobe_q <= spare_strobe_q;
     end else begin
       axi_wdata <= fifo_data;
-      axi_wlast <= fifo_last;
       w_strobe_q <= fifo_strobe;
     end
   end
