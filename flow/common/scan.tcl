@@ -141,6 +141,12 @@ proc stitch_scan_chains {order_path} {
         if {$old ne $source} {
             $port disconnect
             $port connect $source
+            # A net that keeps the port's name after losing the port would
+            # clash with the port in the netlist, where the parasitics of
+            # the two could no longer be told apart.
+            if {[$old getName] eq $scan_out} {
+                $old rename "[string map {[ _ ] {}} $scan_out]_chain"
+            }
             remove_dead_drivers $old
         }
         incr chains
