@@ -29,7 +29,8 @@ endef
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
-    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck credit-round-trip
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck credit-round-trip \
+    scan-shift-lane scan-shift-top
 
 all: place-top
 
@@ -330,7 +331,7 @@ signoff-top: $(TOP)/6_final.done signoff-lane
 	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
 
 signoff: signoff-top
-	bash tests/run_checks.sh
+	bash tests/run_checks.sh --routed
 
 # OWN CHECKS
 # What the sign-off command does not judge: the two levels' IR drops added
@@ -357,6 +358,22 @@ reset-xcheck:
 
 credit-round-trip:
 	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
+
+# A random pattern goes through every chain of a netlist in shift mode. The
+# placed lane is checked in CI, together with the cases that must fail.
+SCAN_OUT := $(BUILD)/scan_shift
+
+scan-shift-lane: private THREADS := 4
+scan-shift-lane: $(LANE)/3_place.done
+	python3 scripts/scan_shift.py --netlist $(LANE)/3_place.v --chains $(LANE)/3_chains.txt \
+	    --threads $(THREADS) --out $(SCAN_OUT)/fbc_lane
+	SCAN_SHIFT_NETLIST=$(LANE)/3_place.v python3 -m pytest -q tests/test_scan_shift.py
+
+scan-shift-top: private THREADS := 4
+scan-shift-top: $(TOP)/6_final.done $(LANE)/6_final.done
+	python3 scripts/scan_shift.py --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
+	    --chains $(TOP)/4_chains.txt --lane-chains $(LANE)/3_chains.txt --threads $(THREADS) \
+	    --out $(SCAN_OUT)/fbc_top
 
 check-floorplan-freeze: $(LANE)/5_route.done
 	python3 scripts/check_floorplan.py lane $(LANE) --def $(LANE)/5_route.def --freeze

@@ -30,15 +30,29 @@ run_check() {
 run_check model 300 python3 -m pytest -q tests
 
 # LANE
-run_check lane_function 2400 signoff run signoff/fbc_lane.toml --only lock,design,bench,mutants --out build/checks/signoff_lane_function
+run_check lane_function 2400 signoff run signoff/fbc_lane.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff_lane_function
 run_check lane_flow 2400 make ci-flow
+run_check scan_shift_lane 600 make scan-shift-lane
 run_check lane_equivalence 1200 make equivalence-lane
 run_check lane_early 1200 make early-lane
 run_check floorplan 600 make check-floorplan
 
 # TOP
-run_check top_function 3600 signoff run signoff/fbc_top.toml --only lock,design,bench,mutants --out build/checks/signoff_top_function
+run_check top_function 3600 signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff_top_function
 run_check top_early 1800 make early-top
+run_check reset_xcheck 600 make reset-xcheck
+run_check credit_round_trip 600 make credit-round-trip
+
+# ROUTED LEVELS
+# make signoff adds the checks that need both levels routed and signed off.
+if [ "${1:-}" = "--routed" ]; then
+  run_check floorplan_freeze 600 make check-floorplan-freeze
+  run_check floorplan_top 600 make check-floorplan-top
+  run_check context_loop 600 make check-context-loop
+  run_check ir_sum 300 make check-ir-sum
+  run_check flat_timing 1800 make flat-timing
+  run_check scan_shift_top 1200 make scan-shift-top
+fi
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
