@@ -135,13 +135,14 @@ $(LANE)/5_route.done: $(LANE)/5_route.hash
 # LANE ECO
 # Setup and hold on the routed lane, extracted, are repaired in place when
 # either misses; otherwise the stage passes the routed lane on.
-ECO_HOLD_FLOOR ?= 0
+LANE_ECO_HOLD ?= 0
 
 $(LANE)/5_eco.hash: $(LANE)/5_route.done FORCE
-	@$(call stamp,$@,$(LANE)/5_route.def flow/common/eco.tcl $(REPAIR_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_HOLD_MARGIN) $(ECO_HOLD_FLOOR))
+	@$(call stamp,$@,$(LANE)/5_route.def flow/common/eco.tcl $(REPAIR_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_HOLD_MARGIN) $(LANE_ECO_HOLD))
 
 $(LANE)/5_eco.done: $(LANE)/5_eco.hash
-	$(call logged,$(LANE)/5_eco.log,env $(LANE_REPAIR_ENV) SDC_FILE=$(LANE_SDC) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) $(PNR) flow/common/eco.tcl)
+	$(call logged,$(LANE)/5_eco.log,env $(LANE_REPAIR_ENV) SDC_FILE=$(LANE_SDC) ECO_HOLD_FLOOR=$(LANE_ECO_HOLD) \
+	    ECO_HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(PNR) flow/common/eco.tcl)
 	@grep -h "^worst slack\|^tns\|^eco:" $(LANE)/5_eco.log
 	@touch $@
 
@@ -278,11 +279,19 @@ $(TOP)/5_route.done: $(TOP)/5_route.hash
 	@touch $@
 
 # TOP ECO
+# Flat timing reads the top's port budgets from the mean clock arrival over
+# every core register, the lanes' included, which at FF came 11 ps earlier
+# than over the top's own registers (run trial-4), and a pix_data input then
+# missed hold by 0.9 ps there. The top therefore keeps 12 ps of hold on the
+# routed database.
+TOP_ECO_HOLD ?= 12
+
 $(TOP)/5_eco.hash: $(TOP)/5_route.done FORCE
-	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(PNR_VERSION) $(TOP_HOLD_MARGIN) $(ECO_HOLD_FLOOR))
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(PNR_VERSION) $(TOP_HOLD_MARGIN) $(TOP_ECO_HOLD))
 
 $(TOP)/5_eco.done: $(TOP)/5_eco.hash
-	$(call logged,$(TOP)/5_eco.log,env $(TOP_REPAIR_ENV) SDC_FILE=$(TOP_SDC) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) $(PNR) flow/common/eco.tcl)
+	$(call logged,$(TOP)/5_eco.log,env $(TOP_REPAIR_ENV) SDC_FILE=$(TOP_SDC) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) $(PNR) flow/common/eco.tcl)
 	@grep -h "^worst slack\|^tns\|^eco:" $(TOP)/5_eco.log
 	@touch $@
 
