@@ -98,10 +98,15 @@ port               dir width      meaning
 ``scan_out``       out 4N+6       chain outputs
 ================== === ========== ============================================
 
-Chains ``4k`` to ``4k+3`` are the four chains of ``u_lane_k``. Chains ``4N``
-to ``4N+4`` hold the top's ``clk_core`` registers and chain ``4N+5`` its
-``clk_fabric`` registers. In the RTL the top's own chain outputs are tied low;
-the chains are stitched after placement.
+Chain ``4k+j`` enters ``u_lane_k`` at its ``scan_in[j]``, runs through that
+lane chain and continues at the top through the ``clk_core`` registers nearest
+the lane's ``scan_out[j]`` pin. Chains ``4N`` to ``4N+4`` hold the rest of the
+top's ``clk_core`` registers, and chain ``4N+5`` all its ``clk_fabric``
+registers. The top's share is set so that all ``clk_core`` chains come out
+within a few flops of each other (1,695 to 1,723 flops in run trial-4); the
+fabric chain holds 304. Every chain inverts at each flop, since the scan
+flops have only an inverted output. In the RTL the top's own chain outputs
+are tied low, and the chains are stitched after placement.
 
 Lane ports
 ----------

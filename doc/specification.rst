@@ -381,6 +381,11 @@ both                 Each side as above. The core comes out with no settings
                      and waits for a commit.
 ==================== ============================================================
 
+After any reset every control output is known: ``axi_wlast`` is cleared
+with ``axi_wvalid``. The data outputs (the AW fields, ``axi_wdata``,
+``axi_wstrb`` and ``ahb_hrdata``) have no defined value until their valid
+or ready rises.
+
 Each reset must be held low for at least 4 cycles of its own clock, and in a
 transfer between the clocks also for 2 cycles of the other clock, so that the
 other side's synchronizers see every level change. Both pins may rise in any
@@ -411,21 +416,28 @@ is three pixels a clock and carries 8K at 90 Hz. The block then has 18 SRAM
 macros. The throughput goal of four pixels a clock is kept for eight lanes and
 is open at six (see the pending list).
 
-The floorplan is derived from the placed lane of run trial-2 (see the runs
-table). The lane needs 4,866 um2 of cells, 42 um2 of taps and 2,024 um2 of
-macros, so 56% utilization asks for a core of about 12,400 um2. The lane is
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``2e8977e``. The last change before it reset
+``axi_wlast`` with ``axi_wvalid``, which the four-state reset check asked
+for. The lane's RTL has not changed since run trial-3, so its routed lane is
+the lane of the frozen RTL, and the lane outline is fixed from it. Cells,
+taps, clock tree and hold buffers take 5,097 um2 there and the three SRAMs
+2,024 um2, so 56% utilization asks for a core of 12,719 um2. The lane is
 shaped so that three columns of lanes give a die of about two to one:
 
 ================================ ============================================
 item                             figure
 ================================ ============================================
-lane outline                     138.672 x 92.88 um (12,880 um2)
-lane core                        136.512 x 90.72 um, 56.1% placed, 57.6%
-                                 routed with clock tree and hold buffers
+lane outline                     139.104 x 95.04 um (13,220 um2)
+lane core                        136.944 x 92.88 um (12,719 um2)
+lane utilization                 56.0% from the trial-3 lane; 54.5% placed
+                                 and 56.3% routed in run trial-4
 channels between lanes           7.344 um in a row, 4.05 um between rows
 west column, east column         18.144 um each
 south strip, north strip         18.09 um each
-die                              466.992 x 225.99 um (105,536 um2), 2.07 to 1
+die                              468.288 x 230.31 um (107,851 um2), 2.03 to 1
 ================================ ============================================
 
 The columns and the channels in a row are wider than the plan's first
@@ -439,9 +451,6 @@ figures (12 um and 5 um) because the routed runs needed them (run trial-3):
 * the channel between columns 1 and 2 carries the south stations' words and
   overflowed at 5.2 um on every run; at 7.344 um it routed, still within the
   10 um limit.
-
-The lane outline is fixed at RTL freeze from the placed freeze
-database with its hold buffers, so these figures will move once.
 
 The lane master has all signal pins on its north edge: the input link in the
 west third, clock, reset and scan in the middle, the output link in the east.
