@@ -39,6 +39,7 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_FLOOR)} {
     global_route -start_incremental
     repair_timing -setup -skip_cell_moves
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    buffer_ports -inputs
     detailed_placement
     set touched [eco_touched_nets $block $before]
     foreach net $touched {

@@ -265,6 +265,9 @@ proc global_route_and_repair {results repair_design} {
     }
     repair_timing -setup
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    # Repair can take the buffer off a port (pix_valid at the top in run
+    # trial-4), which then meets logic directly. Such ports get a new one.
+    buffer_ports -inputs
     detailed_placement
     global_route -end_incremental -allow_congestion
     global_route -congestion_report_file $results/5_congestion.rpt -verbose
