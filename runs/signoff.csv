@@ -12,3 +12,18 @@ fbc_lane,setup_slack_ns,0.028758
 fbc_lane,synth_cells,28576
 fbc_lane,timed_endpoints,26890
 fbc_lane,wire_length_um,215123
+fbc_top,bench_noise_pixels_per_kcycle,3045
+fbc_top,bench_pixels_per_kcycle,3087
+fbc_top,cell_area_um2,7744.37
+fbc_top,core_area_um2,106347
+fbc_top,die_area_um2,107851
+fbc_top,excepted_endpoints,688
+fbc_top,exceptions,24
+fbc_top,hold_slack_ns,0.014132
+fbc_top,max_delays_ns,4.209
+fbc_top,period_ns,0.909
+fbc_top,power_mw,244.528
+fbc_top,setup_slack_ns,0.042155
+fbc_top,synth_cells,27528
+fbc_top,timed_endpoints,48769
+fbc_top,wire_length_um,706555
