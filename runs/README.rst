@@ -13,6 +13,8 @@ trial-2   fa5db36  lane      placement      +36.1      0       not run   none  1
 trial-2   fa5db36  top (6)   placement      +8.1       0       not run   none  456.624 x 225.99 um
 trial-3   139d97e  lane      GDS, sign-off  +36.6      0       +10.1     0     138.672 x 92.88 um
 trial-3   8b84605  top (6)   GDS, sign-off  -8.0       -12.2   +3.8      0     466.992 x 225.99 um
+trial-4   6afb730  lane      GDS, sign-off  +28.8      0       +11.6     0     139.104 x 95.04 um
+trial-4   6afb730  top (6)   GDS, sign-off  +42.2      0       +14.1     0     468.288 x 230.31 um
 ========= ======== ========= ============== ========== ======= ========= ===== ==================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -25,8 +27,13 @@ Overflow: trial-2's global route of the top overflowed on 23 edges with an
 18 um east column (944 at 12 um). The lane's global route was a scratch run,
 2 edges.
 
+Trial-4 is the first run on the frozen RTL (``2e8977e``) and the fixed
+outline. Its slacks and hold are sign-off's at both levels; global routes had
+no overflow and routes no router markers.
+
 Records: ``trial-1.rst`` (first synthesis, lane count, first placement) and
 ``trial-2.rst`` (six lanes on the derived floorplan), ``trial-3-lane.rst``
 and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
-sign-off runs). Pictures are in
+sign-off runs), ``trial-4.rst`` (freeze, ECO, flat timing, own checks and
+whole runs). Pictures are in
 ``pictures/``.
