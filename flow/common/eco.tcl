@@ -12,12 +12,7 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # PARASITICS
-# The routed wires are extracted as the final stage extracts them, and each
-# corner reads them on its own.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/5_eco_before.spef
-read_spef -corner slow $results/5_eco_before.spef
-read_spef -corner fast $results/5_eco_before.spef
+extract_routed $results/5_eco_before.spef
 report_worst_slack -max -digits 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -50,10 +45,7 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_FLOOR)} {
     detailed_route -output_drc $results/5_eco_drc.rpt -verbose 1
 
     # TIMING AFTER
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $results/5_eco_after.spef
-    read_spef -corner slow $results/5_eco_after.spef
-    read_spef -corner fast $results/5_eco_after.spef
+    extract_routed $results/5_eco_after.spef
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
     report_tns -digits 1

@@ -29,11 +29,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results/6_final.v
 set scan_free 1
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-# Each corner reads the file on its own, or the fast corner keeps estimates.
-read_spef -corner slow $results/6_final.spef
-read_spef -corner fast $results/6_final.spef
+extract_routed $results/6_final.spef
 report_worst_slack -max -digits 1
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -329,3 +329,14 @@ proc eco_touched_nets {block before} {
     }
     return $nets
 }
+
+# EXTRACTION
+# The routed wires are extracted with the platform's rules, and each corner
+# reads the file on its own, or the fast corner keeps estimates.
+proc extract_routed {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
