@@ -90,5 +90,8 @@ scan out         99.1      not reported      not reported
 ================ ========= ================= ================= ===============================
 
 The tightest share is still the top's part of the input link, so that is
-where a budget would move first. Routing and the clock tree have not been run
-yet, so none of these figures is final.
+where a budget would move first. These are placement figures of run trial-2.
+On the routed layout at RTL freeze (run trial-4) every port budget passes
+sign-off's timing at both levels, at both corners and in both modes, and
+flat timing of the top with its lanes meets setup and hold with no flat path
+failing while its budgets pass.

@@ -93,9 +93,10 @@ top testbench (``top:``).
      - The lane outline had 0.3 points of utilization margin before taps and
        hold buffers.
      - major
-     - The outline is fixed from the placed freeze database with those cells
-       in.
-     - utilization check on the placed lane (at RTL freeze)
+     - The outline is fixed from the freeze lane with those cells in
+       (specification, RTL freeze).
+     - ``make check-floorplan-freeze`` on the routed freeze lane (56.3%,
+       run trial-4)
    * - R12
      - The top's flops alone used most of its 15,000-cell estimate.
      - minor

@@ -65,9 +65,13 @@ Scan
 ----
 
 Scan uses ``scan_en`` for shift and ``scan_mode`` for the whole test. There are
-``4 * NUM_LANES + 6`` chains; each lane has four, the top's core logic five and
-its fabric logic one. No chain mixes the two clocks, so no lockup latches are
-needed.
+``4 * NUM_LANES + 6`` chains. Each lane chain continues at the top through
+core registers near the lane's pins, the top's other core registers make five
+chains, and its fabric registers one. The 29 core chains hold 1,695 to 1,723
+flops each and the fabric chain 304 (run trial-4), so a load takes about
+1,723 shift clocks. No chain mixes the two clocks, so no lockup latches are
+needed. ``make scan-shift-top`` shifts a random pattern through every chain
+of the routed netlists.
 
 Hand-off views
 --------------
