@@ -114,3 +114,20 @@ Not checked here: the surviving mutants (the lane's 6, 8 and 10 and the top's 5,
 92, 104 and 110) have no test, since none of them shows at a port within a
 run short enough for the mutants check (see the README's list of
 weaknesses).
+
+Clean rebuild
+-------------
+
+``make signoff THREADS=8`` in a clean clone of ``770b90c``, with an empty
+HOME, rebuilt both levels from synthesis to GDS (final DEFs identical by
+hash to the layouts above), ran both whole runs and then the CI checks and
+the routed own checks::
+
+    SIGNOFF PASS fbc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN fbc_top (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+    PASS  floorplan_freeze, floorplan_top, context_loop, ir_sum, flat_timing, scan_shift_top
+    17 passed, 0 failed
+
+The second line is the top's record check, which compared every recorded
+figure of the run above.

@@ -12,12 +12,12 @@ three SRAM macros, so the block has 18.
 ![Top level routed, six lanes (run trial-4)](runs/pictures/trial-4-top-routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `2e8977e`, and
-both levels are routed to GDS on the outline fixed at that freeze. The lane
-reached SIGNOFF PASS in its whole run (trial-4). The top's whole run passed
-every check but one: the locked throughput goal of eight lanes, which stands
-open in `signoff/pending` (see below). That run also wrote the top's first
-record row, so it failed `record` only on the stale pending row, which is now
-removed; a whole run after that has not been made in this tree.
+both levels are routed to GDS on the outline fixed at that freeze. `make
+signoff` from a clean checkout of `770b90c` rebuilt both levels and ended
+with SIGNOFF PASS for the lane (29 checks) and SIGNOFF OPEN for the top (29
+checks passed, open: the locked throughput goal of eight lanes, listed in
+`signoff/pending`; see below). Both runs matched the recorded figures of
+trial-4, whose layouts they reproduced exactly.
 
 ## Targets and results
 
@@ -37,7 +37,7 @@ removed; a whole run after that has not been made in this tree.
 | scan | balanced chains, shift clean | 29 core chains of 1,695 to 1,723 flops, fabric chain 304; 30 chains shifted clean | trial-4 (`make scan-shift-top`) |
 | lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, trial-4 run |
 | block throughput | four pixels a clock | 3087 pixels per 1000 clocks with six lanes; open (see below) | top testbench, trial-4 run |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top 28 checks passed, open: goals | trial-4 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, 29 checks passed, open: goals | trial-4, `make signoff` at 770b90c |
 
 `NUM_LANES` is 6. The specification's sizing rule takes the lane count that
 brings the first full synthesis nearest 215,000 cells: 28,579 cells a lane
