@@ -76,28 +76,49 @@ def read_lane_chains(options, script):
     return chains
 
 
+def distance(point, other):
+    return abs(point[0] - other[0]) + abs(point[1] - other[1])
+
+
+def nearest_first(items, start, place, name):
+    """Items in nearest-neighbour order from start; names break ties."""
+    remaining, order, here = list(items), [], start
+    while remaining:
+        step = min(remaining, key=lambda item: (distance(place(item), here), name(item)))
+        remaining.remove(step)
+        order.append(step)
+        here = place(step)
+    return order
+
+
+def lane_share(flops, lane_chains, own_count):
+    """Flops a chain of the clock should hold, the lanes' own included."""
+    total = len(flops) + sum(chain[4] for chain in lane_chains)
+    return total / (len(lane_chains) + own_count)
+
+
+def flop_place(flop):
+    return flop[1], flop[2]
+
+
+def flop_name(flop):
+    return flop[0]
+
+
 def lane_segments(flops, lane_chains, own_count):
     """Top flops that extend each lane chain, so that the lane chains and the
     top's own chains of the clock come out near equal in length. Each segment
     takes the free flops nearest to its lane pin and runs from there in
     nearest-neighbour order. Returns the segments and the flops left over."""
-    total = len(flops) + sum(chain[4] for chain in lane_chains)
-    target = total / (len(lane_chains) + own_count)
+    target = lane_share(flops, lane_chains, own_count)
     free = {flop[0]: flop for flop in flops}
     segments = []
     for pin, port, x, y, length in lane_chains:
         want = max(0, round(target - length))
-        nearest = sorted(free.values(), key=lambda flop: (abs(flop[1] - x) + abs(flop[2] - y), flop[0]))[:want]
+        nearest = sorted(free.values(), key=lambda flop: (distance(flop_place(flop), (x, y)), flop[0]))[:want]
         for flop in nearest:
             del free[flop[0]]
-        segment, here = [], (x, y)
-        remaining = {flop[0]: flop for flop in nearest}
-        while remaining:
-            step = min(remaining.values(), key=lambda flop: (abs(flop[1] - here[0]) + abs(flop[2] - here[1]), flop[0]))
-            segment.append(step)
-            del remaining[step[0]]
-            here = (step[1], step[2])
-        segments.append(segment)
+        segments.append(nearest_first(nearest, (x, y), flop_place, flop_name))
     left = [flop for flop in flops if flop[0] in free]
     return segments, left
 

@@ -4,7 +4,8 @@ import math
 import sys
 from collections import defaultdict
 
-from scan_chains import chain_summary, end_on_plain_flop, group_by_clock, read_flops, read_lane_chains
+from scan_chains import (chain_summary, distance, end_on_plain_flop, flop_name, flop_place, group_by_clock,
+                         lane_share, nearest_first, read_flops, read_lane_chains)
 
 
 def read_leaves(path):
@@ -53,8 +54,7 @@ def lane_leaf_segments(flops, leaves, lane_chains, own_count):
     """Whole clock leaves that extend each lane chain, nearest to its lane pin
     first, until the chain reaches its share of the clock's flops. Returns the
     segments and the flops left over."""
-    total = len(flops) + sum(chain[4] for chain in lane_chains)
-    target = total / (len(lane_chains) + own_count)
+    target = lane_share(flops, lane_chains, own_count)
     groups = defaultdict(list)
     for flop in flops:
         if flop[0] not in leaves:
@@ -63,9 +63,6 @@ def lane_leaf_segments(flops, leaves, lane_chains, own_count):
     centres = {leaf: (sum(flop[1] for flop in members) / len(members),
                       sum(flop[2] for flop in members) / len(members))
                for leaf, members in groups.items()}
-
-    def distance(point, other):
-        return abs(point[0] - other[0]) + abs(point[1] - other[1])
 
     segments = []
     for pin, port, x, y, length in lane_chains:
@@ -76,16 +73,13 @@ def lane_leaf_segments(flops, leaves, lane_chains, own_count):
                 break
             chosen.append(leaf)
             count += len(groups[leaf])
+        # The next leaf is the one nearest the last flop taken.
         segment, here = [], (x, y)
         while chosen:
             leaf = min(chosen, key=lambda leaf: (distance(centres[leaf], here), leaf))
             chosen.remove(leaf)
-            members = groups.pop(leaf)
-            while members:
-                step = min(members, key=lambda flop: (distance((flop[1], flop[2]), here), flop[0]))
-                members.remove(step)
-                segment.append(step)
-                here = (step[1], step[2])
+            segment += nearest_first(groups.pop(leaf), here, flop_place, flop_name)
+            here = flop_place(segment[-1])
         segments.append(segment)
     left = [flop for members in groups.values() for flop in members]
     return segments, left

@@ -102,9 +102,9 @@ proc net_source {net} {
 # STITCHING
 # Each line of the order file holds scan_in, scan_out and the flops in shift
 # order. In place of a scan_in port a line may start at a lane's scan_out
-# pin, which then drives its first flop. A chain inverts at every flop, since SDFH has only QN. The scan_out
-# port joins the net of the last flop, and the tie-off that the RTL left on
-# the port goes.
+# pin, which then drives its first flop. A chain inverts at every flop, since
+# SDFH has only QN. The scan_out port joins the net of the last flop, and the
+# tie-off that the RTL left on the port goes.
 proc stitch_scan_chains {order_path} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
