@@ -56,6 +56,6 @@ set_input_delay {*}$outside -min 0 $other_inputs
 set_output_delay {*}$outside -max [expr {0.66 * $period}] $output_link
 set_output_delay {*}$outside -min -40 $output_link
 set_output_delay {*}$outside -max [expr {0.66 * $period}] $scan_outputs
-set_output_delay {*}$outside -min -42 $scan_outputs
+set_output_delay {*}$outside -min -50 $scan_outputs
 set_output_delay {*}$outside -max [expr {0.70 * $period}] $other_outputs
-set_output_delay {*}$outside -min 0 $other_outputs
+set_output_delay {*}$outside -min -10 $other_outputs

@@ -20,7 +20,7 @@ sdc = ["constraints/fbc_lane.shift.sdc"]
 name = "in_*"
 modes = ["func"]
 input_ns = [-0.025, 0.5635]
-output_ns = [0.0, 0.6363]
+output_ns = [-0.010, 0.6363]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -36,7 +36,7 @@ load_ff = 4
 name = "scan_*"
 modes = ["func"]
 input_ns = [-0.035, 0.5454]
-output_ns = [-0.042, 0.5999]
+output_ns = [-0.050, 0.5999]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -60,7 +60,7 @@ load_ff = 4
 name = "in_*"
 modes = ["shift"]
 input_ns = [-0.025, 6.2]
-output_ns = [0.0, 7.0]
+output_ns = [-0.010, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -76,7 +76,7 @@ load_ff = 4
 name = "scan_*"
 modes = ["shift"]
 input_ns = [-0.035, 6.0]
-output_ns = [-0.042, 6.6]
+output_ns = [-0.050, 6.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
