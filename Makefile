@@ -231,38 +231,64 @@ $(TOP)/1_synth.done: $(TOP)/1_synth.hash
 	@grep -h "^cells\|^area\|^worst" $(TOP)/synth_results.txt
 	@touch $@
 
+# LANE BUDGET VIEWS
+# The top's layout reads the lane through views whose arcs take the lane's
+# whole budget at every port, so that its repair closes the top's share in
+# each placement (budgets note, Budget views). On trial-7 these views read
+# the top's share of ports below 80 ps up to 24 ps too well at setup, and
+# mostly too badly at hold, hence a setup guard band of 25 ps and none at
+# hold. The final stage, the views and sign-off read the lane's real views.
+LANE_BUDGET_VIEWS := $(LANE)/budget
+BUDGET_SETUP_GUARD := 25
+BUDGET_HOLD_GUARD := 0
+
+$(LANE)/7_budget.hash: $(LANE)/7_abstract.done FORCE
+	@$(call stamp,$@,$(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib \
+	    scripts/budget_views.py scripts/lane_budgets.py flow/common/lane_budgets.tcl $(COMMON_TCL) $(LANE_SDC) \
+	    constraints/fbc_top.func.sdc,$(PNR_VERSION) $(BUDGET_SETUP_GUARD) $(BUDGET_HOLD_GUARD))
+
+$(LANE)/7_budget.done: $(LANE)/7_budget.hash
+	$(call logged,$(LANE)/7_budget.log,python3 scripts/budget_views.py --lane-netlist $(LANE)/6_final.v \
+	    --lane-spef $(LANE)/6_final.spef --views $(LANE_VIEWS) --top-sdc constraints/fbc_top.func.sdc \
+	    --setup-guard $(BUDGET_SETUP_GUARD) --hold-guard $(BUDGET_HOLD_GUARD) --out $(LANE_BUDGET_VIEWS))
+	@grep -h "^SS:\|^FF:" $(LANE)/7_budget.log
+	@touch $@
+
 # TOP LAYOUT
 TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib \
     LANE_CHAINS=$(LANE)/3_chains.txt
+TOP_LAYOUT_ENV = $(TOP_ENV) EXTRA_LIBS=$(LANE_BUDGET_VIEWS)/fbc_lane_CORNER.lib
 TOP_SDC := constraints/fbc_top.func.sdc
-TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib $(LANE)/3_chains.txt
+TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_BUDGET_VIEWS)/fbc_lane_SS.lib $(LANE_BUDGET_VIEWS)/fbc_lane_FF.lib \
+    $(LANE)/3_chains.txt
+TOP_FINAL_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib
 
-$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.done $(LANE)/7_abstract.done FORCE
+$(TOP)/2_1_floorplan.hash: $(TOP)/1_synth.done $(LANE)/7_abstract.done $(LANE)/7_budget.done FORCE
 	@$(call stamp,$@,$(TOP)/1_synth.v $(TOP_VIEWS) flow/top/floorplan.tcl scripts/floorplan.py $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))
 
 $(TOP)/2_1_floorplan.done: $(TOP)/2_1_floorplan.hash
-	$(call logged,$(TOP)/2_1_floorplan.log,env $(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
+	$(call logged,$(TOP)/2_1_floorplan.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/floorplan.tcl)
 	@touch $@
 
 $(TOP)/2_2_scan.hash: $(TOP)/2_1_floorplan.done FORCE
 	@$(call stamp,$@,$(TOP)/2_1_floorplan.def $(TOP_VIEWS) flow/top/scan.tcl $(SCAN_FILES) $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))
 
 $(TOP)/2_2_scan.done: $(TOP)/2_2_scan.hash
-	$(call logged,$(TOP)/2_2_scan.log,env $(TOP_ENV) $(PNR) flow/top/scan.tcl)
+	$(call logged,$(TOP)/2_2_scan.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/scan.tcl)
 	@touch $@
 
 $(TOP)/2_3_pdn.hash: $(TOP)/2_2_scan.done FORCE
 	@$(call stamp,$@,$(TOP)/2_2_scan.def $(TOP_VIEWS) flow/top/pdn.tcl $(COMMON_TCL),$(PNR_VERSION))
 
 $(TOP)/2_3_pdn.done: $(TOP)/2_3_pdn.hash
-	$(call logged,$(TOP)/2_3_pdn.log,env $(TOP_ENV) $(PNR) flow/top/pdn.tcl)
+	$(call logged,$(TOP)/2_3_pdn.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/pdn.tcl)
 	@touch $@
 
 $(TOP)/3_place.hash: $(TOP)/2_3_pdn.done FORCE
 	@$(call stamp,$@,$(TOP)/2_3_pdn.def $(TOP_VIEWS) flow/top/place.tcl $(SCAN_FILES) $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))
 
 $(TOP)/3_place.done: $(TOP)/3_place.hash
-	$(call logged,$(TOP)/3_place.log,env $(TOP_ENV) $(PNR) flow/top/place.tcl)
+	$(call logged,$(TOP)/3_place.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/place.tcl)
 	@grep -h "^worst slack\|^tns\|^lane [0-9]\|crossing:" $(TOP)/3_place.log
 	@touch $@
 
@@ -270,7 +296,7 @@ $(TOP)/3_place.done: $(TOP)/3_place.hash
 # The lane's whole run read hold 0.05 ps above the flow's own figure, so the
 # top's margin covers only the difference between estimates and extraction.
 TOP_HOLD_MARGIN ?= 3
-TOP_REPAIR_ENV = $(TOP_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+TOP_REPAIR_ENV = $(TOP_LAYOUT_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
     HOLD_CELLS="$(HOLD_CELLS)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)"
 TOP_REPAIR_TEXT = $(PNR_VERSION) $(TOP_HOLD_MARGIN) $(HOLD_CELLS) $(TOP_HOLD_OPTIONS)
 
@@ -309,7 +335,7 @@ $(TOP)/5_eco.done: $(TOP)/5_eco.hash
 # TOP FINAL
 # The lane's GDS goes in as the child cell of every lane instance.
 $(TOP)/6_final.hash: $(TOP)/5_eco.done $(LANE)/6_final.done FORCE
-	@$(call stamp,$@,$(TOP)/5_eco.def $(TOP_VIEWS) $(LANE)/6_final.gds flow/common/final.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION))
+	@$(call stamp,$@,$(TOP)/5_eco.def $(TOP_FINAL_VIEWS) $(LANE)/6_final.gds flow/common/final.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION))
 
 $(TOP)/6_final.done: $(TOP)/6_final.hash
 	$(call logged,$(TOP)/6_final.log,env $(TOP_ENV) SDC_FILE=$(TOP_SDC) $(PNR) flow/common/final.tcl)
@@ -321,7 +347,7 @@ $(TOP)/6_final.done: $(TOP)/6_final.hash
 # TOP CONGESTION
 # A global route of the placed top, for the ring sizes. Nothing is kept.
 congestion-top: $(TOP)/3_place.done
-	$(call logged,$(TOP)/3_congestion.log,env $(TOP_ENV) $(PNR) flow/top/congestion.tcl)
+	$(call logged,$(TOP)/3_congestion.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/congestion.tcl)
 	@grep -h -A11 "Final congestion report" $(TOP)/3_congestion.log
 	@grep -h "Tightest" $(TOP)/3_congestion.log
 

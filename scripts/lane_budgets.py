@@ -121,6 +121,9 @@ def parse_lane(text, source):
             closed = True
         elif len(fields) == 2 and fields[0] in ("level", "corner", "mode", "period"):
             found[fields[0]] = fields[1]
+        elif len(fields) == 4 and fields[0] == "reference":
+            found["reference_arrival"] = (number(fields[2], f"{source}:{number_}"),
+                                          number(fields[3], f"{source}:{number_}"))
         elif len(fields) == 5 and fields[0] == "port" and fields[1] in ("input", "output"):
             where = f"{source}:{number_}"
             found["ports"][fields[2]] = {"direction": fields[1], "setup": number(fields[3], where),

@@ -88,6 +88,14 @@ proc leaf_pins {net direction} {
 # The lane's own share is the slack at each port under its own constraints.
 if {$level eq "lane"} {
     write_sdc -digits 4 $out/constraints.sdc
+    # The budgets' reference register, with its early and late clock arrival.
+    set file [open $out/constraints.sdc]
+    set text [read $file]
+    close $file
+    if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> name]} {
+        set pin [get_pins [list $name]]
+        puts $results "reference [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    }
     foreach port [get_ports *] {
         set direction [get_property $port direction]
         set setup [get_property $port slack_max]

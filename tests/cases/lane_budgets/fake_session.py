@@ -4,7 +4,7 @@ from pathlib import Path
 
 # Stands in for the layout tool: writes what one session of the lane budget
 # script would, as FAKE_SESSION asks (meet, miss, pathless, cut, crash,
-# unreferenced, stray_port or unannotated).
+# unreferenced, stray_port, unannotated or no_reference).
 outcome = os.environ["FAKE_SESSION"]
 level = os.environ["LEVEL"]
 mode = os.environ["MODE"]
@@ -39,6 +39,8 @@ if level == "lane":
     lines.append("port input scan_en INF INF")
     lines += [f"port input {port} 120.5 19.2" for port in inputs]
     lines += [f"port output {port} 18.2 37.5" for port in outputs]
+    if outcome != "no_reference":
+        lines.append(f"reference {reference} 208.4 246.6")
 else:
     lanes = {"u_lane_0": (416.0, 488.0), "u_lane_1": (430.0, 504.0)}
     lines.append("lanes 2 u_lane_0 u_lane_1")
