@@ -234,23 +234,30 @@ $(TOP)/1_synth.done: $(TOP)/1_synth.hash
 # LANE BUDGET VIEWS
 # The top's layout reads the lane through views whose arcs take the lane's
 # whole budget at every port, so that its repair closes the top's share in
-# each placement (budgets note, Budget views). On trial-7 these views read
-# the top's share of ports below 80 ps up to 24 ps too well at setup, and
-# mostly too badly at hold, hence a setup guard band of 25 ps and none at
-# hold. The final stage, the views and sign-off read the lane's real views.
+# each placement (budgets note, Budget views). The guard bands correct the
+# views' measured error against the share, for outputs only: on trial-7a the
+# views read the outputs' setup share of ports below 80 ps 17 to 24 ps too
+# well, and their hold share a median 9 ps too badly, for which the top took
+# 1,623 hold cells on the output link in trial-7b. For inputs the median
+# error by group lay between -9 and +10 ps, 0.5 ps at the input link. The
+# final stage, the views and sign-off read the lane's real views.
 LANE_BUDGET_VIEWS := $(LANE)/budget
-BUDGET_SETUP_GUARD := 25
-BUDGET_HOLD_GUARD := 0
+BUDGET_SETUP_GUARD_INPUT := 0
+BUDGET_SETUP_GUARD_OUTPUT := 25
+BUDGET_HOLD_GUARD_INPUT := 0
+BUDGET_HOLD_GUARD_OUTPUT := -10
 
 $(LANE)/7_budget.hash: $(LANE)/7_abstract.done FORCE
 	@$(call stamp,$@,$(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib \
 	    scripts/budget_views.py scripts/lane_budgets.py flow/common/lane_budgets.tcl $(COMMON_TCL) $(LANE_SDC) \
-	    constraints/fbc_top.func.sdc,$(PNR_VERSION) $(BUDGET_SETUP_GUARD) $(BUDGET_HOLD_GUARD))
+	    constraints/fbc_top.func.sdc,$(PNR_VERSION) $(BUDGET_SETUP_GUARD_INPUT) $(BUDGET_SETUP_GUARD_OUTPUT) $(BUDGET_HOLD_GUARD_INPUT) $(BUDGET_HOLD_GUARD_OUTPUT))
 
 $(LANE)/7_budget.done: $(LANE)/7_budget.hash
 	$(call logged,$(LANE)/7_budget.log,python3 scripts/budget_views.py --lane-netlist $(LANE)/6_final.v \
 	    --lane-spef $(LANE)/6_final.spef --views $(LANE_VIEWS) --top-sdc constraints/fbc_top.func.sdc \
-	    --setup-guard $(BUDGET_SETUP_GUARD) --hold-guard $(BUDGET_HOLD_GUARD) --out $(LANE_BUDGET_VIEWS))
+	    --setup-guard-input $(BUDGET_SETUP_GUARD_INPUT) --setup-guard-output $(BUDGET_SETUP_GUARD_OUTPUT) \
+	    --hold-guard-input $(BUDGET_HOLD_GUARD_INPUT) \
+	    --hold-guard-output $(BUDGET_HOLD_GUARD_OUTPUT) --out $(LANE_BUDGET_VIEWS))
 	@grep -h "^SS:\|^FF:" $(LANE)/7_budget.log
 	@touch $@
 

@@ -23,7 +23,9 @@ OUTPUTS = {"in_credit", "out_ready", "out_data[0]", "scan_out[0]"}
 SHARES = {"input": {"setup": 120.5, "hold": 19.2}, "output": {"setup": 18.2, "hold": 37.5}}
 SPREAD = 246.6 - 208.4
 SETUP_GUARD = 25.0
+INPUT_SETUP_GUARD = 4.0
 HOLD_GUARD = 2.0
+OUTPUT_HOLD_GUARD = -3.0
 DERATES = {"early": 0.95, "late": 1.05}
 
 
@@ -45,7 +47,9 @@ def run(paths, out, outcome, pnr=FAKE):
     if pnr is not None:
         env["PNR"] = pnr
     argv = ["--lane-netlist", paths["lane.v"], "--lane-spef", paths["lane.spef"], "--views", paths["views"],
-            "--top-sdc", paths["sdc"], "--setup-guard", SETUP_GUARD, "--hold-guard", HOLD_GUARD, "--out", out]
+            "--top-sdc", paths["sdc"], "--setup-guard-input", INPUT_SETUP_GUARD, "--setup-guard-output", SETUP_GUARD,
+            "--hold-guard-input", HOLD_GUARD,
+            "--hold-guard-output", OUTPUT_HOLD_GUARD, "--out", out]
     return subprocess.run([sys.executable, str(SCRIPT)] + [str(arg) for arg in argv], env=env,
                           capture_output=True, text=True, timeout=60)
 
@@ -79,13 +83,13 @@ def tables(text):
 def expected_shift(corner, pin, kind, table):
     delay = table in ("cell_rise", "cell_fall")
     if corner == "SS" and pin in INPUTS and kind == "setup_rising":
-        return SHARES["input"]["setup"] + SPREAD + SETUP_GUARD
+        return SHARES["input"]["setup"] + SPREAD + INPUT_SETUP_GUARD
     if corner == "SS" and pin in OUTPUTS and kind == "rising_edge" and delay:
         return (SHARES["output"]["setup"] + SPREAD + SETUP_GUARD) / DERATES["late"]
     if corner == "FF" and pin in INPUTS and kind == "hold_rising":
         return SHARES["input"]["hold"] + SPREAD + HOLD_GUARD
     if corner == "FF" and pin in OUTPUTS and kind == "rising_edge" and delay:
-        return -(SHARES["output"]["hold"] + SPREAD + HOLD_GUARD) / DERATES["early"]
+        return -(SHARES["output"]["hold"] + SPREAD + OUTPUT_HOLD_GUARD) / DERATES["early"]
     return 0.0
 
 
@@ -133,7 +137,7 @@ def test_one_arc_in_figures(met):
     slow = tables(body((out / "fbc_lane_SS.lib").read_text()))
     fast = tables(body((out / "fbc_lane_FF.lib").read_text()))
     assert slow[("out_ready", 2, "rising_edge", "cell_fall")][:3] == [415.634, 429.414, 590.064]
-    assert slow[("in_valid", 2, "setup_rising", "rise_constraint")][:2] == [204.31, 215.47]
+    assert slow[("in_valid", 2, "setup_rising", "rise_constraint")][:2] == [183.31, 194.47]
     assert slow[("in_valid", 1, "hold_rising", "rise_constraint")][:2] == [54.21, 44.1]
     assert fast[("in_valid", 1, "hold_rising", "rise_constraint")][:2] == [93.01, 86.74]
     assert fast[("clk_core", 3, "max_clock_tree_path", "cell_rise")] == [136.8, 141.28, 171.53]
@@ -147,7 +151,9 @@ def test_header_names_the_command(met):
         header = text[:text.index("*/")]
         assert text.startswith("/*")
         assert "python3 scripts/budget_views.py --lane-netlist" in header
-        assert f"--setup-guard {SETUP_GUARD} --hold-guard {HOLD_GUARD}" in header
+        assert (f"--setup-guard-input {INPUT_SETUP_GUARD} --setup-guard-output {SETUP_GUARD} "
+                f"--hold-guard-input {HOLD_GUARD} "
+                f"--hold-guard-output {OUTPUT_HOLD_GUARD}") in header
     summary = (out / "summary.txt").read_text()
     assert "SS: reference u_packer.queue_data[6][38]$_DFFE_PP_/CLK early 208.4 ps, late 246.6 ps" in summary
 
@@ -225,12 +231,14 @@ def test_ports_at_or_below_zero_keep_their_arcs():
              "out_credit": {"direction": "input", "setup": 1.0, "hold": -0.5},
              "out_ready": {"direction": "output", "setup": -3.0, "hold": 0.0},
              "out_data[0]": {"direction": "output", "setup": 0.5, "hold": 6.0}}
-    setup = budget_views.port_shifts(ports, "setup", DERATES, SPREAD, SETUP_GUARD)
-    assert setup == {"out_credit": {"setup_rising": pytest.approx(64.2)},
+    setup_guards = {"input": INPUT_SETUP_GUARD, "output": SETUP_GUARD}
+    setup = budget_views.port_shifts(ports, "setup", DERATES, SPREAD, setup_guards)
+    assert setup == {"out_credit": {"setup_rising": pytest.approx(43.2)},
                      "out_data[0]": {"rising_edge": pytest.approx(63.7 / 1.05)}}
-    hold = budget_views.port_shifts(ports, "hold", DERATES, SPREAD, HOLD_GUARD)
+    hold_guards = {"input": HOLD_GUARD, "output": OUTPUT_HOLD_GUARD}
+    hold = budget_views.port_shifts(ports, "hold", DERATES, SPREAD, hold_guards)
     assert hold == {"in_valid": {"hold_rising": pytest.approx(44.2)},
-                    "out_data[0]": {"rising_edge": pytest.approx(-46.2 / 0.95)}}
+                    "out_data[0]": {"rising_edge": pytest.approx(-41.2 / 0.95)}}
 
     text = (CASES / "fbc_lane_SS.lib").read_text()
     written, moved, _ = budget_views.shift_library(text, setup, "SS", "fbc_lane_SS.lib")
@@ -239,7 +247,7 @@ def test_ports_at_or_below_zero_keep_their_arcs():
     for key, values in before.items():
         if key[0] in ("clk_core", "in_valid", "rst_core_n", "out_ready"):
             assert after[key] == values, key
-    assert after[("out_credit", 2, "setup_rising", "rise_constraint")] == [78.72, 89.23, 65.81, 76.32]
+    assert after[("out_credit", 2, "setup_rising", "rise_constraint")] == [57.72, 68.23, 44.81, 55.32]
 
 
 def test_derates_need_both_sides(tmp_path):
