@@ -239,13 +239,17 @@ $(TOP)/1_synth.done: $(TOP)/1_synth.hash
 # views read the outputs' setup share of ports below 80 ps 17 to 24 ps too
 # well, and their hold share a median 9 ps too badly, for which the top took
 # 1,623 hold cells on the output link in trial-7b. For inputs the median
-# error by group lay between -9 and +10 ps, 0.5 ps at the input link. The
-# final stage, the views and sign-off read the lane's real views.
+# error by group lay between -9 and +10 ps, 0.5 ps at the input link. A hold
+# guard of -10 ps centred the outputs' error (trial-7e: median -0.7 ps) but
+# its tail, up to +14.4 ps, left one pin 0.02 ps short of its budget. With
+# -5 ps and the top's 3 ps hold margin an error of up to 8 ps is covered,
+# which 26 of the 1,584 output link pins of trial-7e exceeded. The final
+# stage, the views and sign-off read the lane's real views.
 LANE_BUDGET_VIEWS := $(LANE)/budget
 BUDGET_SETUP_GUARD_INPUT := 0
 BUDGET_SETUP_GUARD_OUTPUT := 25
 BUDGET_HOLD_GUARD_INPUT := 0
-BUDGET_HOLD_GUARD_OUTPUT := -10
+BUDGET_HOLD_GUARD_OUTPUT := -5
 
 $(LANE)/7_budget.hash: $(LANE)/7_abstract.done FORCE
 	@$(call stamp,$@,$(LANE)/6_final.v $(LANE)/6_final.spef $(LANE_VIEWS)/fbc_lane_SS.lib $(LANE_VIEWS)/fbc_lane_FF.lib \
