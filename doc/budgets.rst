@@ -7,8 +7,10 @@ the top does the same at its end of the link. A budget therefore splits one
 clock period between the wire and flop on the top's side and the wire and
 flop inside the lane. We start from the split that the specification gives
 in its section on budgets: inputs leave 60% of the period to the top and 40%
-to the lane, outputs 30% to the lane and 70% to the top. Four groups moved
-from there after the routed layout was measured in all six placements.
+to the lane, outputs 30% to the lane and 70% to the top. Six groups moved
+from there after the routed layout was measured in all six placements, and
+the top's layout reads the lane through budget views (below), so that it
+closes its own share of every port.
 
 The delays are set against the mean clock arrival at the lane's registers
 (``at_mean_arrival`` of the sign-off helper), so they follow the clock tree
@@ -30,14 +32,14 @@ port group     ports                             dir   max, func  max,      min 
                                                        (ps)       shift
 ============== ================================= ===== ========== ========= ========== =========
 input link     ``in_valid``, ``in_data[127:0]``  in    563.6      6.2 ns    -25        38%
-input credit   ``in_credit``                     out   636.3      7.0 ns    0          30%
+input credit   ``in_credit``                     out   636.3      7.0 ns    -10        30%
 output credit  ``out_credit``                    in    545.4      6.0 ns    0          40%
 output link    ``out_ready``, ``out_size[4:0]``, out   599.9      6.6 ns    -40        34%
                ``out_raw``, ``out_valid``,
                ``out_data[255:0]``, ``out_last``
 reset          ``rst_core_n``                    in    545.4      6.0 ns    0          40%
 scan           ``scan_en``, ``scan_in[3:0]``     in    545.4      6.0 ns    -35        40%
-scan           ``scan_out[3:0]``                 out   599.9      6.6 ns    -42        34%
+scan           ``scan_out[3:0]``                 out   599.9      6.6 ns    -50        34%
 clock          ``clk_core``                      in                                    no budget
 ============== ================================= ===== ========== ========= ========== =========
 
@@ -119,39 +121,99 @@ With these definitions the top's share and the lane's own share of a path add
 up to at most its flat slack. The gap is mostly the spread between early and
 late arrival at the reference register, which the lane's constraints take on
 the pessimistic side. In run trial-4 the flat slack at every boundary pin
-exceeded the sum of the two shares by 0.1 to 52 ps; trial-6 was not compared
-in this way.
+exceeded the sum of the two shares by 0.1 to 52 ps, and in trial-7f by 4.8
+to 72.6 ps at setup (SS) and 0.5 to 47.9 ps at hold (FF), pin by pin in func
+over 2,422 and 2,424 pins. Trial-6 was not compared in this way. In trial-7a
+the sum exceeded the flat slack at some
+output link pins, by up to 71.2 ps, and scan out pins, by up to 32.8 ps, at
+setup; the flat slack is read at the top's first cell behind the pin, which
+other paths reach too, and those pins were not traced further.
 
 ``scan_en`` is held by case analysis in both modes and starts no path, and
 ``clk_core`` has no budget. The top leaves ``out_last`` unconnected, so 264 of
 the 265 output link ports are timed at the top.
 
+Budget views
+------------
+
+The top's layout does not see the budgets by itself. Read through the lane's
+routed timing views, every port shows the lane's real delays, and where the
+lane finishes well inside its share the top's repair spends the difference
+and may leave its own share short. Run trial-7a showed it: laid out against
+the real views, the top missed its share in five group placements, by up to
+38.9 ps (reset at ``u_lane_3``) where flat timing had 149.7 ps.
+
+The top's stages from floorplan to ECO therefore read budget views of the
+lane, written after the lane's views by ``scripts/budget_views.py`` (stage
+``7_budget`` of the Makefile). Each is the lane's routed view of one corner
+with the arcs of every port moved by the sum of:
+
+* the lane's own share at that port, from the lane's run alone in func mode,
+  setup at SS and hold at FF;
+* the spread between the late and the early clock arrival at the budgets'
+  reference register in that run (37.4 ps at SS and 19.6 ps at FF in
+  trial-7f), because the lane's constraints count a budget from one side of
+  that spread and the top's share from the other;
+* a guard band by direction: for the lane's outputs 25 ps at setup and
+  -5 ps at hold, for its inputs none.
+
+At SS the clock-to-output arcs of the outputs move later and the setup
+constraints of the inputs move up; at FF the clock-to-output arcs move
+earlier and the hold constraints move up. A clock-to-output move is divided
+by the top's cell derate (1.05 late, 0.95 early), which the timer applies to
+the arc again. A port where the lane misses its own share keeps its real
+arcs. The final stage, the hand-off views, flat timing and sign-off read the
+lane's real views.
+
+Before the views were used, they were read into the timer on the routed top
+of trial-7a, and the slack at each lane pin was set beside the top's share
+of the same pin from ``make lane-budgets``. The median difference per group
+lay within 11 ps at setup and at hold. For pins whose share was below 80 ps,
+the views read setup up to 23.6 ps better than the share at the output link
+and up to 29.4 ps at the input link, where the median was 2.2 ps worse; they
+read hold mostly worse (median 8.5 ps worse at the output link) but up to
+13.3 ps better at the input link. Hence the outputs' setup guard of 25 ps.
+
+A first build with the same guard of 25 ps on inputs and outputs and none at
+hold (trial-7b) met every budget, but the top took 3,129 hold cells, 1,623 of
+them on the output link's station registers, where the views read hold too
+badly. Trial-7d put a hold guard of -10 ps on the outputs; its global route
+then missed the route gate by 65.2 ps on the input link, whose 25 ps setup
+guard the measured error had not called for. Without that guard the top
+routed (trial-7e). On trial-7e the views read the output link's hold against the share with a
+median error of -0.7 ps, -2.2 to +1.2 ps by lane, but with a tail to
+14.4 ps too well, and one pin of ``u_lane_2`` came out 0.02 ps short. With
+-5 ps the top's 3 ps hold margin covers an error up to 8 ps, which 26 of
+the 1,584 output link pins of trial-7e exceeded; the closure build
+(trial-7f) uses it. The check below, not the views, decides whether a
+budget is met.
+
 Results on the routed layout
 ----------------------------
 
-The tables below are run trial-6. Slack is in ps. The lane column is the
-lane's own share, the same in every placement. A negative figure is a miss of
-the top's share.
+The tables below are run trial-7f. Slack is in ps. The lane column is the
+lane's own share, the same in every placement. A negative figure would be a
+miss of the top's share; trial-7f has none.
 
 .. table:: func, clock period 909 ps
 
    ============= ===== ====== ===== ============= ============= ============= ============= ============= =============
    port group    check budget lane  u_lane_0 (MX) u_lane_1 (R0) u_lane_2 (MX) u_lane_3 (R0) u_lane_4 (MX) u_lane_5 (R0)
    ============= ===== ====== ===== ============= ============= ============= ============= ============= =============
-   input link    setup 563.6  38.4  190.3         68.3          85.2          162.2         32.3          41.6
-   input link    hold  -25.0  12.3  43.2          52.9          102.8         109.5         150.0         140.3
-   input credit  setup 636.3  68.4  515.8         255.0         390.0         382.0         399.6         190.6
-   input credit  hold  0.0    42.3  2.0           116.6         29.7          52.5          45.8          160.0
-   output link   setup 599.9  23.5  316.2         88.2          -10.9         75.3          69.7          47.6
-   output link   hold  -40.0  10.3  29.1          42.6          8.1           23.0          5.2           20.6
-   output credit setup 545.4  150.7 167.6         94.1          345.7         84.0          179.9         121.0
-   output credit hold  0.0    18.6  92.9          155.0         41.2          152.5         86.4          146.5
-   reset         setup 545.4  147.6 308.5         90.7          276.1         104.5         98.2          94.7
-   reset         hold  0.0    24.2  47.0          148.6         81.7          151.0         144.4         158.8
-   scan in       setup 545.4  50.4  268.7         99.2          327.8         110.8         232.3         93.0
-   scan in       hold  -35.0  12.6  32.5          106.4         23.5          95.2          56.3          116.3
-   scan out      setup 599.9  49.4  450.6         430.2         519.0         452.7         462.4         467.6
-   scan out      hold  -42.0  15.1  20.7          39.6          8.8           18.6          1.8           -2.2
+   input link    setup 563.6  37.6  239.5         135.2         150.3         170.6         96.1          111.8
+   input link    hold  -25.0  11.0  52.2          53.7          98.8          93.8          141.1         129.5
+   input credit  setup 636.3  65.9  489.9         361.9         412.6         409.9         263.7         225.5
+   input credit  hold  -10.0  33.4  18.6          83.2          31.8          43.1          129.4         140.4
+   output link   setup 599.9  15.5  277.0         149.5         90.0          126.3         99.7          103.5
+   output link   hold  -40.0  10.1  43.8          37.2          3.6           10.2          12.1          11.4
+   output credit setup 545.4  149.9 290.9         188.4         333.4         193.5         289.9         166.2
+   output credit hold  0.0    18.7  67.1          127.0         33.4          122.6         67.7          134.9
+   reset         setup 545.4  148.1 277.5         224.1         247.3         219.2         296.6         192.8
+   reset         hold  0.0    23.6  55.1          109.2         77.8          104.4         84.0          142.7
+   scan in       setup 545.4  52.4  249.5         150.9         330.3         149.4         115.2         186.5
+   scan in       hold  -35.0  13.7  35.6          97.3          18.8          103.8         48.7          97.1
+   scan out      setup 599.9  39.1  442.4         428.6         449.9         456.0         459.1         464.0
+   scan out      hold  -50.0  13.5  37.4          31.2          23.8          15.3          40.0          10.0
    ============= ===== ====== ===== ============= ============= ============= ============= ============= =============
 
 .. table:: shift, clock period 10000 ps
@@ -159,20 +221,20 @@ the top's share.
    ============= ===== ====== ====== ============= ============= ============= ============= ============= =============
    port group    check budget lane   u_lane_0 (MX) u_lane_1 (R0) u_lane_2 (MX) u_lane_3 (R0) u_lane_4 (MX) u_lane_5 (R0)
    ============= ===== ====== ====== ============= ============= ============= ============= ============= =============
-   input link    setup 6200.0 3493.0 5826.7        5704.8        5721.7        5798.6        5668.7        5678.0
-   input link    hold  -25.0  12.3   43.2          52.9          102.8         109.5         150.0         140.3
-   input credit  setup 7000.0 2795.7 6879.5        6618.7        6753.7        6745.7        6763.3        6554.3
-   input credit  hold  0.0    42.3   2.1           116.9         29.7          52.8          46.0          160.0
-   output link   setup 6600.0 3114.5 6316.2        6088.2        5989.2        6075.3        6069.8        6047.7
-   output link   hold  -40.0  10.3   29.1          42.6          8.1           23.0          5.2           20.6
-   output credit setup 6000.0 3787.1 5622.2        5548.7        5800.3        5538.6        5634.5        5575.6
-   output credit hold  0.0    18.6   92.9          155.0         41.2          152.5         86.4          146.5
-   reset         setup 6000.0 3784.0 5763.1        5545.3        5730.7        5559.1        5552.8        5549.3
-   reset         hold  0.0    24.2   47.0          148.6         81.7          151.0         144.4         158.8
-   scan in       setup 6000.0 3686.8 4814.2        4644.7        4873.3        4656.3        4777.8        4638.5
-   scan in       hold  -35.0  12.6   32.5          106.4         23.5          95.2          56.3          116.3
-   scan out      setup 6600.0 3140.3 6450.6        6430.3        6519.1        6452.8        6462.5        6467.7
-   scan out      hold  -42.0  15.1   20.7          39.6          8.8           18.6          1.8           -2.2
+   input link    setup 6200.0 3492.2 5876.0        5771.6        5786.7        5807.0        5732.5        5748.2
+   input link    hold  -25.0  11.0   52.2          53.7          98.8          93.8          141.1         129.5
+   input credit  setup 7000.0 2793.2 6853.6        6725.6        6776.3        6773.6        6627.4        6589.2
+   input credit  hold  -10.0  33.4   18.6          83.2          31.8          43.1          129.5         140.3
+   output link   setup 6600.0 3106.4 6277.1        6149.6        6090.1        6126.3        6099.8        6103.6
+   output link   hold  -40.0  10.1   43.8          37.2          3.6           10.2          12.1          11.4
+   output credit setup 6000.0 3786.3 5745.5        5643.0        5788.0        5648.1        5744.5        5620.8
+   output credit hold  0.0    18.7   67.1          127.0         33.4          122.6         67.7          134.9
+   reset         setup 6000.0 3784.5 5732.1        5678.7        5701.9        5673.8        5751.2        5647.4
+   reset         hold  0.0    23.6   55.1          109.2         77.8          104.4         84.0          142.7
+   scan in       setup 6000.0 3688.8 4795.0        4696.4        4875.8        4694.9        4660.7        4732.0
+   scan in       hold  -35.0  13.7   35.6          97.3          18.8          103.8         48.7          97.1
+   scan out      setup 6600.0 3130.0 6442.4        6428.7        6449.9        6456.0        6459.2        6464.0
+   scan out      hold  -50.0  13.5   37.4          31.2          23.8          15.3          40.0          10.0
    ============= ===== ====== ====== ============= ============= ============= ============= ============= =============
 
 They are regenerated from the routed levels of the build by::
@@ -190,7 +252,15 @@ Where each budget stands
 Every budget was first set from the split of the specification's section on
 budgets. Run trial-4 measured the top's share in all six placements (below)
 and found misses in five groups while flat timing met everywhere, so the
-shares, not the chip, were wrong. Trial-6 moved four groups.
+shares, not the chip, were wrong. Trial-6 moved four groups and left three
+group placements open. Trial-7a moved the output link to 68% and the two
+hold minimums below, with the top laid out as before: the output link and
+scan out then met, but five other group placements missed, since the top's
+layout moves from run to run and did not look at its share. From trial-7b
+on, the output link is back at 66%, the two minimums stay, and the top is
+laid out against the budget views; in trial-7f every group meets in every
+placement, in func and in shift. The worst figures below are trial-7f's, in
+func.
 
 ============= ============================ ======= ======================================
 port group    budget                       moved   reason and run
@@ -198,21 +268,36 @@ port group    budget                       moved   reason and run
 input link    62% to the top, min -25 ps   yes     top missed setup by 7.2 ps (u_lane_5)
                                                    and hold by 10.1 ps (trial-5b) where
                                                    the lane had 129.5 and 19.2 ps; met
-                                                   in trial-6
-input credit  70% to the top, min 0        no      met in trial-4 and trial-6
+                                                   in trial-6 and trial-7f (worst
+                                                   96.1 ps setup, 52.2 ps hold)
+input credit  70% to the top, min -10 ps   yes     top had 2.0 ps of hold (u_lane_0) where
+                                                   the lane had 42.3 ps (trial-6); met in
+                                                   trial-7f (worst 225.5 ps setup,
+                                                   18.6 ps hold)
 output link   66% to the top, min -40 ps   yes     top missed hold by up to 32.4 ps
                                                    (u_lane_3) where the lane's
-                                                   clock-to-output gave 37.5 ps; hold met
-                                                   in trial-6, setup missed at u_lane_2
-output credit 60% to the top, min 0        no      met in trial-4 and trial-6
-reset         60% to the top, min 0        no      met in trial-4 and trial-6
+                                                   clock-to-output gave 37.5 ps; setup
+                                                   missed by 10.9 ps at u_lane_2 in
+                                                   trial-6; met in trial-7f (worst
+                                                   90.0 ps setup, 3.6 ps hold)
+output credit 60% to the top, min 0        no      met in trial-4, trial-6 and trial-7f
+                                                   (worst 166.2 ps setup, 33.4 ps hold)
+reset         60% to the top, min 0        no      met in trial-4, trial-6 and trial-7f
+                                                   (worst 192.8 ps setup, 55.1 ps hold)
 scan in       60% to the top, min -35 ps   yes     top missed hold by up to 22.7 ps
                                                    (u_lane_2) where the lane had 19.8 ps
                                                    and ample setup to pad; met in trial-6
-scan out      66% to the top, min -42 ps   yes     top missed hold by up to 34.8 ps
-                                                   (u_lane_3) where the lane had 44.4 ps;
-                                                   missed by 2.2 ps at u_lane_5 in trial-6
+                                                   and trial-7f (worst 18.8 ps hold)
+scan out      66% to the top, min -50 ps   yes     top missed hold by up to 34.8 ps
+                                                   (u_lane_3) where the lane had 44.4 ps,
+                                                   and by 2.2 ps at u_lane_5 in trial-6
+                                                   where the lane had 15.1 ps; met in
+                                                   trial-7f (worst 10.0 ps hold)
 ============= ============================ ======= ======================================
+
+The output link's hold, 3.6 ps at ``u_lane_2`` in trial-7f, is the thinnest
+figure; it rests on the budget views' guard (above), and a later layout of
+the top may move it either way.
 
 The hold misses of trial-4 and trial-5 come from the budgets' reference. Each
 side is checked against one lane register with the 5% derates on the whole
@@ -220,20 +305,6 @@ clock path below the point where the top's register and the lane's clock pin
 part, and at the fast corner that costs 20 to 35 ps on each side of a link.
 The lane's own hold repair pads its ports back to its 10 ps margin under the
 new minimums, so the lane's column stays at or above 10 ps.
-
-Open at trial-6
-~~~~~~~~~~~~~~~
-
-* Output link, func setup, ``u_lane_2``: -10.9 ps at ``out_valid`` into
-  ``u_station_2.down_data[251]``. The lane keeps 23.5 ps of its own share, so
-  moving the budget by another 12 ps would leave it 11.5 ps. This is the next
-  move; it was not made because every budget move reruns both levels.
-* Scan out, hold, ``u_lane_5``: -2.2 ps at ``scan_out[2]`` into a write FIFO
-  register, in both modes. The lane has 15.1 ps, so a minimum of -45 ps would
-  close it.
-
-Both levels pass sign-off and flat timing meets setup and hold in trial-6,
-with no flat path failing while its budgets pass.
 
 Results at placement
 --------------------

@@ -15,7 +15,7 @@ The block is built with six lanes (``NUM_LANES = 6``). Each lane codes one
 tile every 128 clocks, so the block sustains three pixels a clock at 1.1 GHz,
 which carries an 8K frame at 90 Hz. The testbench measures 3000 pixels per
 1000 clocks in steady state, at the input and on the W channel (run
-trial-6). The input and the AXI port themselves take four pixels a clock, so
+trial-7f). The input and the AXI port themselves take four pixels a clock, so
 bursts of the compositor shorter than the lanes' buffers (about two tiles a
 lane) enter faster.
 
@@ -91,9 +91,9 @@ Scan
 Scan uses ``scan_en`` for shift and ``scan_mode`` for the whole test. There are
 ``4 * NUM_LANES + 6`` chains. Each lane chain continues at the top through
 core registers near the lane's pins, the top's other core registers make five
-chains, and its fabric registers one. The 29 core chains hold 1,691 to 1,732
-flops each and the fabric chain 304 (run trial-6), so a load takes about
-1,732 shift clocks. No chain mixes the two clocks, so no lockup latches are
+chains, and its fabric registers one. The 29 core chains hold 1,685 to 1,737
+flops each and the fabric chain 304 (run trial-7f), so a load takes about
+1,737 shift clocks. No chain mixes the two clocks, so no lockup latches are
 needed. ``make scan-shift-top`` shifts a random pattern through every chain
 of the routed netlists.
 

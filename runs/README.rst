@@ -19,6 +19,9 @@ trial-5  9bffd6f* top (6) GDS, quick    +14.9    0     +2.6    0        0    468
 trial-5b 9bffd6f  top (6) GDS, quick    +53.6    0     +4.1    0        0    468.288 x 230.31 um
 trial-6  c7cbe73  lane    GDS, sign-off +33.4    0     +9.6    0        0    139.104 x 95.04 um
 trial-6  c7cbe73  top (6) GDS, sign-off +19.6    0     +1.9    0        0    468.288 x 230.31 um
+trial-7e 7507381  top (6) GDS, flow     +38.0    0     +4.0    0        0    468.288 x 230.31 um
+trial-7f f1988fc  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
+trial-7f f1988fc  top (6) GDS, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
 ======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -40,13 +43,19 @@ trial-4 lane and budgets, with quick sign-off runs (slack, electrical,
 clocks); trial-5b failed the port buffer check. Trial-5 ran the flow of
 ``9bffd6f`` with hold repair still on global routes (marked with a star).
 Trial-6 is the closure build with the moved lane budgets; its slacks and hold
-are sign-off's whole runs. Overflow is that of the final global route; "2"
-and "23 edges" were scratch runs before routing was part of the flow.
+are sign-off's whole runs. Trial-7e is a routed top whose slacks are the
+flow's own extraction (its lane is trial-7f's); it missed one lane budget
+and was not signed off. Trial-7f is the closure build with the budget views;
+its slacks and hold are sign-off's whole runs. Trial-7a to trial-7d are
+described in ``trial-7.rst``; their build folder is lost. Overflow is that
+of the final global route; "2" and "23 edges" were scratch runs before
+routing was part of the flow.
 
 Records: ``trial-1.rst`` (first synthesis, lane count, first placement) and
 ``trial-2.rst`` (six lanes on the derived floorplan), ``trial-3-lane.rst``
 and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
 sign-off runs), ``trial-4.rst`` (freeze, ECO, flat timing, own checks and
 whole runs), ``trial-5.rst`` (the top's clock tree and hold cells) and
-``trial-6.rst`` (closure under the corrected limits). Pictures are in
+``trial-6.rst`` (closure under the corrected limits) and ``trial-7.rst``
+(the lane budgets closed in all six placements). Pictures are in
 ``pictures/``.

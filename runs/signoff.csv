@@ -1,29 +1,29 @@
 name,figure,value
 fbc_lane,bench_cycles_per_tile,128
-fbc_lane,cell_area_um2,5033.69
+fbc_lane,cell_area_um2,5027.42
 fbc_lane,core_area_um2,12719.4
 fbc_lane,die_area_um2,13220.4
 fbc_lane,excepted_endpoints,0
 fbc_lane,exceptions,2
-fbc_lane,hold_slack_ns,0.009597
+fbc_lane,hold_slack_ns,0.009598
 fbc_lane,period_ns,0.909
-fbc_lane,power_mw,38.4261
-fbc_lane,setup_slack_ns,0.033446
+fbc_lane,power_mw,38.4276
+fbc_lane,setup_slack_ns,0.022541
 fbc_lane,synth_cells,28576
 fbc_lane,timed_endpoints,26890
-fbc_lane,wire_length_um,220884
+fbc_lane,wire_length_um,220660
 fbc_top,bench_noise_pixels_per_kcycle,3000
 fbc_top,bench_pixels_per_kcycle,3000
-fbc_top,cell_area_um2,7181.44
+fbc_top,cell_area_um2,7303.03
 fbc_top,core_area_um2,106347
 fbc_top,die_area_um2,107851
 fbc_top,excepted_endpoints,688
 fbc_top,exceptions,24
-fbc_top,hold_slack_ns,0.001859
+fbc_top,hold_slack_ns,0.003286
 fbc_top,max_delays_ns,4.209
 fbc_top,period_ns,0.909
-fbc_top,power_mw,245.552
-fbc_top,setup_slack_ns,0.019596
+fbc_top,power_mw,245.946
+fbc_top,setup_slack_ns,0.046016
 fbc_top,synth_cells,27484
 fbc_top,timed_endpoints,48769
-fbc_top,wire_length_um,714206
+fbc_top,wire_length_um,713855
