@@ -9,45 +9,39 @@ its own slot in memory through a 256-bit AXI4 write master, with a size header
 per tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane
 holds three SRAM macros, so the block has 18.
 
-![Top level routed, six lanes (run trial-6)](runs/pictures/trial-6-top-routed.png)
+![Top level routed, six lanes (run trial-7f)](runs/pictures/trial-7-top-routed.png)
 
-**Release 1.0.** Both levels are signed off on the outline fixed at the RTL
-freeze (`2e8977e`), with the layouts of run trial-6 (flow commit `c7cbe73`).
-`make signoff` from a clean checkout of `f0a8e69` with an empty HOME rebuilt
-both levels and ended with SIGNOFF PASS for the lane (29 checks passed) and
-for the top (30 checks passed), both with the recorded figures, and `signoff/pending`
-has no row. Of its 19 own and CI checks, 17 passed; the lane budgets by
-placement failed as listed below, and the unit tests failed on one test that
-read the budgets note's group names, which the note was mended for in this
-release (the test passes here). The release commit differs from `f0a8e69` in
-documents only.
+**Release 1.1.** Both levels are signed off on the outline fixed at the RTL
+freeze (`2e8977e`), with the layouts of run trial-7f (flow commit `f1988fc`),
+and every lane budget now meets in all six placements.
+`make signoff` from a clean checkout is recorded below once it has run.
 
 ## Targets and results
 
-Figures are from run trial-6 (flow commit `c7cbe73`, RTL frozen at `2e8977e`)
+Figures are from run trial-7f (flow commit `f1988fc`, RTL frozen at `2e8977e`)
 unless the row says otherwise; sign-off's figures where sign-off measures
 them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup (SS) | 0.909 ns, no negative slack | lane +33.4 ps, top +19.6 ps; flat +9.8 ps | trial-6, c7cbe73 |
-| hold (FF) | no negative slack | lane +9.6 ps, top +1.9 ps; flat +3.2 ps | trial-6, c7cbe73 |
-| flat timing, SS and FF, func and shift | setup and hold met | met in all four; no flat path fails while its budgets pass | trial-6 (`make flat-timing`) |
+| core clock, setup (SS) | 0.909 ns, no negative slack | lane +22.5 ps, top +46.0 ps; flat +12.0 ps | trial-7f, f1988fc |
+| hold (FF) | no negative slack | lane +9.6 ps, top +3.3 ps; flat +2.5 ps | trial-7f, f1988fc |
+| flat timing, SS and FF, func and shift | setup and hold met | met in all four; no flat endpoint fails | trial-7f (`make flat-timing`) |
 | block throughput, steady state | 3000 pixels per 1000 clocks with six lanes | 3000 at the input and on W (8 and 9 whole rounds) | top testbench, fa23200 |
-| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, trial-6 |
-| die | lane at most 13,221 um2, top at most 107,852 um2 | lane 139.104 x 95.04 um (13,220 um2), top 468.288 x 230.31 um (107,851 um2) | trial-6 |
-| lane utilization at RTL freeze | 55 to 57% | 55.8% routed | trial-6 (`make check-floorplan-freeze`) |
-| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-6 |
-| SLVT share | at most 28% | lane 6.2%, top 5.9% of logic cells, final databases | trial-6 |
-| hold cells at the top | below 2,000 (closure issue) | 809 (772 tree, 28 global route, 9 ECO); 7,292 in trial-4 | trial-6 |
-| static IR drop, both levels | 3% per rail | VDD 0.614% + 1.881% = 2.494%, VSS 0.577% + 1.718% = 2.295% | trial-6 (`make check-ir-sum`) |
-| power | reported | lane 38.4 mW, top 245.6 mW | trial-6 |
+| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, trial-7f |
+| die | lane at most 13,221 um2, top at most 107,852 um2 | lane 139.104 x 95.04 um (13,220 um2), top 468.288 x 230.31 um (107,851 um2) | trial-7f |
+| lane utilization at RTL freeze | 55 to 57% | 55.7% routed | trial-7f (`make check-floorplan-freeze`) |
+| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-7f |
+| SLVT share | at most 28% | lane 5.7%, top 8.5% of logic cells, final databases | trial-7f |
+| hold cells at the top | below 2,000 (closure issue) | 1,502 (1,415 tree, 70 global route, 17 ECO); 809 in trial-6, 3,129 in trial-7b | trial-7f |
+| static IR drop, both levels | 3% per rail | VDD 0.614% + 1.881% = 2.494%, VSS 0.577% + 1.718% = 2.295% | trial-7f (`make check-ir-sum`) |
+| power | reported | lane 38.4 mW, top 245.9 mW | trial-7f |
 | credit round trip | at most 5 core cycles | 4 clocks on every lane | `make credit-round-trip`, fa23200 |
-| context update loop | one cycle | setup +73.5 ps, hold +39.3 ps (FF), 1,056 registers | trial-6 (`make check-context-loop`) |
-| scan | balanced chains, shift clean | 29 core chains of 1,691 to 1,732 flops, fabric chain 304; 30 chains shifted clean | trial-6 (`make scan-shift-top`) |
-| lane budgets in all six placements | every group met | 165 of 168 group placements (14 checks, 6 lanes, 2 modes) met, 3 open (see below) | trial-6 (`make lane-budgets`) |
-| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | trial-6 (`make views`) |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF PASS, 29 passed | trial-6, whole runs with `--record` |
+| context update loop | one cycle | setup +70.0 ps, hold +40.6 ps (FF), 1,056 registers | trial-7f (`make check-context-loop`) |
+| scan | balanced chains, shift clean | 29 core chains of 1,685 to 1,737 flops, fabric chain 304; 30 chains shifted clean | trial-7f (`make scan-shift-top`) |
+| lane budgets in all six placements | every group met | all 168 group placements met (14 checks, 6 lanes, 2 modes); thinnest the output link's hold at `u_lane_2`, 3.6 ps | trial-7f (`make lane-budgets`) |
+| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | trial-7f (`make views`) |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | trial-7f, whole runs with `--record` |
 
 `NUM_LANES` is 6: the specification's sizing rule took the count nearest
 215,000 cells at the first full synthesis (197,829 cells with six, 256,415
@@ -55,13 +49,8 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 
 ## What is open
 
-* Lane budgets in three group placements (budgets note, Open at trial-6): the
-  output link's setup at `u_lane_2` misses the top's share by 10.9 ps, and
-  scan out hold at `u_lane_5` by 2.2 ps in both modes. Flat timing meets on
-  these paths; the split of the period between top and lane does not yet.
 * `signoff/pending` lists what sign-off leaves open, with its figure and
-  cause. At trial-6 it holds no row: the throughput goal that stood open at
-  trial-4 passes under the corrected limit.
+  cause. At trial-7f it holds no row.
 * Seven drawn mutants survive the benches, with no test found from the
   specification: lane 6, 8 and 10 (the coder's clock-gate enable and test
   enable held open, the pair counter's reset), and top 5, 92, 104 (lane
@@ -95,7 +84,17 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 * Hold repair on global routes misjudged the top's clock leaves by up to
   110 ps, so the top repairs hold only after the tree and on the extracted
   design; the setup repair on global routes still adds its own hold cells
-  (28 in trial-6).
+  (70 in trial-7f).
+* The top is laid out against budget views of the lane, whose arcs model
+  the top's share of each budget. Their error against the share was
+  measured on two tops (trial-7a, trial-7e) and has tails of 14 to 29 ps;
+  guard bands cover the outputs, and `make lane-budgets` decides. The output
+  link's hold share is 3.6 ps at `u_lane_2` and the top's hold at sign-off
+  +3.3 ps, so a later layout of the top can miss (budgets note, Budget views).
+* The lane's setup at sign-off fell from +33.4 ps (trial-6) to +22.5 ps when
+  it was laid out again under the new hold minimums; the top's hold cells
+  rose from 809 to 1,502 with the budget views, 490 of them on the output
+  link's station registers.
 * The scan shift check runs without timing; the credit monitor reads lane
   internals and runs at RTL only. The pictures are scaled with `convert`.
 
