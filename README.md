@@ -14,7 +14,13 @@ holds three SRAM macros, so the block has 18.
 **Release 1.1.** Both levels are signed off on the outline fixed at the RTL
 freeze (`2e8977e`), with the layouts of run trial-7f (flow commit `f1988fc`),
 and every lane budget now meets in all six placements.
-`make signoff` from a clean checkout is recorded below once it has run.
+`make signoff` from a clean checkout of `ee1be5b` with an empty HOME rebuilt
+both levels and ended with SIGNOFF PASS for the lane (29 checks passed) and
+for the top (30 checks passed), both with the recorded figures and the same
+slacks as trial-7f, and all 19 own and CI checks passed, the lane budgets by
+placement among them. `signoff/pending` has no row. CI passed from a clean
+clone of `ee1be5b` (11 checks, 15 min 36 s). The release commit differs from
+`ee1be5b` in this README only.
 
 ## Targets and results
 
@@ -115,7 +121,7 @@ It runs the unit tests (each own check is seen to fail on a bad input there),
 the function checks of both levels (testbenches, coverage and mutants), the
 lane's flow through placement with its equivalence check and scan shift
 simulation, the early sign-off runs, the floorplan check, and the four-state
-reset, credit round-trip and throughput simulations. A clean clone passed it with an empty HOME in about 15 minutes (11 checks, commit fcde186).
+reset, credit round-trip and throughput simulations. A clean clone passed it with an empty HOME in about 16 minutes (11 checks, commit ee1be5b).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs both
 whole sign-off runs, lane first, and then the checks above and those that need
@@ -124,8 +130,7 @@ context loop, the summed IR drop, flat timing, the top's scan shift, the lane
 budgets in all placements and the hand-off views (`make views`, into
 `build/views`). These own checks stand beside the sign-off command for
 targets that it does not measure; they replace none of its checks.
-The run from a clean checkout of `f0a8e69` took about 1 h 40 min on this
-machine (whole sign-off runs: lane 7 min, top 27 min of checks).
+The run from a clean checkout of `ee1be5b` took 90 minutes on this machine.
 
 ## Layout of the repository
 
