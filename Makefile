@@ -260,8 +260,8 @@ $(LANE)/7_budget.done: $(LANE)/7_budget.hash
 	$(call logged,$(LANE)/7_budget.log,python3 scripts/budget_views.py --lane-netlist $(LANE)/6_final.v \
 	    --lane-spef $(LANE)/6_final.spef --views $(LANE_VIEWS) --top-sdc constraints/fbc_top.func.sdc \
 	    --setup-guard-input $(BUDGET_SETUP_GUARD_INPUT) --setup-guard-output $(BUDGET_SETUP_GUARD_OUTPUT) \
-	    --hold-guard-input $(BUDGET_HOLD_GUARD_INPUT) \
-	    --hold-guard-output $(BUDGET_HOLD_GUARD_OUTPUT) --out $(LANE_BUDGET_VIEWS))
+	    --hold-guard-input $(BUDGET_HOLD_GUARD_INPUT) --hold-guard-output $(BUDGET_HOLD_GUARD_OUTPUT) \
+	    --out $(LANE_BUDGET_VIEWS))
 	@grep -h "^SS:\|^FF:" $(LANE)/7_budget.log
 	@touch $@
 

@@ -22,9 +22,9 @@ INPUTS = {"in_valid", "in_data[0]", "out_credit", "rst_core_n", "scan_in[0]"}
 OUTPUTS = {"in_credit", "out_ready", "out_data[0]", "scan_out[0]"}
 SHARES = {"input": {"setup": 120.5, "hold": 19.2}, "output": {"setup": 18.2, "hold": 37.5}}
 SPREAD = 246.6 - 208.4
-SETUP_GUARD = 25.0
+OUTPUT_SETUP_GUARD = 25.0
 INPUT_SETUP_GUARD = 4.0
-HOLD_GUARD = 2.0
+INPUT_HOLD_GUARD = 2.0
 OUTPUT_HOLD_GUARD = -3.0
 DERATES = {"early": 0.95, "late": 1.05}
 
@@ -47,9 +47,9 @@ def run(paths, out, outcome, pnr=FAKE):
     if pnr is not None:
         env["PNR"] = pnr
     argv = ["--lane-netlist", paths["lane.v"], "--lane-spef", paths["lane.spef"], "--views", paths["views"],
-            "--top-sdc", paths["sdc"], "--setup-guard-input", INPUT_SETUP_GUARD, "--setup-guard-output", SETUP_GUARD,
-            "--hold-guard-input", HOLD_GUARD,
-            "--hold-guard-output", OUTPUT_HOLD_GUARD, "--out", out]
+            "--top-sdc", paths["sdc"],
+            "--setup-guard-input", INPUT_SETUP_GUARD, "--setup-guard-output", OUTPUT_SETUP_GUARD,
+            "--hold-guard-input", INPUT_HOLD_GUARD, "--hold-guard-output", OUTPUT_HOLD_GUARD, "--out", out]
     return subprocess.run([sys.executable, str(SCRIPT)] + [str(arg) for arg in argv], env=env,
                           capture_output=True, text=True, timeout=60)
 
@@ -85,9 +85,9 @@ def expected_shift(corner, pin, kind, table):
     if corner == "SS" and pin in INPUTS and kind == "setup_rising":
         return SHARES["input"]["setup"] + SPREAD + INPUT_SETUP_GUARD
     if corner == "SS" and pin in OUTPUTS and kind == "rising_edge" and delay:
-        return (SHARES["output"]["setup"] + SPREAD + SETUP_GUARD) / DERATES["late"]
+        return (SHARES["output"]["setup"] + SPREAD + OUTPUT_SETUP_GUARD) / DERATES["late"]
     if corner == "FF" and pin in INPUTS and kind == "hold_rising":
-        return SHARES["input"]["hold"] + SPREAD + HOLD_GUARD
+        return SHARES["input"]["hold"] + SPREAD + INPUT_HOLD_GUARD
     if corner == "FF" and pin in OUTPUTS and kind == "rising_edge" and delay:
         return -(SHARES["output"]["hold"] + SPREAD + OUTPUT_HOLD_GUARD) / DERATES["early"]
     return 0.0
@@ -151,9 +151,8 @@ def test_header_names_the_command(met):
         header = text[:text.index("*/")]
         assert text.startswith("/*")
         assert "python3 scripts/budget_views.py --lane-netlist" in header
-        assert (f"--setup-guard-input {INPUT_SETUP_GUARD} --setup-guard-output {SETUP_GUARD} "
-                f"--hold-guard-input {HOLD_GUARD} "
-                f"--hold-guard-output {OUTPUT_HOLD_GUARD}") in header
+        assert (f"--setup-guard-input {INPUT_SETUP_GUARD} --setup-guard-output {OUTPUT_SETUP_GUARD} "
+                f"--hold-guard-input {INPUT_HOLD_GUARD} --hold-guard-output {OUTPUT_HOLD_GUARD}") in header
     summary = (out / "summary.txt").read_text()
     assert "SS: reference u_packer.queue_data[6][38]$_DFFE_PP_/CLK early 208.4 ps, late 246.6 ps" in summary
 
@@ -231,11 +230,11 @@ def test_ports_at_or_below_zero_keep_their_arcs():
              "out_credit": {"direction": "input", "setup": 1.0, "hold": -0.5},
              "out_ready": {"direction": "output", "setup": -3.0, "hold": 0.0},
              "out_data[0]": {"direction": "output", "setup": 0.5, "hold": 6.0}}
-    setup_guards = {"input": INPUT_SETUP_GUARD, "output": SETUP_GUARD}
+    setup_guards = {"input": INPUT_SETUP_GUARD, "output": OUTPUT_SETUP_GUARD}
     setup = budget_views.port_shifts(ports, "setup", DERATES, SPREAD, setup_guards)
     assert setup == {"out_credit": {"setup_rising": pytest.approx(43.2)},
                      "out_data[0]": {"rising_edge": pytest.approx(63.7 / 1.05)}}
-    hold_guards = {"input": HOLD_GUARD, "output": OUTPUT_HOLD_GUARD}
+    hold_guards = {"input": INPUT_HOLD_GUARD, "output": OUTPUT_HOLD_GUARD}
     hold = budget_views.port_shifts(ports, "hold", DERATES, SPREAD, hold_guards)
     assert hold == {"in_valid": {"hold_rising": pytest.approx(44.2)},
                     "out_data[0]": {"rising_edge": pytest.approx(-41.2 / 0.95)}}
