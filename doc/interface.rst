@@ -82,14 +82,70 @@ port               dir width meaning
 Every transfer takes one wait state, so an access completes in its second data
 phase cycle. An ERROR response takes the usual two cycles.
 
-The data-phase registers of the slave have no reset, so that a transfer whose
-address phase falls in a fabric reset still completes after it. At power-up
-they can hold an open data phase, with ``ahb_hreadyout`` low. The bus must
-therefore drive ``ahb_hready`` high in at least one ``clk_fabric`` cycle while
-``rst_fabric_n`` is low, as an AHB-Lite interconnect does with its default
-slave during the bus reset. Where ``ahb_hready`` is tied to ``ahb_hreadyout``
-and the power-up state holds a data phase, that phase completes once after
-reset, possibly as a write.
+Below, a transfer is a NONSEQ or SEQ address phase sampled with ``ahb_hsel``
+and ``ahb_hready`` high. IDLE and BUSY get a zero-wait OKAY at all times, in
+reset too.
+
+The slave runs on the fabric reset after its two-flop synchronizer, so it
+enters and leaves reset two ``clk_fabric`` edges after the pin changes. Edge 1
+is the first rising edge of ``clk_fabric`` after a change of
+``rst_fabric_n``. A pin change inside the synchronizer's setup window of an
+edge can be seen one edge later, and every edge below is then one later too.
+
+=============================== ===============================================
+edges                           slave
+=============================== ===============================================
+1 and 2 after the pin falls     out of reset; transfers go on as usual
+3 after the pin falls to 2      in reset: no data phase is open and no
+after the pin rises             register is written. A transfer sampled at one
+                                of these edges is refused with a two-cycle
+                                ERROR (``ahb_hreadyout`` low and ERROR after
+                                that edge, high and ERROR after the next) and
+                                has no effect. Otherwise ``ahb_hreadyout`` is
+                                high and ``ahb_hresp`` OKAY
+3 after the pin rises, and on   out of reset; a transfer sampled at edge 3 is
+                                the first that can be accepted
+=============================== ===============================================
+
+The response registers are therefore loaded in reset, not cleared, so that
+they can give the refusal's two ERROR cycles, and the other data-phase
+registers are cleared. With the bus in reset, which drives HTRANS IDLE as
+AHB-Lite asks of every master, the slave drives ``ahb_hreadyout`` high and
+OKAY from edge 3 after the pin falls until the pin rises, whatever its
+power-up state. A refused transfer's ERROR may end after edge 2 after the pin
+rises.
+
+A transfer in progress when the slave enters reset ends as follows:
+
+================================ ==============================================
+state before edge 3              outcome
+================================ ==============================================
+transfer sampled at edge 1 or    the access is made at edge 2 or earlier and
+earlier                          completes; a written setting is cleared with
+                                 the other registers at edge 3, and a commit
+                                 that started goes on as in the reset table
+                                 of the specification
+transfer sampled at edge 2       its data phase is closed at edge 3 with
+(wait state before edge 3)       ``ahb_hreadyout`` high and OKAY, and it has
+                                 no effect. Only a bus that is not yet in
+                                 reset can start it, and the bus must be in
+                                 reset by then (below), so it has abandoned
+                                 the transfer
+first cycle of an ERROR          the second cycle follows at edge 3
+response
+second cycle of an ERROR         completes at edge 3
+response
+================================ ==============================================
+
+The bus must be reset by ``rst_fabric_n``: the pin is the bus's HRESETn, or is
+asserted with it, and the bus is in reset no later than two ``clk_fabric``
+edges after the pin falls. It needs no other rule, and ``ahb_hready`` may be
+tied to ``ahb_hreadyout``. A bus that wants no ERROR after a fabric reset
+starts its first transfer to the slave at edge 4 after the pin rises or
+later, which also allows for a rise that is seen one edge late. Release 1.1
+left the data-phase registers without reset and completed a transfer whose
+address phase fell in the reset after it; its rule that the bus drive
+``ahb_hready`` high once during the reset holds for that release only.
 
 Clock, reset and scan (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

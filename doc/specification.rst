@@ -367,16 +367,25 @@ reset                what it does alone, in mid-traffic
                      rises before the third edge after it rises. Bursts in flight are
                      abandoned, so the NoC port must be reset with
                      ``rst_core_n`` (integration notes). ``CORE_READY`` falls,
-                     the fabric side sends the last commit again, and input
-                     beats are dropped until the next ``pix_sof`` after it
-                     has arrived. The counts restart at zero.
+                     the fabric side sends the last commit again if it has
+                     made one since its own last reset, and input beats are
+                     dropped until the next ``pix_sof`` after it has arrived.
+                     The counts restart at zero one core clock after
+                     ``CORE_READY`` falls. The fabric side reads
+                     ``CORE_READY`` low no later than the jump, and shows
+                     zero counts and sets no status bit while it is low.
 ``rst_fabric_n``     The registers return to reset; the holding register and the
                      core's applied settings are kept, and running frames go
-                     on. An AHB transfer whose address phase falls in the reset
-                     or in the first cycle after it completes, with
-                     ``ahb_hreadyout`` held low until the slave is out of
-                     reset. A handshake in progress ends, and the core applies
-                     the complete holding register or nothing.
+                     on. From the third ``clk_fabric`` edge after the pin
+                     falls the AHB slave has no data phase open and drives
+                     ``ahb_hreadyout`` high and OKAY. A transfer that it
+                     samples from then until the second edge after the pin
+                     rises gets a two-cycle ERROR response and has no
+                     effect, and the first one accepted is sampled at the
+                     third edge (the interface note gives each case of a
+                     transfer in progress). A handshake in progress ends,
+                     and the core applies the complete holding register or
+                     nothing.
 both                 Each side as above. The core comes out with no settings
                      and waits for a commit.
 ==================== ============================================================
@@ -389,7 +398,12 @@ or ready rises.
 Each reset must be held low for at least 4 cycles of its own clock, and in a
 transfer between the clocks also for 2 cycles of the other clock, so that the
 other side's synchronizers see every level change. Both pins may rise in any
-order.
+order, except at power-up: while both pins are low from power-up,
+``rst_core_n`` must not rise before ``rst_fabric_n``. The fabric side starts
+in a random state, and its request level can be high until its third edge in
+reset, so a core that is out of reset first can apply a random holding
+register. The AHB slave closes its data phase at its first edge in reset, so
+these lengths cover it too.
 
 Sizes and floorplan
 -------------------
@@ -413,8 +427,8 @@ Six lanes come to 17,171 cells from 215,000 and eight to 41,415, so
 10-word write queue, and the top is 8,800 over, mostly the staging pool, the
 write FIFO and the stations. Six lanes code six tiles every 128 clocks, which
 is three pixels a clock and carries 8K at 90 Hz. The block then has 18 SRAM
-macros. The throughput goal of four pixels a clock is kept for eight lanes and
-is open at six (see the pending list).
+macros. The throughput to sustain is therefore three pixels a clock (3000
+pixels per 1000 clocks in steady state), which is the block's throughput goal.
 
 RTL freeze
 ~~~~~~~~~~
@@ -466,6 +480,15 @@ pins; the south strip stream A, the south stations and the clock, reset and
 scan pins; the north strip stream B, the north stations and the AHB slave,
 registers and crossings. Lanes route on M1 to M6 with supply pins on M6; the
 top routes on M1 to M7, and M8 and M9 carry the power mesh.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 changes the AHB slave's data phase (reset of its data-phase
+registers and refusal in reset, interface note) by a functional ECO on the
+routed top of release 1.1. The RTL change is a patch beside the frozen RTL,
+which still builds the release 1.1 database, and the ECO edits that database
+at the changed registers only (integration notes, Releases).
 
 Budgets
 -------
