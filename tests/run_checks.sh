@@ -27,7 +27,7 @@ run_check() {
 }
 
 # MODEL
-run_check model 300 python3 -m pytest -q tests
+run_check model 300 python3 -m pytest -q -m "not placed_lane" tests
 
 # LANE
 run_check lane_function 2400 signoff run signoff/fbc_lane.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff_lane_function

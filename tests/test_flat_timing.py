@@ -142,7 +142,7 @@ def test_cut_endpoints_are_refused():
 def derate_session(folder, sdc_text, mode="func"):
     pnr = os.environ.get("PNR")
     if not pnr:
-        pytest.skip("PNR is not set; make exports it")
+        pytest.fail("PNR is not set; run the tests through make, which exports it")
     script = folder / flat_timing.SESSION_TCL
     script.parent.mkdir(parents=True)
     shutil.copy(ROOT / flat_timing.SESSION_TCL, script)

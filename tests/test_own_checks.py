@@ -351,7 +351,7 @@ def test_cell_query_needs_layout_command(tmp_path, monkeypatch):
 
 def needs_layout_tool():
     if not os.environ.get("PNR"):
-        pytest.skip("PNR is not set; make exports it")
+        pytest.fail("PNR is not set; run the tests through make, which exports it")
 
 
 def test_cell_query_sets_fill_and_taps_apart(tmp_path):

@@ -13,26 +13,22 @@ SMALL = CASES / "fbc_lane_small.v"
 SMALL_TOP = CASES / "fbc_top_small.v"
 SMALL_TOP_CHAINS = CASES / "fbc_top_small_chains.txt"
 
-# The Makefile names the placed lane, which must then exist. Without it the
-# placed cases run only where a flow has left the netlist behind.
-NAMED_NETLIST = os.environ.get("SCAN_SHIFT_NETLIST")
-PLACED = Path(NAMED_NETLIST or ROOT / "build" / "flow" / "fbc_lane" / "3_place.v")
+# The placed lane's cases need the lane placed first, so the model check
+# leaves them out by their mark and make scan-shift-lane runs them with the
+# netlist named.
+PLACED = Path(os.environ.get("SCAN_SHIFT_NETLIST") or ROOT / "build" / "flow" / "fbc_lane" / "3_place.v")
 FLOP = re.compile(r"(SDF[HL]x\w+)\s+(\S+)\s*\((.*?)\);", re.DOTALL)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 
 def needs_simulator():
     if not os.environ.get("SIMULATE"):
-        if NAMED_NETLIST:
-            pytest.fail("SIMULATE is not set")
-        pytest.skip("SIMULATE is not set; make exports it")
+        pytest.fail("SIMULATE is not set; run the tests through make, which exports it")
 
 
 def needs_placed_lane():
     if not PLACED.is_file():
-        if NAMED_NETLIST:
-            pytest.fail(f"missing netlist {PLACED}")
-        pytest.skip(f"no placed lane at {PLACED}")
+        pytest.fail(f"missing netlist {PLACED}; make scan-shift-lane places the lane first")
 
 
 def run_check(netlist, out, *options, simulate=True, simulator=None):
@@ -187,6 +183,7 @@ def test_small_top_against_other_order_fails(tmp_path):
 
 
 # PLACED LANE
+@pytest.mark.placed_lane
 def test_placed_lane_passes(tmp_path):
     needs_placed_lane()
     needs_simulator()
@@ -195,6 +192,7 @@ def test_placed_lane_passes(tmp_path):
     assert "scan shift: PASS" in result.stdout
 
 
+@pytest.mark.placed_lane
 def test_placed_lane_with_swapped_inputs_fails(tmp_path):
     needs_placed_lane()
     needs_simulator()
@@ -208,6 +206,7 @@ def test_placed_lane_with_swapped_inputs_fails(tmp_path):
     assert "scan shift: FAIL" in result.stdout
 
 
+@pytest.mark.placed_lane
 def test_placed_lane_with_bypassed_flop_fails(tmp_path):
     needs_placed_lane()
     needs_simulator()
@@ -220,6 +219,7 @@ def test_placed_lane_with_bypassed_flop_fails(tmp_path):
     assert "on no chain" in result.stdout
 
 
+@pytest.mark.placed_lane
 def test_placed_lane_with_flop_out_of_shift_fails(tmp_path):
     needs_placed_lane()
     needs_simulator()

@@ -26,7 +26,7 @@ set_output_delay 418.964000 -clock [get_clocks {clk_core}] -max -add_delay [get_
 # STAND-IN VIEWS
 
 def write_gds(path, name, lanes=0):
-    db = pytest.importorskip("klayout.db")
+    import klayout.db as db
     layout = db.Layout()
     layout.dbu = 0.001
     layer = layout.layer(19, 0)
