@@ -4,6 +4,7 @@ THREADS ?= 8
 BUILD := build/flow
 LANE := $(BUILD)/fbc_lane
 TOP := $(BUILD)/fbc_top
+TOP_ECO := $(BUILD)/fbc_top_eco
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -29,8 +30,8 @@ endef
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
-    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck credit-round-trip \
-    scan-shift-lane scan-shift-top pin-tables views
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip \
+    scan-shift-lane scan-shift-top pin-tables views signoff-top-eco eco-function
 
 all: place-top
 
@@ -51,7 +52,8 @@ cts-top: $(TOP)/4_cts.done
 route-top: $(TOP)/5_route.done
 gds-top: $(TOP)/6_final.done
 equivalence-lane: $(LANE)/5_equivalence.done
-pictures: $(LANE)/fbc_lane_place.png $(TOP)/fbc_top_place.png $(LANE)/fbc_lane_route.png $(TOP)/fbc_top_route.png
+pictures: $(LANE)/fbc_lane_place.png $(TOP)/fbc_top_place.png $(LANE)/fbc_lane_route.png $(TOP)/fbc_top_route.png \
+    $(TOP_ECO)/fbc_top_route.png
 
 ci-flow: synth-lane place-lane equivalence-lane early-lane check-floorplan synth-top early-top
 
@@ -355,6 +357,50 @@ $(TOP)/6_final.done: $(TOP)/6_final.hash
 	@grep -h "^worst slack\|^tns\|^final:" $(TOP)/6_final.log
 	@touch $@
 
+# TOP FUNCTIONAL ECO
+# Release 1.2 changes the AHB slave's data phase without touching the frozen
+# RTL or flow: the patches in eco/ are applied to copies of the files they
+# change, the patched RTL is synthesized for the equivalence check, and the
+# ECO stage edits the frozen top's final database at the changed registers.
+ECO_SRC := build/eco/src
+ECO_PATCHES := eco/ahb_slave_reset.patch
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_TOP_RTL = $(call design_files,$(ECO_DESIGN))
+
+$(ECO_SRC)/patches.hash: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) tb/fbc_tb.sv,)
+
+$(ECO_DESIGN): $(ECO_SRC)/patches.hash
+	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+.PHONY: eco-sources synth-top-eco eco-top
+eco-sources: $(ECO_DESIGN)
+
+$(TOP_ECO)/1_synth.hash: $(ECO_DESIGN) $(LANE)/4_abstract.done FORCE
+	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl constraints/fbc_top.func.sdc $(ECO_TOP_RTL) $(LANE)/fbc_lane_SS.lib $(LANE)/fbc_lane.lef,$(SYNTH_VERSION) $(ECO_TOP_RTL))
+
+$(TOP_ECO)/1_synth.done: $(TOP_ECO)/1_synth.hash
+	rm -rf $(TOP_ECO)/stages
+	$(call logged,$(TOP_ECO)/1_synth.log,env $(TOP_SYNTH_ENV) SYNTH_OUT_DIR=$(TOP_ECO) SYNTH_SOURCES="$(ECO_TOP_RTL)" $(SYNTHESIZE))
+	@grep -h "^cells\|^area\|^worst" $(TOP_ECO)/synth_results.txt
+	@touch $@
+
+synth-top-eco: $(TOP_ECO)/1_synth.done
+
+# The ECO repairs hold only where it misses, back to the top's own margin.
+$(TOP_ECO)/6_final.hash: $(TOP)/6_final.done $(LANE)/6_final.done FORCE
+	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP_FINAL_VIEWS) $(LANE)/6_final.gds flow/top/eco_ahb_slave.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION) $(TOP_ECO_HOLD))
+
+$(TOP_ECO)/6_final.done: $(TOP_ECO)/6_final.hash
+	$(call logged,$(TOP_ECO)/6_final.log,env $(TOP_ENV) RESULTS_DIR=$(TOP_ECO) ECO_START=$(TOP) SDC_FILE=$(TOP_SDC) \
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) HOLD_CELLS="$(HOLD_CELLS)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" $(PNR) flow/top/eco_ahb_slave.tcl)
+	$(call logged,$(TOP_ECO)/6_gds.log,python3 scripts/stream_gds.py --def $(TOP_ECO)/6_final.def --out $(TOP_ECO)/6_final.gds \
+	    --lef $(LANE_VIEWS)/fbc_lane.lef --block-gds $(LANE)/6_final.gds --allow-empty 'fake.*')
+	@grep -h "^worst slack\|^tns\|^eco:" $(TOP_ECO)/6_final.log
+	@touch $@
+
+eco-top: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done
+
 # TOP CONGESTION
 # A global route of the placed top, for the ring sizes. Nothing is kept.
 congestion-top: $(TOP)/3_place.done
@@ -371,8 +417,10 @@ early-top-placed: $(TOP)/3_place.done
 	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top.placed --early $(TOP)/3_place.def \
 	    -D lane_views=$(LANE_VIEWS)
 
-check-floorplan-top: $(TOP)/6_final.done
-	python3 scripts/check_floorplan.py top $(TOP) --database $(TOP)/6_final.odb
+# The placement checks read the frozen top's placement, which the ECO keeps
+# (sign-off's frozen check), and the SLVT share the ECO's final database.
+check-floorplan-top: $(TOP_ECO)/6_final.done
+	python3 scripts/check_floorplan.py top $(TOP) --database $(TOP_ECO)/6_final.odb
 
 # SIGN-OFF
 # Whole runs, one at a time, since a level's run can take most of the
@@ -387,7 +435,12 @@ signoff-top: $(TOP)/6_final.done signoff-lane
 	signoff run signoff/fbc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_top \
 	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
 
-signoff: signoff-top
+# The ECO'd top of release 1.2, after the frozen top of release 1.1.
+signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) signoff-top
+	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_top_eco \
+	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
+
+signoff: signoff-top-eco
 	bash tests/run_checks.sh --routed
 
 # OWN CHECKS
@@ -398,15 +451,15 @@ signoff: signoff-top
 FLAT_OUT := $(BUILD)/flat_timing
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/fbc_lane $(SIGNOFF_OUT)/fbc_top
+	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/fbc_lane $(SIGNOFF_OUT)/fbc_top_eco
 
 check-context-loop: $(LANE)/6_final.done
 	env $(LANE_ENV) python3 scripts/check_context_loop.py run $(LANE)
 
 flat-timing: private THREADS := 4
-flat-timing: $(LANE)/6_final.done $(TOP)/6_final.done $(LANE)/7_abstract.done
-	python3 scripts/flat_timing.py --top-netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
-	    --top-spef $(TOP)/6_final.spef --lane-spef $(LANE)/6_final.spef --lane-views $(LANE_VIEWS) --out $(FLAT_OUT)
+flat-timing: $(LANE)/6_final.done $(TOP_ECO)/6_final.done $(LANE)/7_abstract.done
+	python3 scripts/flat_timing.py --top-netlist $(TOP_ECO)/6_final.v --lane-netlist $(LANE)/6_final.v \
+	    --top-spef $(TOP_ECO)/6_final.spef --lane-spef $(LANE)/6_final.spef --lane-views $(LANE_VIEWS) --out $(FLAT_OUT)
 
 # Four-state reset of both levels, and the credit round trip of every lane
 # under the top testbench's traffic.
@@ -415,6 +468,14 @@ reset-xcheck:
 
 credit-round-trip:
 	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
+
+# The ECO's design, bench and lock, as CI runs them.
+eco-function: $(ECO_DESIGN)
+	signoff run signoff/fbc_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/checks/signoff_top_eco_function
+
+# The same four-state reset of the top on the ECO's RTL, with HREADY tied too.
+reset-xcheck-eco: $(ECO_DESIGN)
+	python3 scripts/sim_checks.py --check eco-reset --design $(ECO_DESIGN) --work $(BUILD)/sim_checks/eco
 
 # A random pattern goes through every chain of a netlist in shift mode. The
 # placed lane is checked in CI, together with the cases that must fail.
@@ -427,8 +488,8 @@ scan-shift-lane: $(LANE)/3_place.done
 	SCAN_SHIFT_NETLIST=$(LANE)/3_place.v python3 -m pytest -q tests/test_scan_shift.py
 
 scan-shift-top: private THREADS := 4
-scan-shift-top: $(TOP)/6_final.done $(LANE)/6_final.done
-	python3 scripts/scan_shift.py --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
+scan-shift-top: $(TOP_ECO)/6_final.done $(LANE)/6_final.done
+	python3 scripts/scan_shift.py --netlist $(TOP_ECO)/6_final.v --lane-netlist $(LANE)/6_final.v \
 	    --chains $(TOP)/4_chains.txt --lane-chains $(LANE)/3_chains.txt --threads $(THREADS) \
 	    --out $(SCAN_OUT)/fbc_top
 
@@ -463,6 +524,11 @@ $(TOP)/fbc_top_route.png: $(TOP)/6_final.done
 	    PICTURE_PNG=$(TOP)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
 	$(SHRINK) $(TOP)/picture_route_full.png $@
 
+$(TOP_ECO)/fbc_top_route.png: $(TOP_ECO)/6_final.done
+	$(call logged,$(TOP_ECO)/picture_route.log,env $(TOP_ENV) PICTURE_DEF=$(TOP_ECO)/6_final.def \
+	    PICTURE_PNG=$(TOP_ECO)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
+	$(SHRINK) $(TOP_ECO)/picture_route_full.png $@
+
 $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
 	$(call logged,$(TOP)/picture.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/picture_full.png \
 	    PICTURE_RESOLUTION=0.25 $(PICTURE))
@@ -475,9 +541,9 @@ $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
 # clock arrivals.
 VIEWS_OUT ?= build/views
 
-views: $(LANE)/6_final.done $(LANE)/7_abstract.done $(TOP)/6_final.done
-	python3 scripts/views.py write --out $(VIEWS_OUT) --lane $(LANE) --top $(TOP) --lane-views $(LANE_VIEWS) \
-	    --lane-env "$(LANE_ENV)" --top-env "$(TOP_ENV)"
+views: $(LANE)/6_final.done $(LANE)/7_abstract.done $(TOP_ECO)/6_final.done
+	python3 scripts/views.py write --out $(VIEWS_OUT) --lane $(LANE) --top $(TOP_ECO) --lane-views $(LANE_VIEWS) \
+	    --lane-env "$(LANE_ENV)" --top-env "$(TOP_ENV) RESULTS_DIR=$(TOP_ECO)"
 	python3 scripts/views.py check --views $(VIEWS_OUT)
 
 # LANE BUDGETS
@@ -487,7 +553,7 @@ LANE_BUDGETS_OUT := $(BUILD)/lane_budgets
 
 .PHONY: lane-budgets
 lane-budgets: private THREADS := 4
-lane-budgets: $(LANE)/6_final.done $(TOP)/6_final.done
-	python3 scripts/lane_budgets.py --top-netlist $(TOP)/6_final.v --top-spef $(TOP)/6_final.spef \
-	    --top-def $(TOP)/6_final.def --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
+lane-budgets: $(LANE)/6_final.done $(TOP_ECO)/6_final.done
+	python3 scripts/lane_budgets.py --top-netlist $(TOP_ECO)/6_final.v --top-spef $(TOP_ECO)/6_final.spef \
+	    --top-def $(TOP_ECO)/6_final.def --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
 	    --out $(LANE_BUDGETS_OUT)
