@@ -59,9 +59,11 @@ MUTANTS = {
     },
 }
 
-# The tied run is a finding of the four-state start, so it stays out of every group.
+# With HREADY tied the frozen slave keeps its outputs unknown, a listed miss of
+# release 1.1, so the tied run is only in the group of the ECO's RTL.
 CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput")
-GROUPS = {"reset": ("lane-reset", "top-reset"), "all": ("lane-reset", "top-reset", "credit", "throughput")}
+GROUPS = {"reset": ("lane-reset", "top-reset"), "all": ("lane-reset", "top-reset", "credit", "throughput"),
+          "eco-reset": ("top-reset", "top-reset-tied")}
 THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
 
 
@@ -164,8 +166,8 @@ def run_reset(name, command, rtl, work, threads):
 LANE_LINE = re.compile(r"^credit round trip lane (\d+): (\d+) measured, min (\d+), max (\d+) clocks")
 
 
-def run_credit(command, rtl, work, threads):
-    bench = read_json("design.json")["bench"]
+def run_credit(command, rtl, work, threads, design):
+    bench = read_json(design)["bench"]
     filelist = write_filelist(work / "credit.f", rtl, bench["files"] + ["tb/fbc_credit_monitor.sv"])
     results = []
     lanes = {}
@@ -191,8 +193,8 @@ def run_credit(command, rtl, work, threads):
     return results, lanes
 
 
-def run_throughput(command, rtl, work, threads):
-    bench = read_json("design.json")["bench"]
+def run_throughput(command, rtl, work, threads, design):
+    bench = read_json(design)["bench"]
     runs = [run for run in bench["plusargs"] if set(run.split()) & set(THROUGHPUT_TESTS)]
     if len(runs) != len(THROUGHPUT_TESTS):
         raise NotRun(f"expected one run of each of {', '.join(THROUGHPUT_TESTS)} in design.json, found {runs}")
@@ -215,13 +217,15 @@ def main():
     parser = argparse.ArgumentParser(
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
                     "testbench's runs, and the steady-state throughput of its workload and noise runs. top-reset-tied "
-                    "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is in no group. Exit 0 if "
-                    "all pass, 1 on a failure, otherwise 2 if a check could not run.",
+                    "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
+                    "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
+                    "could not run.",
         epilog="mutants: " + "; ".join(f"{name}, {mutant['what']} (fails {mutant['breaks']})"
                                         for name, mutant in MUTANTS.items()))
     parser.add_argument("--check", action="append", choices=sorted(CHECKS + tuple(GROUPS)),
                         help="check or group to run, repeatable (default: all)")
     parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this fault")
+    parser.add_argument("--design", default="design.json", help="the top's design file, such as the ECO's")
     parser.add_argument("--work", default="build/sim_checks", help="folder for file lists, copies and logs")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -249,7 +253,7 @@ def main():
     lanes = {}
     try:
         models = macro_models("signoff/fbc_top.toml") + [cell_models()]
-        top_rtl = read_json("design.json")["files"]
+        top_rtl = read_json(args.design)["files"]
         lane_rtl = read_json("designs/fbc_lane.json")["files"]
         if args.mutant:
             if MUTANTS[args.mutant]["file"] not in top_rtl + lane_rtl:
@@ -260,10 +264,10 @@ def main():
                 lane_rtl = make_mutant(args.mutant, lane_rtl, work)
         for check in checks:
             if check == "credit":
-                credit_results, lanes = run_credit(command, top_rtl + models, work, args.threads)
+                credit_results, lanes = run_credit(command, top_rtl + models, work, args.threads, args.design)
                 results += credit_results
             elif check == "throughput":
-                results += run_throughput(command, top_rtl + models, work, args.threads)
+                results += run_throughput(command, top_rtl + models, work, args.threads, args.design)
             else:
                 rtl = lane_rtl if check == "lane-reset" else top_rtl
                 results += run_reset(check, command, rtl + models, work, args.threads)

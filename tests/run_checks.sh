@@ -43,6 +43,12 @@ run_check top_early 1800 make early-top
 run_check reset_xcheck 600 make reset-xcheck
 run_check credit_round_trip 600 make credit-round-trip
 
+# TOP ECO
+# The release 1.2 patches: the ECO configuration's design and bench, and the
+# four-state reset of its RTL with HREADY tied too.
+run_check top_eco_function 1800 make eco-function
+run_check reset_xcheck_eco 600 make reset-xcheck-eco
+
 # ROUTED LEVELS
 # make signoff adds the checks that need both levels routed and signed off.
 if [ "${1:-}" = "--routed" ]; then
