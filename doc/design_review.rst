@@ -4,7 +4,10 @@ Design review table
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each finding was worked through a concrete
 case. R1 to R13 come from the first review of the architecture; R14 to R19 from
-a second review of the plan. Each row gives the failing case, its severity, the
+a second review of the plan; R20 from the reading of release 1.1 as an
+integrator would read it, and R21 to R28 from the review of the release 1.2
+change to the AHB slave's reset, which worked the reset cases through the
+changed sections of the specification. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are the ``+test=`` runs of the lane testbench (``lane:``) and the
 top testbench (``top:``).
@@ -158,3 +161,80 @@ top testbench (``top:``).
      - A ``pix_sof`` beat waits until the descriptor that it would take has
        no unwritten burst.
      - ``top:descriptors`` (small frames, long stall)
+   * - R20
+     - With ``ahb_hready`` tied to ``ahb_hreadyout``, a power-up state with
+       a data phase open held HREADYOUT low through the fabric reset and
+       completed one transfer with random fields after it; the four-state
+       check kept ``ahb_hreadyout`` unknown (1,812 samples). The slave also
+       captured address phases in reset.
+     - critical
+     - Every data-phase register is reset, HREADYOUT is high and OKAY in
+       reset, and a transfer sampled in reset gets a two-cycle ERROR and has
+       no effect (functional ECO of release 1.2).
+     - four-state reset with HREADY tied on the ECO's RTL
+       (``make reset-xcheck-eco``); ``top:resets`` seed 2, tied, from random
+       starts in gate simulation; ``top:fabric_reset``
+   * - R21
+     - The draft said both that the slave drives OKAY in reset and that a
+       transfer sampled in reset gets an ERROR, two readings with different
+       port behaviour.
+     - critical
+     - The response registers are loaded in reset, not cleared, and the
+       interface note gives the outputs after each edge.
+     - ``top:fabric_reset`` (refusals at every edge of the window, the
+       monitor of the outputs in reset)
+   * - R22
+     - A transfer whose wait state meets the slave's first edge in reset is
+       closed OKAY with no effect, which a bus that is still running takes
+       as done.
+     - critical
+     - The bus must be reset by ``rst_fabric_n`` no later than two fabric
+       edges after the pin falls (interface note, integration notes); it has
+       then abandoned the transfer.
+     - ``top:fabric_reset`` (a read and a COMMIT write in the wait state)
+   * - R23
+     - At power-up the fabric side's request level can start high and stay
+       high until its third edge in reset, so a core released first could
+       apply a random holding register.
+     - critical
+     - While both pins are low from power-up, ``rst_core_n`` must not rise
+       before ``rst_fabric_n`` (specification, Resets).
+     - every top run releases the fabric side first at power-up, in gate
+       simulation from random starts
+   * - R24
+     - Whether a core reset after a fabric reset alone resends the last
+       commit read differently in the reset table and the control section.
+     - major
+     - It resends only a commit made since the fabric side's own reset; both
+       places say so.
+     - ``top:fabric_reset`` (both resets: the core has no settings after
+       them); no run has the two resets one after the other
+   * - R25
+     - A bus that started at the third edge after the pin rose, as the draft
+       advised, got an ERROR when the rise was seen one edge late.
+     - minor
+     - The advice is the fourth edge.
+     - ``top:fabric_reset`` (ordinary traffic from the fourth edge); the
+       late capture itself is not simulated
+   * - R26
+     - IDLE and BUSY could be read as refused in reset.
+     - minor
+     - They get a zero-wait OKAY at all times.
+     - ``top:fabric_reset`` (IDLE and BUSY in reset)
+   * - R27
+     - HREADYOUT in the first two edges after the pin falls, and
+       ``ahb_hrdata`` in reset, were stated apart in two documents.
+     - minor
+     - The interface note states HREADYOUT from edge 3 and leaves
+       ``ahb_hrdata`` undefined, as the other data outputs.
+     - monitor of ``top:fabric_reset`` and the tied run
+   * - R28
+     - The jump of the Gray-coded counts to zero at a core reset changes
+       several bits at once, so the fabric side could read a wrong count.
+     - none
+     - No fault of the design: the counts clear one core clock after
+       ``CORE_READY`` falls, and the fabric side shows zero and sets no
+       status bit while it reads ``CORE_READY`` low. The reset table now
+       says so.
+     - ``top:core_reset`` (``STATUS`` after a core reset)
+

@@ -38,11 +38,17 @@ Clocks and resets
 * The NoC port on the AXI interface must be reset together with
   ``rst_core_n``. AXI has no abort, so a core reset abandons the bursts in
   flight, and both ends must start again from idle.
-* ``ahb_hready`` must be high in at least one ``clk_fabric`` cycle while
-  ``rst_fabric_n`` is low. The slave's data-phase registers have no reset, and
-  a bus that ties ``ahb_hready`` to the block's ``ahb_hreadyout`` alone could
-  otherwise complete one phantom transfer, possibly a write, after power-up.
-  An interconnect with a default slave meets this during its own reset.
+* ``rst_fabric_n`` must reset the AHB bus too: it is the bus's HRESETn, or is
+  asserted with it, and the bus is in reset no later than two ``clk_fabric``
+  edges after the pin falls. ``ahb_hready`` may be tied to
+  ``ahb_hreadyout``. The slave refuses with an ERROR response every transfer
+  that it samples while it is in reset, up to the second ``clk_fabric`` edge
+  after the pin rises, so a bus that wants no ERROR starts at the fourth edge
+  or later (interface note, AHB-Lite slave). This holds from release 1.2;
+  release 1.1 needed ``ahb_hready`` high in one cycle of the reset instead.
+* At power-up, while both reset pins are low, ``rst_core_n`` must not rise
+  before ``rst_fabric_n``, so that the core cannot apply a random setting
+  from the fabric side's power-up state (specification, Resets).
 * After ``rst_core_n`` alone, the block gets its last committed settings back
   from the fabric side and drops input beats until the next ``pix_sof`` after
   that. Software does not need to program it again.
@@ -99,6 +105,9 @@ of the routed netlists.
 
 Hand-off views
 --------------
+
+The views are those of release 1.2: the frozen lane, and the top after the
+functional ECO on the AHB slave (Releases, below).
 
 ``make views`` writes the views of the lane and of the top into one folder,
 ``build/views`` unless ``VIEWS_OUT`` names another, and then reads each view
@@ -174,3 +183,25 @@ at every corner. No timed path from or to a lane port passes an SRAM, so the
 port arcs of both levels' timing models do not rest on that view. The lane's
 paths into and out of its SRAMs do, at SS and FF, and with them every slack
 figure of the lane that such a path sets, in the read-back and in sign-off.
+
+Releases
+--------
+
+============ ================================================================
+release      handed off
+============ ================================================================
+1.1          the lane and the top as built from the frozen RTL (commit
+             ``2e8977e``), run trial-7f. The bus must drive ``ahb_hready``
+             high in at least one ``clk_fabric`` cycle while ``rst_fabric_n``
+             is low.
+1.2          the same lane, and the top of release 1.1 after a functional ECO
+             on the AHB slave's data phase (``build/flow/fbc_top_eco``). The
+             bus must be reset by ``rst_fabric_n`` and needs no other rule.
+============ ================================================================
+
+The ECO of release 1.2 adds 13 gates in front of the ten data-phase registers
+of the slave, in free sites, and routes only the nets that it changes. No
+cell of release 1.1 moves, and the ports, pins, outline, placement and clock
+tree are unchanged, so a chip floorplan made for release 1.1 takes release 1.2
+as it is. ``make`` still builds the release 1.1 database from the frozen RTL
+and scripts, and the ECO stage starts from it (the ECO's run record).

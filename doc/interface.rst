@@ -109,11 +109,13 @@ after the pin rises             register is written. A transfer sampled at one
 
 The response registers are therefore loaded in reset, not cleared, so that
 they can give the refusal's two ERROR cycles, and the other data-phase
-registers are cleared. With the bus in reset, which drives HTRANS IDLE as
-AHB-Lite asks of every master, the slave drives ``ahb_hreadyout`` high and
-OKAY from edge 3 after the pin falls until the pin rises, whatever its
-power-up state. A refused transfer's ERROR may end after edge 2 after the pin
-rises.
+registers are cleared. ``ahb_irq`` is low from edge 3 after the pin falls.
+With the bus in reset, which drives HTRANS IDLE as AHB-Lite asks of every
+master, no transfer is refused, and the slave drives ``ahb_hreadyout`` high
+and OKAY from edge 3 after the pin falls until the pin rises, whatever its
+power-up state. The one exception is the second cycle of an ERROR that was
+under way at edge 3, which shows ERROR with ``ahb_hreadyout`` high after edge
+3. A refused transfer's ERROR may end after edge 2 after the pin rises.
 
 A transfer in progress when the slave enters reset ends as follows:
 

@@ -378,7 +378,8 @@ reset                what it does alone, in mid-traffic
                      core's applied settings are kept, and running frames go
                      on. From the third ``clk_fabric`` edge after the pin
                      falls the AHB slave has no data phase open and drives
-                     ``ahb_hreadyout`` high and OKAY. A transfer that it
+                     ``ahb_hreadyout`` high and OKAY, but for the cycles of
+                     an ERROR response. A transfer that it
                      samples from then until the second edge after the pin
                      rises gets a two-cycle ERROR response and has no
                      effect, and the first one accepted is sampled at the
