@@ -363,7 +363,7 @@ $(TOP)/6_final.done: $(TOP)/6_final.hash
 # change, the patched RTL is synthesized for the equivalence check, and the
 # ECO stage edits the frozen top's final database at the changed registers.
 ECO_SRC := build/eco/src
-ECO_PATCHES := eco/ahb_slave_reset.patch
+ECO_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_TOP_RTL = $(call design_files,$(ECO_DESIGN))
 
