@@ -471,7 +471,7 @@ credit-round-trip:
 
 # The ECO's design, bench and lock, as CI runs them.
 eco-function: $(ECO_DESIGN)
-	signoff run signoff/fbc_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/checks/signoff_top_eco_function
+	signoff run signoff/fbc_top_eco.toml --only lock,design,bench -j $(THREADS) --out build/checks/signoff_top_eco_function
 
 # The same four-state reset of the top on the ECO's RTL, with HREADY tied too.
 reset-xcheck-eco: $(ECO_DESIGN)
