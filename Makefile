@@ -425,19 +425,21 @@ check-floorplan-top: $(TOP_ECO)/6_final.done
 # SIGN-OFF
 # Whole runs, one at a time, since a level's run can take most of the
 # machine's memory. The top's run reads the lane's for its levels check.
+# SIGNOFF_FLAGS=--record writes the runs' figures into runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
 
 signoff-lane: $(LANE)/6_final.done
-	signoff run signoff/fbc_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_lane
+	signoff run signoff/fbc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_lane
 
 signoff-top: $(TOP)/6_final.done signoff-lane
-	signoff run signoff/fbc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_top \
+	signoff run signoff/fbc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_top \
 	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
 
 # The ECO'd top of release 1.2, after the frozen top of release 1.1.
 signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) signoff-top
-	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fbc_top_eco \
+	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_top_eco \
 	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
 
 signoff: signoff-top-eco
