@@ -27,3 +27,18 @@ fbc_top,setup_slack_ns,0.046016
 fbc_top,synth_cells,27484
 fbc_top,timed_endpoints,48769
 fbc_top,wire_length_um,713855
+fbc_top_eco,bench_noise_pixels_per_kcycle,3000
+fbc_top_eco,bench_pixels_per_kcycle,3000
+fbc_top_eco,cell_area_um2,7304.22
+fbc_top_eco,core_area_um2,106347
+fbc_top_eco,die_area_um2,107851
+fbc_top_eco,excepted_endpoints,688
+fbc_top_eco,exceptions,24
+fbc_top_eco,hold_slack_ns,0.003286
+fbc_top_eco,max_delays_ns,4.209
+fbc_top_eco,period_ns,0.909
+fbc_top_eco,power_mw,245.946
+fbc_top_eco,setup_slack_ns,0.046016
+fbc_top_eco,synth_cells,27220
+fbc_top_eco,timed_endpoints,48769
+fbc_top_eco,wire_length_um,713926
