@@ -491,6 +491,11 @@ routed top of release 1.1. The RTL change is a patch beside the frozen RTL,
 which still builds the release 1.1 database, and the ECO edits that database
 at the changed registers only (integration notes, Releases).
 
+The lane's RTL gained one assertion after the freeze, which checks the clock
+gating rule (the coder clock runs only in reset, in shift, or while a tile is
+coded or a stage holds one). It changes no logic: the lane synthesized with
+and without it gives the same netlist, byte for byte.
+
 Budgets
 -------
 
