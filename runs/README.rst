@@ -22,6 +22,7 @@ trial-6  c7cbe73  top (6) GDS, sign-off +19.6    0     +1.9    0        0    468
 trial-7e 7507381  top (6) GDS, flow     +38.0    0     +4.0    0        0    468.288 x 230.31 um
 trial-7f f1988fc  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
 trial-7f f1988fc  top (6) GDS, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
+eco-1    c89b3ba  top (6) ECO, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
 ======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -46,7 +47,11 @@ Trial-6 is the closure build with the moved lane budgets; its slacks and hold
 are sign-off's whole runs. Trial-7e is a routed top whose slacks are the
 flow's own extraction (its lane is trial-7f's); it missed one lane budget
 and was not signed off. Trial-7f is the closure build with the budget views;
-its slacks and hold are sign-off's whole runs. Trial-7a to trial-7d are
+its slacks and hold are sign-off's whole runs. Eco-1 is release 1.2's
+functional ECO on the trial-7f top (13 cells added, 29 nets rerouted, no
+cell moved); its slacks and hold are sign-off's whole run of the ECO
+configuration, and its overflow is that of the incremental global route.
+Trial-7a to trial-7d are
 described in ``trial-7.rst``; their build folder is lost. Overflow is that
 of the final global route; "2" and "23 edges" were scratch runs before
 routing was part of the flow.
@@ -56,6 +61,7 @@ Records: ``trial-1.rst`` (first synthesis, lane count, first placement) and
 and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
 sign-off runs), ``trial-4.rst`` (freeze, ECO, flat timing, own checks and
 whole runs), ``trial-5.rst`` (the top's clock tree and hold cells) and
-``trial-6.rst`` (closure under the corrected limits) and ``trial-7.rst``
-(the lane budgets closed in all six placements). Pictures are in
+``trial-6.rst`` (closure under the corrected limits), ``trial-7.rst``
+(the lane budgets closed in all six placements) and ``eco-1.rst`` (the
+functional ECO of the AHB slave). Pictures are in
 ``pictures/``.

@@ -9,45 +9,51 @@ its own slot in memory through a 256-bit AXI4 write master, with a size header
 per tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane
 holds three SRAM macros, so the block has 18.
 
-![Top level routed, six lanes (run trial-7f)](runs/pictures/trial-7-top-routed.png)
+![Top level routed, six lanes, after the ECO of release 1.2 (run eco-1)](runs/pictures/eco-1-top-routed.png)
 
-**Release 1.1.** Both levels are signed off on the outline fixed at the RTL
-freeze (`2e8977e`), with the layouts of run trial-7f (flow commit `f1988fc`),
-and every lane budget now meets in all six placements.
-`make signoff` from a clean checkout of `ee1be5b` with an empty HOME rebuilt
-both levels and ended with SIGNOFF PASS for the lane (29 checks passed) and
-for the top (30 checks passed), both with the recorded figures and the same
-slacks as trial-7f, and all 19 own and CI checks passed, the lane budgets by
-placement among them. `signoff/pending` has no row. CI passed from a clean
-clone of `ee1be5b` (11 checks, 15 min 36 s). The release commit differs from
-`ee1be5b` in this README only.
+**Release 1.2.** The signed-off design is the lane of release 1.1 and the
+release 1.1 top after a functional ECO on the AHB slave (run eco-1). The
+slave now resets its data phase, drives HREADYOUT high and OKAY in reset,
+and refuses a transfer sampled in reset with an ERROR, so `ahb_hready` may be
+tied to `ahb_hreadyout` and the bus needs no rule but to be reset by
+`rst_fabric_n` (interface note, AHB-Lite slave). The frozen RTL (`2e8977e`,
+with one assertion added that changes no logic) and the frozen flow still
+build the release 1.1 database of run trial-7f; the RTL and bench changes are
+patches in `eco/` that make applies to copies, and the ECO stage
+(`flow/top/eco_ahb_slave.tcl`) edits that database at the ten changed
+registers: 13 cells added in free sites, none moved, 29 nets rerouted.
+RELEASE_RUN_PARAGRAPH
 
 ## Targets and results
 
-Figures are from run trial-7f (flow commit `f1988fc`, RTL frozen at `2e8977e`)
-unless the row says otherwise; sign-off's figures where sign-off measures
-them.
+Figures of the top are from run eco-1 (the ECO at `c89b3ba` on the trial-7f
+top, signed off at `8ada854`), those of the lane from run trial-7f (flow
+commit `f1988fc`, RTL frozen at `2e8977e`), unless the row says otherwise;
+sign-off's figures where sign-off measures them. The ECO left every layout
+figure of the top as it was in trial-7f.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup (SS) | 0.909 ns, no negative slack | lane +22.5 ps, top +46.0 ps; flat +12.0 ps | trial-7f, f1988fc |
-| hold (FF) | no negative slack | lane +9.6 ps, top +3.3 ps; flat +2.5 ps | trial-7f, f1988fc |
-| flat timing, SS and FF, func and shift | setup and hold met | met in all four; no flat endpoint fails | trial-7f (`make flat-timing`) |
-| block throughput, steady state | 3000 pixels per 1000 clocks with six lanes | 3000 at the input and on W (8 and 9 whole rounds) | top testbench, fa23200 |
+| core clock, setup (SS) | 0.909 ns, no negative slack | lane +22.5 ps, top +46.0 ps; flat +12.0 ps | trial-7f; eco-1 |
+| hold (FF) | no negative slack | lane +9.6 ps, top +3.3 ps; flat +2.5 ps | trial-7f; eco-1 |
+| flat timing, SS and FF, func and shift | setup and hold met | met in all four; no flat endpoint fails | eco-1 (`make flat-timing`) |
+| block throughput, steady state | 3000 pixels per 1000 clocks with six lanes | 3000 at the input and on W (8 and 9 whole rounds) | top testbench, fa23200; ECO bench, eco-1 |
 | lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | lane testbench, trial-7f |
-| die | lane at most 13,221 um2, top at most 107,852 um2 | lane 139.104 x 95.04 um (13,220 um2), top 468.288 x 230.31 um (107,851 um2) | trial-7f |
+| die | lane at most 13,221 um2, top at most 107,852 um2 | lane 139.104 x 95.04 um (13,220 um2), top 468.288 x 230.31 um (107,851 um2) | trial-7f; eco-1 |
 | lane utilization at RTL freeze | 55 to 57% | 55.7% routed | trial-7f (`make check-floorplan-freeze`) |
-| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-7f |
-| SLVT share | at most 28% | lane 5.7%, top 8.5% of logic cells, final databases | trial-7f |
-| hold cells at the top | below 2,000 (closure issue) | 1,502 (1,415 tree, 70 global route, 17 ECO); 809 in trial-6, 3,129 in trial-7b | trial-7f |
-| static IR drop, both levels | 3% per rail | VDD 0.614% + 1.881% = 2.494%, VSS 0.577% + 1.718% = 2.295% | trial-7f (`make check-ir-sum`) |
-| power | reported | lane 38.4 mW, top 245.9 mW | trial-7f |
+| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | trial-7f; eco-1 |
+| SLVT share | at most 28% | lane 5.7%, top 8.5% of logic cells (3,300 of 38,664), final databases | trial-7f; eco-1 (`make check-floorplan-top`) |
+| hold cells at the top | below 2,000 (closure issue) | 1,502 (1,415 tree, 70 global route, 17 ECO of trial-7f); the functional ECO added none | trial-7f; eco-1 |
+| static IR drop, both levels | 3% per rail | VDD 0.614% + 1.881% = 2.494%, VSS 0.577% + 1.718% = 2.295% | trial-7f; eco-1 (`make check-ir-sum`) |
+| power | reported | lane 38.4 mW, top 245.9 mW | trial-7f; eco-1 |
 | credit round trip | at most 5 core cycles | 4 clocks on every lane | `make credit-round-trip`, fa23200 |
 | context update loop | one cycle | setup +70.0 ps, hold +40.6 ps (FF), 1,056 registers | trial-7f (`make check-context-loop`) |
-| scan | balanced chains, shift clean | 29 core chains of 1,685 to 1,737 flops, fabric chain 304; 30 chains shifted clean | trial-7f (`make scan-shift-top`) |
-| lane budgets in all six placements | every group met | all 168 group placements met (14 checks, 6 lanes, 2 modes); thinnest the output link's hold at `u_lane_2`, 3.6 ps | trial-7f (`make lane-budgets`) |
-| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | trial-7f (`make views`) |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | trial-7f, whole runs with `--record` |
+| scan | balanced chains, shift clean | 29 core chains of 1,685 to 1,737 flops, fabric chain 304; 30 chains shifted clean | eco-1 (`make scan-shift-top`) |
+| lane budgets in all six placements | every group met | all 168 group placements met (14 checks, 6 lanes, 2 modes); thinnest the output link's hold at `u_lane_2`, 3.6 ps | eco-1 (`make lane-budgets`) |
+| four-state reset, HREADY tied | no control output unknown after reset | 0 unknown samples on the ECO's RTL; 1,812 on the frozen RTL (release 1.1, listed in `signoff/pending`) | `make reset-xcheck-eco`, 8ada854 |
+| ECO of the top | start cells kept, few cells and nets | 13 cells added, 0 moved or removed, 29 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged | eco-1 (sign-off's frozen check) |
+| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of the lane and the ECO'd top, every view read back | eco-1 (`make views`) |
+| sign-off | SIGNOFF PASS at every level | RELEASE_SIGNOFF | RELEASE_RUN |
 
 `NUM_LANES` is 6: the specification's sizing rule took the count nearest
 215,000 cells at the first full synthesis (197,829 cells with six, 256,415
@@ -55,14 +61,34 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 
 ## What is open
 
-* `signoff/pending` lists what sign-off leaves open, with its figure and
-  cause. At trial-7f it holds no row.
-* Seven drawn mutants survive the benches, with no test found from the
-  specification: lane 6, 8 and 10 (the coder's clock-gate enable and test
-  enable held open, the pair counter's reset), and top 5, 92, 104 (lane
-  packer faults in lanes 1 and 5 that the top's credit timing masks) and
-  110 (`FRAME_COUNT` bit 14, which needs 16,384 frames). Both levels pass the
-  mutants check's bars.
+* `signoff/pending` has one row, of the project's own check: the four-state
+  reset with HREADY tied fails on the frozen RTL of release 1.1 (1,812
+  unknown samples). The ECO's RTL passes it, and CI runs it there.
+* Seven drawn mutants survive the benches; both levels pass the mutants
+  check's bars. In the ECO's configuration the top's are numbered 5, 92, 105
+  and 111 (the same faults).
+  * Lane 6 and 10 hold the coder's clock gate open (its enable, its test
+    pin). An assertion in the lane's RTL now checks the specification's
+    gating rule and fails every lane bench run on both faults applied by
+    hand, but sign-off's mutants check builds its mutants without
+    assertions and still counts them as survivors.
+  * Lane 8 loses the pair counter's reset. A proof with SBY, run once in a
+    scratch folder and not kept in the repository, showed that no lane
+    output can differ: the counter is read only while a tile is coded, and
+    a tile's start clears it.
+  * Top 5 (lane 1's packer publishes a tile while two of its words still
+    wait in the write queue) shows only with six or more queued words at a
+    lane 1 tile that ends a frame; the benches reach three. No content that
+    shows it was found.
+  * Top 92 (lane 5 queues each raw word twice) shows only as an overflow of
+    the ten-word write queue, which the benches do not reach (the lane's
+    queue test reaches seven words, nine with the fault). No test was found.
+  * Top 104 (lane 5 also queues a raw tile's final partial word) writes into
+    the unused coded half of a raw tile, which is never sent and is
+    overwritten before that slot is published again. This is an argument,
+    not a proof.
+  * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
+    frames, about 1.9 ms of simulated time.
 
 ## Estimates and weaknesses
 
@@ -70,14 +96,21 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   and no GDS in the kit. Every figure that crosses an SRAM, and the lane's
   timing models through them, is an estimate; the GDS holds the SRAMs as
   empty cells.
-* The AHB slave keeps its data-phase registers out of reset so that a
-  transfer whose address phase falls in a fabric reset completes after it.
-  The bus must therefore drive `ahb_hready` high in at least one `clk_fabric`
-  cycle while `rst_fabric_n` is low. With `ahb_hready` tied to
-  `ahb_hreadyout` and no such cycle, a power-up data phase can complete once
-  after reset, possibly as a write, and a four-state simulation keeps
-  `ahb_hreadyout` unknown (`sim_checks.py --check top-reset-tied` fails, as
-  expected; it is outside the CI groups).
+* Release 1.2's AHB slave refuses with an ERROR every transfer sampled from
+  its third edge in reset up to the second edge after `rst_fabric_n` rises,
+  so a bus that starts at once after its own reset gets an ERROR. The bus
+  must be reset by `rst_fabric_n`: a transfer whose wait state meets the
+  slave's first edge in reset is closed OKAY with no effect. At power-up
+  `rst_core_n` must not rise before `rst_fabric_n` (integration notes).
+* The ECO bench keeps every reset pin change 40 ps clear of the clock edges,
+  so a change that a synchronizer sees one edge late is not simulated, and it
+  issues no back-to-back AHB transfers. No run applies a core reset after a
+  fabric reset alone to check that the commit is not resent.
+* From a random start in the simulator, RTL assertions of the core clock
+  domain (the packer's queue overflow among them) can fire before the reset
+  has acted, in 9 of 12 seeds tried; they do not guard on the reset. The
+  simulation hook returns the simulator's exit code, which is 0 on a
+  `BENCH FAIL` line, so the own checks read the printed verdict.
 * The steady-state throughput sits exactly at the rate of six lanes: one lost
   clock in the eight-round window fails it. Tiles are dealt again from lane 0
   at each frame, so a frame whose tile count is not a multiple of six leaves
@@ -107,11 +140,13 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 ## Building, checking and signing off
 
 The project needs the sign-off command `signoff`, which judges each level
-from `signoff/fbc_lane.toml` and `signoff/fbc_top.toml`; only SIGNOFF PASS
-counts as signed off. Synthesis, layout, simulation and equivalence run on
-the tools listed in `tools/README.rst`, with their versions and the step that
-each one runs. Python 3 with pytest runs the reference model's and the own
-checks' tests.
+from `signoff/fbc_lane.toml`, `signoff/fbc_top.toml` (the frozen top of
+release 1.1) and `signoff/fbc_top_eco.toml` (the ECO'd top of release 1.2);
+only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+equivalence run on the tools listed in `tools/README.rst`, with their
+versions and the step that each one runs. Python 3 with pytest runs the
+reference model's and the own checks' tests; run them through make, which
+sets the tools that some of them call, or they fail.
 
 The test command, which CI runs from `.ci/run`, is:
 
@@ -120,17 +155,21 @@ The test command, which CI runs from `.ci/run`, is:
 It runs the unit tests (each own check is seen to fail on a bad input there),
 the function checks of both levels (testbenches, coverage and mutants), the
 lane's flow through placement with its equivalence check and scan shift
-simulation, the early sign-off runs, the floorplan check, and the four-state
-reset, credit round-trip and throughput simulations. A clean clone passed it with an empty HOME in about 16 minutes (11 checks, commit ee1be5b).
+simulation, the early sign-off runs, the floorplan check, the four-state
+reset, credit round-trip and throughput simulations, and for the ECO the
+configuration's lock, design and bench and the four-state reset of its RTL
+with HREADY tied. RELEASE_CI
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs both
-whole sign-off runs, lane first, and then the checks above and those that need
-routed levels: lane utilization at freeze and the top's floorplan, the
-context loop, the summed IR drop, flat timing, the top's scan shift, the lane
-budgets in all placements and the hand-off views (`make views`, into
-`build/views`). These own checks stand beside the sign-off command for
-targets that it does not measure; they replace none of its checks.
-The run from a clean checkout of `ee1be5b` took 90 minutes on this machine.
+`make signoff` rebuilds both levels from a clean checkout to GDS, applies the
+ECO to the frozen top, runs the three whole sign-off runs (lane, frozen top,
+ECO'd top), and then the checks above and those that need routed levels:
+lane utilization at freeze and the top's floorplan, the context loop, the
+summed IR drop, flat timing, the top's scan shift, the lane budgets in all
+placements and the hand-off views (`make views`, into `build/views`). The
+own checks that read the top read the ECO'd top. They stand beside the
+sign-off command for targets that it does not measure and replace none of
+its checks. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
+figures into `runs/signoff.csv`. RELEASE_TIME
 
 ## Layout of the repository
 
@@ -142,9 +181,10 @@ The run from a clean checkout of `ee1be5b` took 90 minutes on this machine.
 | `model/` | bit-exact reference model of the coder, decoder and memory image |
 | `tb/`, `tests/` | testbenches, vector generators and their generated vectors, unit tests |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | layout stages, floorplan, pin, scan, view and check scripts |
+| `flow/`, `scripts/` | layout stages, the functional ECO, floorplan, pin, scan, view and check scripts |
 | `tools/` | everything that names the flow's tools, with their versions |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
+| `eco/` | patches of the RTL and the top testbench for the ECO of release 1.2 |
 | `runs/` | table of runs and a record of each run that decided something |
 
 `make` places both levels into `build/`, which is never committed.
