@@ -1,5 +1,5 @@
 Eco-1: functional ECO of the AHB slave on the trial-7f top
-=========================================================
+==========================================================
 
 Eco-1 is release 1.2's change of the AHB slave, made as an ECO on the
 signed-off top of release 1.1. The frozen build was made again from the
