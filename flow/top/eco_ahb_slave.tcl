@@ -244,22 +244,28 @@ foreach entry $fill {
     }
 }
 puts "eco: fill in the window [llength $fill] cells, [expr {[llength $fill] - $restored}] taken by new cells"
-filler_placement -prefix eco_fill_ {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+set fill_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
     FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+filler_placement -prefix eco_fill_ $fill_masters
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
 # ROUTING
-# Only the nets whose pins changed lose their wires.
-set touched [eco_touched_nets $block $before]
-foreach net $touched {
-    odb::dbWire_destroy [$net getWire]
+# Only the nets whose pins changed since the cell states given lose their
+# wires and are routed again.
+proc route_changed {before report} {
+    set touched [eco_touched_nets [ord::get_db_block] $before]
+    foreach net $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [llength $touched] nets with wires to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
 }
-puts "eco: [llength $touched] nets with wires to route again"
-global_route -end_incremental
-detailed_route -output_drc $results/6_eco_drc.rpt -verbose 1
+
+route_changed $before $results/6_eco_drc.rpt
 
 # TIMING
 # Setup and hold are repaired only where they miss after extraction.
@@ -282,16 +288,9 @@ if {$setup >= 0 && $hold >= 0} {
         repair_hold $::env(ECO_HOLD_MARGIN) -skip_cell_moves
     }
     eco_legalize $block $repaired
-    filler_placement -prefix eco_refill_ {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L
-        FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+    filler_placement -prefix eco_refill_ $fill_masters
     global_connect
-    set touched [eco_touched_nets $block $repaired]
-    foreach net $touched {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: repair touched [llength $touched] nets"
-    global_route -end_incremental
-    detailed_route -output_drc $results/6_eco_repair_drc.rpt -verbose 1
+    route_changed $repaired $results/6_eco_repair_drc.rpt
     extract_routed $results/6_eco_after_repair.spef
     report_slacks
 }
