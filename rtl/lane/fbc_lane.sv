@@ -366,7 +366,8 @@ module fbc_lane (
   // CHECKS
   // The stage terms are listed again instead of taken from pipeline_busy, so that
   // a fault in the enable shows. Reset is unknown before the first edge.
-  coder_clock_gated : assert property (@(posedge coder_clk) reset !== 1'b0 || scan_en || coding || fetch_busy
-    || sample_valid || pair_valid || code_valid || rice_busy || packer_busy);
+  always @(posedge coder_clk)
+    coder_clock_gated : assert (reset !== 1'b0 || scan_en || coding || fetch_busy || sample_valid || pair_valid
+      || code_valid || rice_busy || packer_busy);
 
 endmodule
