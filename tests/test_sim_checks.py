@@ -97,8 +97,21 @@ def test_throughput_finds_slow_lane(tmp_path):
 
 # HREADY TIED TO HREADYOUT
 
-def test_tied_reset_runs_outside_groups(tmp_path):
-    assert all("top-reset-tied" not in checks for checks in sim_checks.GROUPS.values())
+def test_tied_reset_only_in_the_eco_group():
+    assert [name for name, checks in sim_checks.GROUPS.items() if "top-reset-tied" in checks] == ["eco-reset"]
+
+
+def test_tied_reset_fails_on_the_frozen_slave(tmp_path):
     result = run_checks(tmp_path, "--check", "top-reset-tied")
-    assert result.returncode in (0, 1), result.stdout
+    assert result.returncode == 1, result.stdout
     assert "ahb_hready tied to ahb_hreadyout" in result.stdout
+    assert "RESET XCHECK FAIL" in result.stdout
+
+
+def test_eco_group_passes_with_hready_tied(tmp_path):
+    patches = sorted(str(path) for path in (ROOT / "eco").glob("*.patch"))
+    subprocess.run([sys.executable, str(ROOT / "scripts" / "eco_sources.py"), "--out", str(tmp_path / "src"), *patches],
+                   cwd=ROOT, check=True, stdout=subprocess.PIPE)
+    result = run_checks(tmp_path / "work", "--check", "eco-reset", "--design", str(tmp_path / "src" / "design.json"))
+    assert result.returncode == 0, result.stdout
+    assert "PASS    top-reset-tied" in result.stdout
