@@ -8,7 +8,10 @@ gave trial-7f's figures (top setup +43.8 ps and hold +3.3 ps in the flow's
 extraction, as recorded). The ECO stage (``flow/top/eco_ahb_slave.tcl``,
 ``c89b3ba``) then ran on its ``6_final.odb``, and sign-off's whole run of the
 ECO configuration recorded the figures below (``--record``, flow at
-``8b16d37``, lane sign-off run of the same lane).
+``8b16d37``). That run's levels check failed only because the lane's RTL had
+changed in the working tree since the lane's run (the clock gating assertion,
+committed later); every other check passed. The ECO stage, rewritten at
+``9ef8d02`` with one procedure for routing, gave the same log lines.
 
 Cause
 -----
