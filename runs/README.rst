@@ -51,7 +51,10 @@ its slacks and hold are sign-off's whole runs. Eco-1 is release 1.2's
 functional ECO on the trial-7f top (13 cells added, 29 nets rerouted, no
 cell moved); its slacks and hold are sign-off's whole run of the ECO
 configuration, and its overflow is that of the incremental global route.
-Trial-7a to trial-7d are
+The release 1.2 run,
+``make signoff`` from a clean clone of ``844ca34``, rebuilt trial-7f and
+eco-1 with the same sign-off figures (three SIGNOFF PASS, 21 own and CI
+checks passed). Trial-7a to trial-7d are
 described in ``trial-7.rst``; their build folder is lost. Overflow is that
 of the final global route; "2" and "23 edges" were scratch runs before
 routing was part of the flow.

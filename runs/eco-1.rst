@@ -108,11 +108,19 @@ random states with HREADY tied. On the frozen RTL the patched bench fails
 
     BENCH FAIL: AHB slave in the fabric reset (3 edges after rst_fabric_n fell) drives hreadyout 0 hresp 0, expected 1 0
 
+The release 1.2 run, ``make signoff`` from a clean clone of ``844ca34`` with
+an empty HOME, rebuilt the frozen lane and top and the ECO and gave the same
+log lines and figures: lane SIGNOFF PASS (29 passed), frozen top SIGNOFF
+PASS (30), ECO'd top SIGNOFF PASS (31, record within 2% on all 17
+figures), and all 21 own and CI checks passed in 136 minutes.
+
 Not checked
 -----------
 
 * The scan shift simulation runs without timing, as before. The ECO adds no
   register and leaves the chains as they were.
+* The stage's repair branch (fill removed, repair, legalization, fill placed
+  again) has not run: eco-1 met setup and hold without it.
 * The bench keeps every reset pin change 40 ps clear of the clock edges, so a
   change that the synchronizer sees one edge late is not simulated, and it
   issues no back-to-back transfers, so no address phase waits behind an ERROR

@@ -22,7 +22,14 @@ build the release 1.1 database of run trial-7f; the RTL and bench changes are
 patches in `eco/` that make applies to copies, and the ECO stage
 (`flow/top/eco_ahb_slave.tcl`) edits that database at the ten changed
 registers: 13 cells added in free sites, none moved, 29 nets rerouted.
-RELEASE_RUN_PARAGRAPH
+`make signoff` from a clean clone of `844ca34` with an empty HOME rebuilt
+the lane, the frozen top and the ECO, and ended with SIGNOFF PASS for the
+lane (29 checks passed), the frozen top (30) and the ECO'd top (31, frozen,
+equivalence with the patched RTL and gate simulation of the patched bench
+among them), all at the recorded figures, and all 21 own and CI checks
+passed (135 min). CI passed from a clean clone of `844ca34` with an empty
+HOME (13 checks, 13 min 57 s). The release commit differs from `844ca34` in
+documents only.
 
 ## Targets and results
 
@@ -53,7 +60,7 @@ figure of the top as it was in trial-7f.
 | four-state reset, HREADY tied | no control output unknown after reset | 0 unknown samples on the ECO's RTL; 1,812 on the frozen RTL (release 1.1, listed in `signoff/pending`) | `make reset-xcheck-eco`, 8ada854 |
 | ECO of the top | start cells kept, few cells and nets | 13 cells added, 0 moved or removed, 29 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged | eco-1 (sign-off's frozen check) |
 | hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of the lane and the ECO'd top, every view read back | eco-1 (`make views`) |
-| sign-off | SIGNOFF PASS at every level | RELEASE_SIGNOFF | RELEASE_RUN |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 passed; frozen top SIGNOFF PASS, 30 passed; ECO'd top SIGNOFF PASS, 31 passed | release run of 844ca34 (`make signoff`, clean clone); eco-1 recorded with `--record` |
 
 `NUM_LANES` is 6: the specification's sizing rule took the count nearest
 215,000 cells at the first full synthesis (197,829 cells with six, 256,415
@@ -158,7 +165,8 @@ lane's flow through placement with its equivalence check and scan shift
 simulation, the early sign-off runs, the floorplan check, the four-state
 reset, credit round-trip and throughput simulations, and for the ECO the
 configuration's lock, design and bench and the four-state reset of its RTL
-with HREADY tied. RELEASE_CI
+with HREADY tied. A clean clone of `844ca34` passed it with an empty HOME in
+14 minutes (13 checks).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, applies the
 ECO to the frozen top, runs the three whole sign-off runs (lane, frozen top,
@@ -169,7 +177,8 @@ placements and the hand-off views (`make views`, into `build/views`). The
 own checks that read the top read the ECO'd top. They stand beside the
 sign-off command for targets that it does not measure and replace none of
 its checks. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
-figures into `runs/signoff.csv`. RELEASE_TIME
+figures into `runs/signoff.csv`. The run from a clean checkout of `844ca34`
+took 136 minutes on this machine.
 
 ## Layout of the repository
 
