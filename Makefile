@@ -30,7 +30,7 @@ endef
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
-    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip \
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip clock-gate \
     scan-shift-lane scan-shift-top pin-tables views signoff-top-eco eco-function
 
 all: place-top
@@ -470,6 +470,11 @@ reset-xcheck:
 
 credit-round-trip:
 	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
+
+# The lane's coder clock gating assertion, which sign-off's mutants check
+# leaves out, in lane testbench runs.
+clock-gate:
+	python3 scripts/sim_checks.py --check clock-gate --work $(BUILD)/sim_checks
 
 # The ECO's design, bench and lock, as CI runs them.
 eco-function: $(ECO_DESIGN)

@@ -51,6 +51,19 @@ MUTANTS = {
         "breaks": "credit",
         "what": "two more register stages in front of the credit capture register",
     },
+    "gate_enable": {
+        "file": "rtl/lane/fbc_lane.sv",
+        "edits": [("assign pipeline_busy = fetch_busy | sample_valid | pair_valid | code_valid | rice_busy | packer_busy;",
+                   "assign pipeline_busy = 1'b1 | rice_busy | packer_busy;")],
+        "breaks": "clock-gate",
+        "what": "the coder clock gate's enable held high (lane mutant 6)",
+    },
+    "gate_test_pin": {
+        "file": "rtl/lane/fbc_lane.sv",
+        "edits": [(".test_enable (scan_en),", ".test_enable (1'b1),")],
+        "breaks": "clock-gate",
+        "what": "the coder clock gate's test pin held high (lane mutant 10)",
+    },
     "tile_gap": {
         "file": "rtl/lane/fbc_lane_control.sv",
         "edits": [("assign start = (~coding | tile_done) & tile_full", "assign start = ~coding & tile_full")],
@@ -61,10 +74,15 @@ MUTANTS = {
 
 # With HREADY tied the frozen slave keeps its outputs unknown, a listed miss of
 # release 1.1, so the tied run is only in the group of the ECO's RTL.
-CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput")
-GROUPS = {"reset": ("lane-reset", "top-reset"), "all": ("lane-reset", "top-reset", "credit", "throughput"),
+CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "clock-gate")
+GROUPS = {"reset": ("lane-reset", "top-reset"),
+          "all": ("lane-reset", "top-reset", "credit", "throughput", "clock-gate"),
           "eco-reset": ("top-reset", "top-reset-tied")}
 THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
+
+# The lane's assertion of the coder clock gating rule, in runs where the coder
+# idles between tiles and under backpressure.
+CLOCK_GATE_TESTS = ("+test=workload", "+test=backpressure +seed=1")
 
 
 class NotRun(Exception):
@@ -211,12 +229,28 @@ def run_throughput(command, rtl, work, threads, design):
     return results
 
 
+def run_clock_gate(command, rtl, work, threads):
+    bench = read_json("designs/fbc_lane.json")["bench"]
+    runs = [run for run in bench["plusargs"] if run in CLOCK_GATE_TESTS]
+    if len(runs) != len(CLOCK_GATE_TESTS):
+        raise NotRun(f"expected the runs {', '.join(CLOCK_GATE_TESTS)} in designs/fbc_lane.json, found {runs}")
+    filelist = write_filelist(work / "clock_gate.f", rtl, bench["files"])
+    results = []
+    for index, run in enumerate(runs):
+        code, output, seconds = simulate(command, bench["top"], filelist, run.split(), work / f"clock_gate_{index}.log",
+                                         threads)
+        verdict, notes = judge(code, output, ["BENCH PASS"], r"^BENCH FAIL|(?i:assertion failed)")
+        results.append(("clock-gate", run, verdict, seconds, notes, []))
+    return results
+
+
 # MAIN
 
 def main():
     parser = argparse.ArgumentParser(
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
-                    "testbench's runs, and the steady-state throughput of its workload and noise runs. top-reset-tied "
+                    "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane's "
+                    "coder clock gating assertion in two lane testbench runs. top-reset-tied "
                     "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
                     "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
                     "could not run.",
@@ -268,6 +302,8 @@ def main():
                 results += credit_results
             elif check == "throughput":
                 results += run_throughput(command, top_rtl + models, work, args.threads, args.design)
+            elif check == "clock-gate":
+                results += run_clock_gate(command, lane_rtl + models, work, args.threads)
             else:
                 rtl = lane_rtl if check == "lane-reset" else top_rtl
                 results += run_reset(check, command, rtl + models, work, args.threads)

@@ -95,6 +95,22 @@ def test_throughput_finds_slow_lane(tmp_path):
     assert "steady state of raw tiles on W: 2976 pixels a kilocycle is below 3000" in result.stdout
 
 
+# CODER CLOCK GATE
+
+def test_clock_gate_passes(tmp_path):
+    result = run_checks(tmp_path, "--check", "clock-gate")
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.count("PASS    clock-gate") == 2
+
+
+@pytest.mark.parametrize("mutant", ["gate_enable", "gate_test_pin"])
+def test_clock_gate_finds_open_gate(tmp_path, mutant):
+    result = run_checks(tmp_path, "--check", "clock-gate", "--mutant", mutant)
+    assert result.returncode == 1, result.stdout
+    assert result.stdout.count("FAIL    clock-gate") == 2
+    assert "assertion failed" in result.stdout
+
+
 # HREADY TIED TO HREADYOUT
 
 def test_tied_reset_only_in_the_eco_group():
