@@ -59,7 +59,7 @@ top testbench (``top:``).
      - major
      - Reads first; finished words wait in a write queue whose bound is
        derived in the specification (see R16).
-     - ``lane:longest`` and ``lane:queue`` with the queue overflow assertion
+     - ``lane:longest`` and ``lane:write_queue`` with the queue overflow assertion
    * - R6
      - Per-stream staging FIFOs of 12 flits held the input for 20 clocks of
        every tile (3.05 to 3.2 pixels a clock).
@@ -85,7 +85,8 @@ top testbench (``top:``).
      - major
      - Settings cross from a holding register that the fabric reset does not
        clear, and the core copies a complete set only.
-     - ``top:reset_sweep`` (fabric reset in each cycle of a transfer)
+     - ``top:sweep`` (fabric, then core resets in each cycle after a
+       ``COMMIT`` write)
    * - R10
      - Two error responses on consecutive core clocks flipped a toggle twice
        within one fabric cycle, and the fabric saw nothing.
@@ -121,7 +122,7 @@ top testbench (``top:``).
        and each lane's credit is delayed by the difference between the
        longest lane latency and its own, so every word arrives a fixed time
        after its grant.
-     - ``top:backpressure`` and ``top:workload`` image checks; write FIFO
+     - ``top:stalls`` and ``top:workload`` image checks; write FIFO
        assertions in the RTL
    * - R15
      - One ``out_ready``/``out_size`` pair could not describe the two packed
@@ -131,14 +132,14 @@ top testbench (``top:``).
      - ``out_ready`` is a one-clock pulse per tile with size and raw flag
        valid in that clock; the top keeps a two-entry queue per lane.
      - ``lane:backpressure`` (delayed credits, two published tiles);
-       ``top:backpressure``
+       ``top:stalls``
    * - R16
      - The four-word pack write queue overflowed when a noisy stretch of one
        tile was coded while the previous tile was sent.
      - critical
      - The queue holds 10 words, derived from the longest codeword (32 bits a
        sample), two raw words and one partial word per run of 16 reads.
-     - ``lane:queue`` (noisy tail timed against a send) with the overflow
+     - ``lane:write_queue`` (noisy tail timed against a send) with the overflow
        assertion
    * - R17
      - After a core reset alone the core had lost its settings and nothing
@@ -160,7 +161,7 @@ top testbench (``top:``).
      - major
      - A ``pix_sof`` beat waits until the descriptor that it would take has
        no unwritten burst.
-     - ``top:descriptors`` (small frames, long stall)
+     - ``top:sof_wait`` (small frames, long stall)
    * - R20
      - With ``ahb_hready`` tied to ``ahb_hreadyout``, a power-up state with
        a data phase open held HREADYOUT low through the fabric reset and
