@@ -47,6 +47,10 @@ def main():
         with open(args.log, "w") as log:
             log.write(result.stdout)
     sys.stdout.write(result.stdout)
+
+    # The simulator exits 0 after a bench prints its own failure verdict.
+    if result.returncode == 0 and any(line.startswith("BENCH FAIL") for line in result.stdout.splitlines()):
+        return 1
     return result.returncode
 
 
