@@ -36,6 +36,16 @@ def test_simulation_without_verdict(tmp_path):
     assert "no verdict" in result.stdout
 
 
+@pytest.mark.parametrize("verdict, code", [("BENCH FAIL: seen", 1), ("BENCH PASS", 0)])
+def test_hook_exit_follows_bench_verdict(tmp_path, verdict, code):
+    bench = tmp_path / "verdict_tb.sv"
+    bench.write_text(f'module verdict_tb;\n  initial begin\n    $display("{verdict}");\n    $finish;\n  end\nendmodule\n')
+    command = os.environ.get("SIMULATE", DEFAULT_SIMULATE).split()
+    result = subprocess.run(command + ["--top", "verdict_tb", str(bench)], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True, timeout=120)
+    assert result.returncode == code, result.stdout
+
+
 def test_unknown_mutant(tmp_path):
     result = run_checks(tmp_path, "--mutant", "no_such_fault")
     assert result.returncode == 2, result.stdout
