@@ -30,7 +30,7 @@ endef
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
-    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip clock-gate \
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip clock-gate prove-lane-mutant8 \
     scan-shift-lane scan-shift-top pin-tables views signoff-top-eco eco-function
 
 all: place-top
@@ -475,6 +475,11 @@ credit-round-trip:
 # leaves out, in lane testbench runs.
 clock-gate:
 	python3 scripts/sim_checks.py --check clock-gate --work $(BUILD)/sim_checks
+
+# Lane mutant 8 proved to change no lane output, unit by unit (tb/proofs).
+# It takes about 15 minutes on three cores, so CI leaves it out.
+prove-lane-mutant8:
+	python3 tb/proofs/prove_lane_edit.py --work $(BUILD)/proofs/lane_mutant8 --jobs 3
 
 # The ECO's design, bench and lock, as CI runs them.
 eco-function: $(ECO_DESIGN)
