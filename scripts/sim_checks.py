@@ -211,17 +211,25 @@ def run_credit(command, rtl, work, threads, design):
     return results, lanes
 
 
-def run_throughput(command, rtl, work, threads, design):
+def run_bench_tests(name, command, rtl, work, threads, design, tests, fail_pattern):
     bench = read_json(design)["bench"]
-    runs = [run for run in bench["plusargs"] if set(run.split()) & set(THROUGHPUT_TESTS)]
-    if len(runs) != len(THROUGHPUT_TESTS):
-        raise NotRun(f"expected one run of each of {', '.join(THROUGHPUT_TESTS)} in design.json, found {runs}")
-    filelist = write_filelist(work / "throughput.f", rtl, bench["files"])
-    results = []
+    runs = [run for run in bench["plusargs"] if run in tests]
+    if len(runs) != len(tests):
+        raise NotRun(f"expected the runs {', '.join(tests)} in {design}, found {runs}")
+    filelist = write_filelist(work / f"{name}.f", rtl, bench["files"])
+    ends = []
     for index, run in enumerate(runs):
-        code, output, seconds = simulate(command, bench["top"], filelist, run.split(), work / f"throughput_{index}.log",
+        code, output, seconds = simulate(command, bench["top"], filelist, run.split(), work / f"{name}_{index}.log",
                                          threads)
-        verdict, notes = judge(code, output, ["BENCH PASS"], r"^BENCH FAIL")
+        verdict, notes = judge(code, output, ["BENCH PASS"], fail_pattern)
+        ends.append((run, verdict, seconds, notes, output))
+    return ends
+
+
+def run_throughput(command, rtl, work, threads, design):
+    results = []
+    for run, verdict, seconds, notes, output in run_bench_tests("throughput", command, rtl, work, threads, design,
+                                                                THROUGHPUT_TESTS, r"^BENCH FAIL"):
         summary = [line for line in output.splitlines() if line.startswith(("steady state", "FIGURE "))]
         if verdict == PASSED and not any(line.startswith("FIGURE ") for line in summary):
             verdict, notes = NOT_RUN, ["no FIGURE line"]
@@ -230,18 +238,9 @@ def run_throughput(command, rtl, work, threads, design):
 
 
 def run_clock_gate(command, rtl, work, threads):
-    bench = read_json("designs/fbc_lane.json")["bench"]
-    runs = [run for run in bench["plusargs"] if run in CLOCK_GATE_TESTS]
-    if len(runs) != len(CLOCK_GATE_TESTS):
-        raise NotRun(f"expected the runs {', '.join(CLOCK_GATE_TESTS)} in designs/fbc_lane.json, found {runs}")
-    filelist = write_filelist(work / "clock_gate.f", rtl, bench["files"])
-    results = []
-    for index, run in enumerate(runs):
-        code, output, seconds = simulate(command, bench["top"], filelist, run.split(), work / f"clock_gate_{index}.log",
-                                         threads)
-        verdict, notes = judge(code, output, ["BENCH PASS"], r"^BENCH FAIL|(?i:assertion failed)")
-        results.append(("clock-gate", run, verdict, seconds, notes, []))
-    return results
+    ends = run_bench_tests("clock_gate", command, rtl, work, threads, "designs/fbc_lane.json", CLOCK_GATE_TESTS,
+                           r"^BENCH FAIL|(?i:assertion failed)")
+    return [("clock-gate", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 
 
 # MAIN
