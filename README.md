@@ -73,27 +73,41 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   unknown samples). The ECO's RTL passes it, and CI runs it there.
 * Seven drawn mutants survive the benches; both levels pass the mutants
   check's bars. In the ECO's configuration the top's are numbered 5, 92, 105
-  and 111 (the same faults).
+  and 111 (the same faults). None of them changes the memory image in any
+  run or probe. Two are answered under the bars' allowance (lane 8 proved
+  redundant, top 110 a long counter), two by an own check that sign-off does
+  not count (lane 6 and 10), and three (top 5, 92 and 104) have neither a
+  test nor a proof.
   * Lane 6 and 10 hold the coder's clock gate open (its enable, its test
-    pin). An assertion in the lane's RTL now checks the specification's
-    gating rule and fails every lane bench run on both faults applied by
-    hand, but sign-off's mutants check builds its mutants without
-    assertions and still counts them as survivors.
-  * Lane 8 loses the pair counter's reset. A proof with SBY, run once in a
-    scratch folder and not kept in the repository, showed that no lane
-    output can differ: the counter is read only while a tile is coded, and
-    a tile's start clears it.
-  * Top 5 (lane 1's packer publishes a tile while two of its words still
-    wait in the write queue) shows only with six or more queued words at a
-    lane 1 tile that ends a frame; the benches reach three. No content that
-    shows it was found.
-  * Top 92 (lane 5 queues each raw word twice) shows only as an overflow of
-    the ten-word write queue, which the benches do not reach (the lane's
-    queue test reaches seven words, nine with the fault). No test was found.
-  * Top 104 (lane 5 also queues a raw tile's final partial word) writes into
-    the unused coded half of a raw tile, which is never sent and is
-    overwritten before that slot is published again. This is an argument,
-    not a proof.
+    pin), which costs power only. A probe that compared every lane output
+    in every clock of the twelve lane bench runs, from all ones, from zeros
+    and from four random starts, found no difference with either fault, and
+    the specification's gating rule is internal to the lane. The lane RTL's
+    assertion of that rule catches both: `make clock-gate` (in CI) runs it
+    in two lane bench runs and fails on both faults. Sign-off's mutants
+    check builds its mutants without assertions and still counts them.
+  * Lane 8 lets the pair counter run in reset. `make prove-lane-mutant8`
+    proves, one lane unit at a time by induction, that no lane output can
+    differ, and three altered proofs must fail (`tb/proofs/README.rst`). How
+    the units join is argued from the lane's wiring, not proved. Logic
+    proved redundant, as the bars allow.
+  * Top 5 lets lane 1's packer publish a tile while up to four of its words
+    wait in the write queue. The lane's next read of that slot comes at
+    least four free clocks later, so every word is written first and only
+    the AXI writes leave a few clocks earlier. Probes reached seven queued
+    words at a lane 1 tile end (the benches reach two) with no stale read.
+  * Top 92 makes lane 5 queue each raw word twice, with the same data to the
+    same address. A search over coded-word and send-read timing bounds the
+    queue at ten words with the fault (eight without), so it never
+    overflows, and one AW of a probe run left one clock later.
+  * Top 104 makes lane 5 queue a raw tile's final partial word too. It goes
+    to a word of the slot that a raw tile never sends and that the next tile
+    in the slot writes before it is published. No top output differed in
+    any clock of 4,725 probe runs.
+  * Top 5 and 92 change only when the AXI writes leave, which the
+    specification leaves free, so only a test of an exact latency could see
+    them, and 104 changed no top output. These are arguments and probe
+    results from scratch folders (not kept in the repository), not proofs.
   * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
     frames, about 1.9 ms of simulated time.
 
@@ -115,9 +129,7 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   fabric reset alone to check that the commit is not resent.
 * From a random start in the simulator, RTL assertions of the core clock
   domain (the packer's queue overflow among them) can fire before the reset
-  has acted, in 9 of 12 seeds tried; they do not guard on the reset. The
-  simulation hook returns the simulator's exit code, which is 0 on a
-  `BENCH FAIL` line, so the own checks read the printed verdict.
+  has acted, in 9 of 12 seeds tried; they do not guard on the reset.
 * The steady-state throughput sits exactly at the rate of six lanes: one lost
   clock in the eight-round window fails it. Tiles are dealt again from lane 0
   at each frame, so a frame whose tile count is not a multiple of six leaves
@@ -162,8 +174,9 @@ The test command, which CI runs from `.ci/run`, is:
 It runs the unit tests (each own check is seen to fail on a bad input there),
 the function checks of both levels (testbenches, coverage and mutants), the
 lane's flow through placement with its equivalence check and scan shift
-simulation, the early sign-off runs, the floorplan check, the four-state
-reset, credit round-trip and throughput simulations, and for the ECO the
+simulation, the lane's clock gating assertion in two lane bench runs, the
+early sign-off runs, the floorplan check, the four-state reset, credit
+round-trip and throughput simulations, and for the ECO the
 configuration's lock, design and bench and the four-state reset of its RTL
 with HREADY tied. A clean clone of `844ca34` passed it with an empty HOME in
 14 minutes (13 checks).
@@ -180,6 +193,14 @@ its checks. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
 figures into `runs/signoff.csv`. The run from a clean checkout of `844ca34`
 took 136 minutes on this machine.
 
+`make prove-lane-mutant8` runs the lane unit proofs of lane mutant 8 with
+SBY, three tasks at a time. It takes about 15 minutes, so neither
+`make check` nor `make signoff` runs it. From a clean clone of `380f2ba`
+with an empty HOME it passed all 11 tasks (8 proofs, and 3 altered proofs
+that must and did fail) in 15 min 0 s. An edit that ends each tile one pair
+early, so that the lane never sends a tile, fails it (the control proof
+ends undecided), in a scratch run before it was committed.
+
 ## Layout of the repository
 
 | path | holds |
@@ -188,7 +209,7 @@ took 136 minutes on this machine.
 | `rtl/` | SystemVerilog of the lane (`rtl/lane`), the top (`rtl/top`) and shared cells |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model of the coder, decoder and memory image |
-| `tb/`, `tests/` | testbenches, vector generators and their generated vectors, unit tests |
+| `tb/`, `tests/` | testbenches, the lane unit proofs (`tb/proofs`), vector generators and their generated vectors, unit tests |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `scripts/` | layout stages, the functional ECO, floorplan, pin, scan, view and check scripts |
 | `tools/` | everything that names the flow's tools, with their versions |
