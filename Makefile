@@ -30,7 +30,7 @@ endef
 .PHONY: all check FORCE synth-lane place-lane abstract-lane synth-top place-top equivalence-lane \
     cts-lane route-lane gds-lane cts-top route-top gds-top signoff-lane signoff-top signoff \
     early-lane early-top early-top-placed check-floorplan check-floorplan-top congestion-top pictures ci-flow clean-flow \
-    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip clock-gate prove-lane-mutant8 \
+    check-ir-sum check-context-loop flat-timing check-floorplan-freeze reset-xcheck reset-xcheck-eco credit-round-trip lane-assertions prove-lane-mutant8 \
     scan-shift-lane scan-shift-top pin-tables views signoff-top-eco eco-function
 
 all: place-top
@@ -471,10 +471,10 @@ reset-xcheck:
 credit-round-trip:
 	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
 
-# The lane's coder clock gating assertion, which sign-off's mutants check
-# leaves out, in lane testbench runs.
-clock-gate:
-	python3 scripts/sim_checks.py --check clock-gate --work $(BUILD)/sim_checks
+# The lane RTL's assertions, which sign-off's mutants check leaves out, in
+# lane testbench runs.
+lane-assertions:
+	python3 scripts/sim_checks.py --check lane-assertions --work $(BUILD)/sim_checks
 
 # Lane mutant 8 proved to change no lane output, unit by unit (tb/proofs).
 # It takes about 15 minutes on three cores, so CI leaves it out.

@@ -55,14 +55,44 @@ MUTANTS = {
         "file": "rtl/lane/fbc_lane.sv",
         "edits": [("assign pipeline_busy = fetch_busy | sample_valid | pair_valid | code_valid | rice_busy | packer_busy;",
                    "assign pipeline_busy = 1'b1 | rice_busy | packer_busy;")],
-        "breaks": "clock-gate",
+        "breaks": "lane-assertions",
         "what": "the coder clock gate's enable held high (lane mutant 6)",
     },
     "gate_test_pin": {
         "file": "rtl/lane/fbc_lane.sv",
         "edits": [(".test_enable (scan_en),", ".test_enable (1'b1),")],
-        "breaks": "clock-gate",
+        "breaks": "lane-assertions",
         "what": "the coder clock gate's test pin held high (lane mutant 10)",
+    },
+    "publish_early": {
+        "file": "rtl/lane/fbc_lane_packer.sv",
+        "edits": [("""      publish_pending <= 1'b0;
+    end else if (publish_pending && pop) begin
+      publish_wait <= publish_wait - 4'd1;
+    end
+""", """      publish_pending <= 1'b0;
+      publish_wait <= publish_wait & 4'b1101;
+    end else if (publish_pending && pop) begin
+      publish_wait <= (publish_wait - 4'd1) & 4'b1101;
+    end else begin
+      publish_wait <= publish_wait & 4'b1101;
+    end
+""")],
+        "breaks": "lane-assertions",
+        "what": "the publish wait count loses bit 1 on every clock but a tile's end (top mutant 5)",
+    },
+    "raw_twice": {
+        "file": "rtl/lane/fbc_lane_packer.sv",
+        "edits": [("assign raw_take = pixel_valid & ~pixel_index[0];", "assign raw_take = pixel_valid;")],
+        "breaks": "lane-assertions",
+        "what": "the raw word builder also takes the odd pixels (top mutant 92)",
+    },
+    "raw_final_word": {
+        "file": "rtl/lane/fbc_lane_packer.sv",
+        "edits": [("final_push <= tile_end & ~tile_raw & (fill_after != 8'd0);",
+                   "final_push <= tile_end & (fill_after != 8'd0);")],
+        "breaks": "lane-assertions",
+        "what": "a raw tile's partial coded word is queued too (top mutant 104)",
     },
     "tile_gap": {
         "file": "rtl/lane/fbc_lane_control.sv",
@@ -74,15 +104,17 @@ MUTANTS = {
 
 # With HREADY tied the frozen slave keeps its outputs unknown, a listed miss of
 # release 1.1, so the tied run is only in the group of the ECO's RTL.
-CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "clock-gate")
+CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "lane-assertions")
 GROUPS = {"reset": ("lane-reset", "top-reset"),
-          "all": ("lane-reset", "top-reset", "credit", "throughput", "clock-gate"),
+          "all": ("lane-reset", "top-reset", "credit", "throughput", "lane-assertions"),
           "eco-reset": ("top-reset", "top-reset-tied")}
 THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
 
-# The lane's assertion of the coder clock gating rule, in runs where the coder
-# idles between tiles and under backpressure.
-CLOCK_GATE_TESTS = ("+test=workload", "+test=backpressure +seed=1")
+# The lane RTL's assertions (the coder clock gating rule and the pack RAM rules
+# among them), which sign-off's mutants check leaves out, in runs where the
+# coder idles between tiles, under backpressure, with the write queue at its
+# longest and with raw tiles.
+LANE_ASSERTION_TESTS = ("+test=workload", "+test=backpressure +seed=1", "+test=write_queue", "+test=raw_threshold")
 
 
 class NotRun(Exception):
@@ -237,10 +269,10 @@ def run_throughput(command, rtl, work, threads, design):
     return results
 
 
-def run_clock_gate(command, rtl, work, threads):
-    ends = run_bench_tests("clock_gate", command, rtl, work, threads, "designs/fbc_lane.json", CLOCK_GATE_TESTS,
-                           r"^BENCH FAIL|(?i:assertion failed)")
-    return [("clock-gate", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
+def run_lane_assertions(command, rtl, work, threads):
+    ends = run_bench_tests("lane_assertions", command, rtl, work, threads, "designs/fbc_lane.json",
+                           LANE_ASSERTION_TESTS, r"^BENCH FAIL|(?i:assertion failed)")
+    return [("lane-assertions", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 
 
 # MAIN
@@ -248,8 +280,8 @@ def run_clock_gate(command, rtl, work, threads):
 def main():
     parser = argparse.ArgumentParser(
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
-                    "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane's "
-                    "coder clock gating assertion in two lane testbench runs. top-reset-tied "
+                    "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane RTL's "
+                    "assertions (coder clock gating, pack RAM rules) in four lane testbench runs. top-reset-tied "
                     "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
                     "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
                     "could not run.",
@@ -301,8 +333,8 @@ def main():
                 results += credit_results
             elif check == "throughput":
                 results += run_throughput(command, top_rtl + models, work, args.threads, args.design)
-            elif check == "clock-gate":
-                results += run_clock_gate(command, lane_rtl + models, work, args.threads)
+            elif check == "lane-assertions":
+                results += run_lane_assertions(command, lane_rtl + models, work, args.threads)
             else:
                 rtl = lane_rtl if check == "lane-reset" else top_rtl
                 results += run_reset(check, command, rtl + models, work, args.threads)
@@ -313,7 +345,7 @@ def main():
     # REPORT
     words = {PASSED: "PASS", FAILED: "FAIL", NOT_RUN: "NOT RUN"}
     for name, run, verdict, seconds, notes, summary in results:
-        print(f"{words[verdict]:8s}{name:12s}{run:36s}{seconds:6.1f} s")
+        print(f"{words[verdict]:8s}{name:16s}{run:36s}{seconds:6.1f} s")
         lines = summary if name != "credit" or verdict != PASSED else []
         if len(notes) > NOTES_SHOWN:
             notes = notes[:NOTES_SHOWN] + [f"... {len(notes) - NOTES_SHOWN} more in the log"]

@@ -35,7 +35,7 @@ run_check lane_flow 2400 make ci-flow
 run_check scan_shift_lane 600 make scan-shift-lane
 run_check lane_equivalence 1200 make equivalence-lane
 run_check lane_early 1200 make early-lane
-run_check clock_gate 300 make clock-gate
+run_check lane_assertions 600 make lane-assertions
 run_check floorplan 600 make check-floorplan
 
 # TOP

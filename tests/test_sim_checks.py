@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -105,20 +106,31 @@ def test_throughput_finds_slow_lane(tmp_path):
     assert "steady state of raw tiles on W: 2976 pixels a kilocycle is below 3000" in result.stdout
 
 
-# CODER CLOCK GATE
+# LANE ASSERTIONS
 
-def test_clock_gate_passes(tmp_path):
-    result = run_checks(tmp_path, "--check", "clock-gate")
+def test_lane_assertions_pass(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-assertions")
     assert result.returncode == 0, result.stdout
-    assert result.stdout.count("PASS    clock-gate") == 2
+    assert result.stdout.count("PASS    lane-assertions") == 4
 
 
 @pytest.mark.parametrize("mutant", ["gate_enable", "gate_test_pin"])
-def test_clock_gate_finds_open_gate(tmp_path, mutant):
-    result = run_checks(tmp_path, "--check", "clock-gate", "--mutant", mutant)
+def test_lane_assertions_find_open_gate(tmp_path, mutant):
+    result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant)
     assert result.returncode == 1, result.stdout
-    assert result.stdout.count("FAIL    clock-gate") == 2
-    assert "assertion failed" in result.stdout
+    assert result.stdout.count("FAIL    lane-assertions") == 4
+    assert "fbc_lane.sv:370: [ProcAssertFail] immediate assertion failed" in result.stdout
+
+
+# Top mutants 5, 92 and 104 are these edits in lane 1's or lane 5's packer. The
+# first also fails the write queue run's data check; the log shows the assertion.
+@pytest.mark.parametrize("mutant, failed", [("publish_early", 1), ("raw_twice", 4), ("raw_final_word", 3)])
+def test_lane_assertions_find_pack_ram_faults(tmp_path, mutant, failed):
+    result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant)
+    assert result.returncode == 1, result.stdout
+    assert result.stdout.count("FAIL    lane-assertions") == failed
+    logs = "".join(path.read_text() for path in (tmp_path / mutant).glob("lane_assertions_*.log"))
+    assert re.search(r"fbc_lane_packer\.sv:\d+: \[ProcAssertFail\] immediate assertion failed", logs)
 
 
 # HREADY TIED TO HREADYOUT
