@@ -74,40 +74,53 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 * Seven drawn mutants survive the benches; both levels pass the mutants
   check's bars. In the ECO's configuration the top's are numbered 5, 92, 105
   and 111 (the same faults). None of them changes the memory image in any
-  run or probe. Two are answered under the bars' allowance (lane 8 proved
-  redundant, top 110 a long counter), two by an own check that sign-off does
-  not count (lane 6 and 10), and three (top 5, 92 and 104) have neither a
-  test nor a proof.
+  run or probe. Sign-off's mutants check builds its mutants without
+  assertions, so it still counts all seven. Five (lane 6 and 10, top 5, 92
+  and 104) are caught by assertions in the lane's RTL of rules that the
+  specification states: `make lane-assertions` (in CI) runs the lane bench's
+  workload, backpressure, raw threshold and write queue runs with them, and
+  applies each of the five edits to the lane's RTL, where each fails it (its
+  unit tests). Lane 8 is logic proved redundant and top 110 a long counter,
+  as the bars allow.
   * Lane 6 and 10 hold the coder's clock gate open (its enable, its test
     pin), which costs power only. A probe that compared every lane output
     in every clock of the twelve lane bench runs, from all ones, from zeros
     and from four random starts, found no difference with either fault, and
-    the specification's gating rule is internal to the lane. The lane RTL's
-    assertion of that rule catches both: `make clock-gate` (in CI) runs it
-    in two lane bench runs and fails on both faults. Sign-off's mutants
-    check builds its mutants without assertions and still counts them.
+    the specification's gating rule (Clock gating) is internal to the lane.
+    The assertion of that rule fails all four runs on both faults.
   * Lane 8 lets the pair counter run in reset. `make prove-lane-mutant8`
     proves, one lane unit at a time by induction, that no lane output can
     differ, and three altered proofs must fail (`tb/proofs/README.rst`). How
-    the units join is argued from the lane's wiring, not proved. Logic
-    proved redundant, as the bars allow.
-  * Top 5 lets lane 1's packer publish a tile while up to four of its words
-    wait in the write queue. The lane's next read of that slot comes at
-    least four free clocks later, so every word is written first and only
-    the AXI writes leave a few clocks earlier. Probes reached seven queued
-    words at a lane 1 tile end (the benches reach two) with no stale read.
-  * Top 92 makes lane 5 queue each raw word twice, with the same data to the
-    same address. A search over coded-word and send-read timing bounds the
-    queue at ten words with the fault (eight without), so it never
-    overflows, and one AW of a probe run left one clock later.
-  * Top 104 makes lane 5 queue a raw tile's final partial word too. It goes
-    to a word of the slot that a raw tile never sends and that the next tile
-    in the slot writes before it is published. No top output differed in
-    any clock of 4,725 probe runs.
-  * Top 5 and 92 change only when the AXI writes leave, which the
-    specification leaves free, so only a test of an exact latency could see
-    them, and 104 changed no top output. These are arguments and probe
-    results from scratch folders (not kept in the repository), not proofs.
+    the units join is argued from the lane's wiring, not proved.
+  * Top 5 makes lane 1's packer lose bit 1 of its publish wait count while
+    it counts down, so a tile can be published while up to four of its words
+    wait in the write queue, against the specification's rule that a tile is
+    published after its last word is written (Bit packer and pack RAM). The
+    same edit in the lane's packer fails the write queue run twice over: a
+    send timed to end with the tile reads a stale word, and the assertion
+    that a tile is published only once no word of its slot waits fails. The
+    lane's own mutants check did not draw this edit. In the top the
+    lane's next read of that slot comes at least four free clocks after the
+    publish, so every word is written first and only the AXI writes leave
+    earlier; probes reached seven queued words at a lane 1 tile end (the top
+    benches reach two) with no stale read.
+  * Top 92 makes lane 5's raw word builder take the odd pixels too, so each
+    raw word is queued twice, with the same data to the same address. The
+    assertion that no word is queued while a word of the same address waits
+    fails all four lane runs. A search over coded-word and send-read timing
+    bounded the queue at ten words with the fault (eight without), so it
+    never overflows.
+  * Top 104 makes lane 5 queue a raw tile's final partial coded word, which
+    the specification rules out (no more coded words once a tile is raw). It
+    goes to a word of the slot that a raw tile never sends and that the next
+    tile in the slot writes before it is published; no top output differed
+    in any clock of 4,725 probe runs. The assertion that a raw tile queues
+    no partial coded word fails three of the four lane runs.
+  * With each of the three packer edits in every lane, the top bench's
+    workload and noise runs, read for failed assertions in a scratch run,
+    show the assertions of top 92 (both runs) and top 104 (noise) firing and
+    none for top 5. The probes above ran in scratch folders, not kept in the
+    repository.
   * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
     frames, about 1.9 ms of simulated time.
 
@@ -174,7 +187,7 @@ The test command, which CI runs from `.ci/run`, is:
 It runs the unit tests (each own check is seen to fail on a bad input there),
 the function checks of both levels (testbenches, coverage and mutants), the
 lane's flow through placement with its equivalence check and scan shift
-simulation, the lane's clock gating assertion in two lane bench runs, the
+simulation, the lane RTL's assertions in four lane bench runs, the
 early sign-off runs, the floorplan check, the four-state reset, credit
 round-trip and throughput simulations, and for the ECO the
 configuration's lock, design and bench and the four-state reset of its RTL
