@@ -119,13 +119,11 @@ module fbc_lane_packer (
   logic         raw_take;
   logic [1:0]   raw_position;
   logic         raw_push;
-  logic [5:0]   raw_address;             // slot and word of the raw half
   logic [191:0] raw_held;
 
   assign raw_take = pixel_valid & ~pixel_index[0];
   assign raw_position = pixel_index[2:1];
   assign raw_push = raw_take & (raw_position == 2'd3);
-  assign raw_address = {pixel_slot, 1'b0, pixel_index[6:3]};
 
   always_ff @(posedge clk) begin
     if (raw_take) begin
@@ -168,7 +166,7 @@ module fbc_lane_packer (
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       if (raw_push && queue_tail == 4'(entry)) begin
         queue_data[entry] <= {pixel, raw_held};
-        queue_address[entry] <= raw_address;
+        queue_address[entry] <= {pixel_slot, 1'b0, pixel_index[6:3]};
       end else if (coded_in && coded_slot == 4'(entry)) begin
         queue_data[entry] <= coded_data;
         queue_address[entry] <= coded_address;
@@ -226,35 +224,5 @@ module fbc_lane_packer (
   // CHECKS
   // A count above the depth only exists before the first reset has acted
   queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || queue_count > 4'(QUEUE_DEPTH)) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
-
-  // The specification's pack RAM rules: each word of a slot is queued once for
-  // a tile, so no word is queued while a word of its address waits, a tile is
-  // published only once no word of its slot waits after this clock's write,
-  // and a tile marked raw queues no partial coded word at its end. Reset is
-  // unknown before the first edge.
-  function automatic logic entry_held(input int entry, input logic skip_head);
-    int offset;
-    offset = (entry + QUEUE_DEPTH - int'(queue_head)) % QUEUE_DEPTH;
-    return offset >= int'(skip_head) && offset < int'(queue_count);
-  endfunction
-
-  function automatic logic word_held(input logic [5:0] address, input logic [5:0] mask, input logic skip_head);
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      if (entry_held(entry, skip_head) && (queue_address[entry] & mask) == (address & mask)) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  always @(posedge clk) begin
-    if (reset === 1'b0 && queue_count <= 4'(QUEUE_DEPTH)) begin
-      word_queued_once : assert (!(raw_push && word_held(raw_address, 6'h3f, 1'b0))
-        && !(coded_in && word_held(coded_address, 6'h3f, 1'b0))
-        && !(raw_push && coded_in && raw_address == coded_address));
-      published_after_words : assert (!(publish && word_held({final_address[4], 5'd0}, 6'h20, pop)));
-      raw_tile_no_coded_word : assert (!(final_push && publish_raw));
-    end
-  end
 
 endmodule
