@@ -491,15 +491,10 @@ routed top of release 1.1. The RTL change is a patch beside the frozen RTL,
 which still builds the release 1.1 database, and the ECO edits that database
 at the changed registers only (integration notes, Releases).
 
-The lane's RTL gained assertions after the freeze. One checks the clock
+The lane's RTL gained one assertion after the freeze, which checks the clock
 gating rule (the coder clock runs only in reset, in shift, or while a tile is
-coded or a stage holds one). Three check the pack RAM rules of the bit
-packer: no word is queued while a word of the same address waits, a tile is
-published only once no word of its slot waits, and a raw tile queues no
-partial coded word at its end. With them came one named wire for the raw
-word's address, which the queue's write now uses. They change no logic: the
-lane synthesized with and without them gives the same netlist, byte for
-byte.
+coded or a stage holds one). It changes no logic: the lane synthesized with
+and without it gives the same netlist, byte for byte.
 
 Budgets
 -------

@@ -110,11 +110,12 @@ GROUPS = {"reset": ("lane-reset", "top-reset"),
           "eco-reset": ("top-reset", "top-reset-tied")}
 THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
 
-# The lane RTL's assertions (the coder clock gating rule and the pack RAM rules
-# among them), which sign-off's mutants check leaves out, in runs where the
-# coder idles between tiles, under backpressure, with the write queue at its
-# longest and with raw tiles.
+# The lane RTL's assertions (the coder clock gating rule among them), which
+# sign-off's mutants check leaves out, and the pack RAM rules' checker that the
+# simulator binds into the packer, in runs where the coder idles between tiles,
+# under backpressure, with the write queue at its longest and with raw tiles.
 LANE_ASSERTION_TESTS = ("+test=workload", "+test=backpressure +seed=1", "+test=write_queue", "+test=raw_threshold")
+PACK_RAM_RULES = "tb/fbc_packer_rules.sv"
 
 
 class NotRun(Exception):
@@ -270,7 +271,7 @@ def run_throughput(command, rtl, work, threads, design):
 
 
 def run_lane_assertions(command, rtl, work, threads):
-    ends = run_bench_tests("lane_assertions", command, rtl, work, threads, "designs/fbc_lane.json",
+    ends = run_bench_tests("lane_assertions", command, rtl + [PACK_RAM_RULES], work, threads, "designs/fbc_lane.json",
                            LANE_ASSERTION_TESTS, r"^BENCH FAIL|(?i:assertion failed)")
     return [("lane-assertions", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 
@@ -281,7 +282,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
                     "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane RTL's "
-                    "assertions (coder clock gating, pack RAM rules) in four lane testbench runs. top-reset-tied "
+                    "assertions (coder clock gating) and the pack RAM rules' bound checker in four lane testbench runs. top-reset-tied "
                     "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
                     "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
                     "could not run.",

@@ -123,14 +123,15 @@ def test_lane_assertions_find_open_gate(tmp_path, mutant):
 
 
 # Top mutants 5, 92 and 104 are these edits in lane 1's or lane 5's packer. The
-# first also fails the write queue run's data check; the log shows the assertion.
+# first also fails the write queue run's data check; the log shows the bound
+# checker's assertion.
 @pytest.mark.parametrize("mutant, failed", [("publish_early", 1), ("raw_twice", 4), ("raw_final_word", 3)])
 def test_lane_assertions_find_pack_ram_faults(tmp_path, mutant, failed):
     result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant)
     assert result.returncode == 1, result.stdout
     assert result.stdout.count("FAIL    lane-assertions") == failed
     logs = "".join(path.read_text() for path in (tmp_path / mutant).glob("lane_assertions_*.log"))
-    assert re.search(r"fbc_lane_packer\.sv:\d+: \[ProcAssertFail\] immediate assertion failed", logs)
+    assert re.search(r"fbc_packer_rules\.sv:\d+: \[ProcAssertFail\] immediate assertion failed", logs)
 
 
 # HREADY TIED TO HREADYOUT
