@@ -76,12 +76,15 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   and 111 (the same faults). None of them changes the memory image in any
   run or probe. Sign-off's mutants check builds its mutants without
   assertions, so it still counts all seven. Five (lane 6 and 10, top 5, 92
-  and 104) are caught by assertions in the lane's RTL of rules that the
-  specification states: `make lane-assertions` (in CI) runs the lane bench's
-  workload, backpressure, raw threshold and write queue runs with them, and
-  applies each of the five edits to the lane's RTL, where each fails it (its
-  unit tests). Lane 8 is logic proved redundant and top 110 a long counter,
-  as the bars allow.
+  and 104) are caught by assertions of rules that the specification states:
+  the lane RTL's clock gating assertion, and a checker of the pack RAM rules
+  (`tb/fbc_packer_rules.sv`) that the simulator binds into every lane packer
+  in this check only, so that neither the RTL nor sign-off's benches change.
+  `make lane-assertions` (in CI) runs the lane bench's workload,
+  backpressure, raw threshold and write queue runs with both, and its unit
+  tests apply each of the five edits to the lane's RTL, where each fails it.
+  Lane 8 is logic proved redundant and top 110 a long counter, as the bars
+  allow.
   * Lane 6 and 10 hold the coder's clock gate open (its enable, its test
     pin), which costs power only. A probe that compared every lane output
     in every clock of the twelve lane bench runs, from all ones, from zeros
@@ -117,9 +120,13 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
     in any clock of 4,725 probe runs. The assertion that a raw tile queues
     no partial coded word fails three of the four lane runs.
   * With each of the three packer edits in every lane, the top bench's
-    workload and noise runs, read for failed assertions in a scratch run,
-    show the assertions of top 92 (both runs) and top 104 (noise) firing and
-    none for top 5. The probes above ran in scratch folders, not kept in the
+    workload and noise runs, read for failed assertions in a scratch run
+    while the rules were still written into the packer's RTL, showed the
+    rules of top 92 (both runs) and top 104 (noise) failing and none for top
+    5. That RTL form fired at time 0 from two of sign-off's random starts in
+    the top's gate simulation, which simulates the lanes from their RTL, so
+    the rules became the bound checker, which starts judging once it has
+    seen the reset. The probes above ran in scratch folders, not kept in the
     repository.
   * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
     frames, about 1.9 ms of simulated time.
@@ -143,6 +150,11 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 * From a random start in the simulator, RTL assertions of the core clock
   domain (the packer's queue overflow among them) can fire before the reset
   has acted, in 9 of 12 seeds tried; they do not guard on the reset.
+* The pack RAM rules' checker reads the packer's own queue, publish and
+  coded address signals (only the raw word's address it derives from the
+  pixel index), so a fault that corrupts one of those and the queue alike
+  could pass it. It runs only in the four lane runs of `make lane-assertions`,
+  not in the top bench, and not from random starts.
 * The steady-state throughput sits exactly at the rate of six lanes: one lost
   clock in the eight-round window fails it. Tiles are dealt again from lane 0
   at each frame, so a frame whose tile count is not a multiple of six leaves
@@ -187,7 +199,7 @@ The test command, which CI runs from `.ci/run`, is:
 It runs the unit tests (each own check is seen to fail on a bad input there),
 the function checks of both levels (testbenches, coverage and mutants), the
 lane's flow through placement with its equivalence check and scan shift
-simulation, the lane RTL's assertions in four lane bench runs, the
+simulation, the lane's assertions and pack RAM rules in four lane bench runs, the
 early sign-off runs, the floorplan check, the four-state reset, credit
 round-trip and throughput simulations, and for the ECO the
 configuration's lock, design and bench and the four-state reset of its RTL
