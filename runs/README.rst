@@ -23,6 +23,8 @@ trial-7e 7507381  top (6) GDS, flow     +38.0    0     +4.0    0        0    468
 trial-7f f1988fc  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
 trial-7f f1988fc  top (6) GDS, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
 eco-1    c89b3ba  top (6) ECO, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
+rel-1.2  24e3926  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
+rel-1.2  24e3926  top (6) ECO, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
 ======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -51,10 +53,12 @@ its slacks and hold are sign-off's whole runs. Eco-1 is release 1.2's
 functional ECO on the trial-7f top (13 cells added, 29 nets rerouted, no
 cell moved); its slacks and hold are sign-off's whole run of the ECO
 configuration, and its overflow is that of the incremental global route.
-The release 1.2 run,
+A first release 1.2 run,
 ``make signoff`` from a clean clone of ``844ca34``, rebuilt trial-7f and
 eco-1 with the same sign-off figures (three SIGNOFF PASS, 21 own and CI
-checks passed). Trial-7a to trial-7d are
+checks passed). Rel-1.2 is the release run of
+``24e3926`` with ``--record``: the same figures again, 22 own and CI checks
+passed (``release-1.2.rst``). Trial-7a to trial-7d are
 described in ``trial-7.rst``; their build folder is lost. Overflow is that
 of the final global route; "2" and "23 edges" were scratch runs before
 routing was part of the flow.
@@ -65,6 +69,6 @@ and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
 sign-off runs), ``trial-4.rst`` (freeze, ECO, flat timing, own checks and
 whole runs), ``trial-5.rst`` (the top's clock tree and hold cells) and
 ``trial-6.rst`` (closure under the corrected limits), ``trial-7.rst``
-(the lane budgets closed in all six placements) and ``eco-1.rst`` (the
-functional ECO of the AHB slave). Pictures are in
+(the lane budgets closed in all six placements), ``eco-1.rst`` (the
+functional ECO of the AHB slave) and ``release-1.2.rst`` (the release run). Pictures are in
 ``pictures/``.

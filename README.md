@@ -22,14 +22,16 @@ build the release 1.1 database of run trial-7f; the RTL and bench changes are
 patches in `eco/` that make applies to copies, and the ECO stage
 (`flow/top/eco_ahb_slave.tcl`) edits that database at the ten changed
 registers: 13 cells added in free sites, none moved, 29 nets rerouted.
-`make signoff` from a clean clone of `844ca34` with an empty HOME rebuilt
-the lane, the frozen top and the ECO, and ended with SIGNOFF PASS for the
-lane (29 checks passed), the frozen top (30) and the ECO'd top (31, frozen,
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of `24e3926` with
+an empty HOME (run rel-1.2, `runs/release-1.2.rst`) rebuilt the lane,
+the frozen top and the ECO, and ended with SIGNOFF PASS for the lane (28
+checks passed), the frozen top (29) and the ECO'd top (30, frozen,
 equivalence with the patched RTL and gate simulation of the patched bench
-among them), all at the recorded figures, and all 21 own and CI checks
-passed (135 min). CI passed from a clean clone of `844ca34` with an empty
-HOME (13 checks, 13 min 57 s). The release commit differs from `844ca34` in
-documents only.
+among them; with `--record` the record check writes the figures and is not
+applicable), and all 22 own and CI checks passed (143 min 32 s). The
+figures it recorded equal those in `runs/signoff.csv` to the last digit. CI
+passed from a clean clone of `24e3926` with an empty HOME (14 checks, 13 min
+54 s). The release commit differs from `24e3926` in documents only.
 
 ## Targets and results
 
@@ -60,7 +62,7 @@ figure of the top as it was in trial-7f.
 | four-state reset, HREADY tied | no control output unknown after reset | 0 unknown samples on the ECO's RTL; 1,812 on the frozen RTL (release 1.1, listed in `signoff/pending`) | `make reset-xcheck-eco`, 8ada854 |
 | ECO of the top | start cells kept, few cells and nets | 13 cells added, 0 moved or removed, 29 nets rerouted; ports, pins, pin order, outline, placement and clock tree unchanged | eco-1 (sign-off's frozen check) |
 | hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of the lane and the ECO'd top, every view read back | eco-1 (`make views`) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 29 passed; frozen top SIGNOFF PASS, 30 passed; ECO'd top SIGNOFF PASS, 31 passed | release run of 844ca34 (`make signoff`, clean clone); eco-1 recorded with `--record` |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed; frozen top SIGNOFF PASS, 29 passed; ECO'd top SIGNOFF PASS, 30 passed (record not applicable under `--record`) | rel-1.2, 24e3926 (`make signoff SIGNOFF_FLAGS=--record`, clean clone), same figures as eco-1 |
 
 `NUM_LANES` is 6: the specification's sizing rule took the count nearest
 215,000 cells at the first full synthesis (197,829 cells with six, 256,415
@@ -203,8 +205,8 @@ simulation, the lane's assertions and pack RAM rules in four lane bench runs, th
 early sign-off runs, the floorplan check, the four-state reset, credit
 round-trip and throughput simulations, and for the ECO the
 configuration's lock, design and bench and the four-state reset of its RTL
-with HREADY tied. A clean clone of `844ca34` passed it with an empty HOME in
-14 minutes (13 checks).
+with HREADY tied. A clean clone of `24e3926` passed it with an empty HOME in
+13 min 54 s (14 checks).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, applies the
 ECO to the frozen top, runs the three whole sign-off runs (lane, frozen top,
@@ -215,8 +217,8 @@ placements and the hand-off views (`make views`, into `build/views`). The
 own checks that read the top read the ECO'd top. They stand beside the
 sign-off command for targets that it does not measure and replace none of
 its checks. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
-figures into `runs/signoff.csv`. The run from a clean checkout of `844ca34`
-took 136 minutes on this machine.
+figures into `runs/signoff.csv`. The run from a clean checkout of `24e3926`
+(rel-1.2) took 143 min 32 s on this machine with `THREADS=8`.
 
 `make prove-lane-mutant8` runs the lane unit proofs of lane mutant 8 with
 SBY, three tasks at a time. It takes about 15 minutes, so neither
