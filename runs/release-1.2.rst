@@ -71,7 +71,8 @@ Own checks (``tests/run_checks.sh --routed``)::
     22 passed, 0 failed
 
 The layout of the ECO'd top, drawn from this run's database
-(``pictures/release-1.2-top-routed.png``), matches eco-1's picture.
+(``pictures/release-1.2-top-routed.png``), looks the same as eco-1's
+picture when the two are viewed side by side; the files differ in bytes.
 
 Not checked in this run: the lane mutant 8 proofs (their own run of
 ``380f2ba``), the DRC windows that sign-off did not draw, and the pack RAM
