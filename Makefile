@@ -471,8 +471,8 @@ reset-xcheck:
 credit-round-trip:
 	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
 
-# The lane RTL's assertions, which sign-off's mutants check leaves out, in
-# lane testbench runs.
+# The lane RTL's assertions, which sign-off's mutants check leaves out, and the
+# pack RAM rules' checker bound into the packer (tb), in lane testbench runs.
 lane-assertions:
 	python3 scripts/sim_checks.py --check lane-assertions --work $(BUILD)/sim_checks
 

@@ -282,8 +282,8 @@ def main():
     parser = argparse.ArgumentParser(
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
                     "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane RTL's "
-                    "assertions (coder clock gating) and the pack RAM rules' bound checker in four lane testbench runs. top-reset-tied "
-                    "repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
+                    "assertions (coder clock gating) and the pack RAM rules' bound checker in four lane testbench "
+                    "runs. top-reset-tied repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
                     "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
                     "could not run.",
         epilog="mutants: " + "; ".join(f"{name}, {mutant['what']} (fails {mutant['breaks']})"
