@@ -31,7 +31,9 @@ among them; with `--record` the record check writes the figures and is not
 applicable), and all 22 own and CI checks passed (143 min 32 s). The
 figures it recorded equal those in `runs/signoff.csv` to the last digit. CI
 passed from a clean clone of `24e3926` with an empty HOME (14 checks, 13 min
-54 s). The release commit differs from `24e3926` in documents only.
+54 s). The release commit differs from `24e3926` in documents, one Makefile
+comment and the sim checks' help text (`cdd1355`); CI passed from a clean
+clone of `cdd1355` with an empty HOME too (14 checks, 16 min 27 s).
 
 ## Targets and results
 
