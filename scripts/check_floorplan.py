@@ -14,12 +14,9 @@ import floorplan as plan  # noqa: E402
 
 LANE_UTILIZATION = (54.0, 58.0)   # percent, placed, before the tree and hold buffers
 FREEZE_UTILIZATION = (55.0, 57.0) # percent, routed, the specification's 56% at RTL freeze
-LANE_COUNT = 6                    # NUM_LANES after the first full synthesis
 DIE_RATIO = (1.9, 2.1)            # width over height
 SLVT_LIMIT = 28.0                 # percent of the standard cells, fill and taps aside
 CHANNEL_LIMIT = 10.0              # um, widest channel between lanes
-LANE_GAP_X = plan.LANE_GAP_X      # um, between neighbours in a row
-LANE_GAP_Y = plan.LANE_GAP_Y      # um, between the rows
 TOLERANCE = 0.6                   # um, for gaps snapped to the grid
 CHAIN_BALANCE = 1.05              # longest over shortest core chain
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX",
@@ -185,10 +182,10 @@ def check_utilization(report, level, design, sizes, macros, freeze=False):
     return core
 
 
-def check_outline(report, level, design, sizes):
+def check_outline(report, level, design, sizes, variant):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    lane = plan.lane_outline()
+    lane = plan.lane_outline(variant)
     if level == "lane":
         good = abs(width - lane[0]) < 0.001 and abs(height - lane[1]) < 0.001
         report.item("outline", good, f"{width:.3f} x {height:.3f} um, the plan's lane is "
@@ -342,7 +339,7 @@ def check_pins(report, level, design):
     report.item("pin sides", not faults, "; ".join(faults[:4]) or f"{len(signals)} signal pins on their edges")
 
 
-def check_macros(report, level, design, macros):
+def check_macros(report, level, design, macros, variant):
     faults = []
     components = design["components"]
     die = design["die"]
@@ -375,8 +372,9 @@ def check_macros(report, level, design, macros):
                 continue
             lanes[int(match.group(1))] = name
         count = len(lanes)
-        if sorted(lanes) != list(range(LANE_COUNT)):
-            faults.append(f"lanes {sorted(lanes)}, not 0 to {LANE_COUNT - 1}")
+        planned = plan.LANE_COUNTS[variant]
+        if sorted(lanes) != list(range(planned)):
+            faults.append(f"lanes {sorted(lanes)}, not 0 to {planned - 1}")
         for index, name in lanes.items():
             turned = ORIENTATIONS[components[name][3]]
             wanted = "MX" if index % 2 == 0 else "R0"
@@ -391,7 +389,8 @@ def check_macros(report, level, design, macros):
     report.item("macros", not faults, "; ".join(faults[:4]) or text)
 
 
-def check_channels(report, design, macros):
+def check_channels(report, design, macros, variant):
+    gap_x, gap_y = plan.OUTLINES[variant]["gap"]
     lanes = sorted(macros.values())
     faults = []
     south = sorted((box for box in lanes if box[1] == min(b[1] for b in lanes)), key=lambda b: b[0])
@@ -399,10 +398,10 @@ def check_channels(report, design, macros):
     gaps_x = [right[0] - left[2] for row in (south, north) for left, right in zip(row, row[1:])]
     gaps_y = [top[1] - bottom[3] for bottom, top in zip(south, north)]
     for gap in gaps_x:
-        if gap > CHANNEL_LIMIT or abs(gap - LANE_GAP_X) > TOLERANCE:
+        if gap > CHANNEL_LIMIT or abs(gap - gap_x) > TOLERANCE:
             faults.append(f"a channel of {gap:.3f} um between lanes in a row")
     for gap in gaps_y:
-        if gap > CHANNEL_LIMIT or abs(gap - LANE_GAP_Y) > TOLERANCE:
+        if gap > CHANNEL_LIMIT or abs(gap - gap_y) > TOLERANCE:
             faults.append(f"a channel of {gap:.3f} um between the rows")
     if not gaps_x or not gaps_y:
         faults.append("no channels found")
@@ -591,15 +590,18 @@ def main():
     source.add_argument("--database", help="database (.odb) or DEF whose cells make the SLVT share, "
                         "by default the DEF that is checked")
     source.add_argument("--cells", help="cell listing written by the cell query, instead of a query")
+    parser.add_argument("--variant", choices=sorted(plan.OUTLINES), default="fbc",
+                        help="six-lane block of release 1.2 (fbc) or the eight-lane derivative (fbc8)")
     args = parser.parse_args()
 
-    name = "fbc_lane" if args.level == "lane" else "fbc_top"
+    lane_name = f"{args.variant}_lane"
+    name = lane_name if args.level == "lane" else f"{args.variant}_top"
     platform = platform_dir()
     lefs = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     lefs += [f"{platform}/lef/fakeregfile_64x64.lef", f"{platform}/lef/fakeram7_64x256.lef"]
     block_lefs = []
     if args.level == "top":
-        lane_folder = os.path.join(os.path.dirname(os.path.normpath(args.results)), "fbc_lane")
+        lane_folder = os.path.join(os.path.dirname(os.path.normpath(args.results)), lane_name)
         block_lefs.append(os.path.join(lane_folder, "fbc_lane.lef"))
     lefs += block_lefs
     try:
@@ -621,18 +623,18 @@ def main():
                   if component[0] in ("fakeregfile_64x64", "fakeram7_64x256", "fbc_lane")}
 
         report = Report()
-        check_outline(report, args.level, design, sizes)
+        check_outline(report, args.level, design, sizes, args.variant)
         check_utilization(report, args.level, design, sizes, macros, args.freeze)
         check_thresholds(report, cells)
         check_keepouts(report, design, sizes, macros)
         check_pins(report, args.level, design)
-        check_macros(report, args.level, design, macros)
+        check_macros(report, args.level, design, macros, args.variant)
         if args.level == "top":
-            check_channels(report, design, macros)
+            check_channels(report, design, macros, args.variant)
         lane_inside = {}
         if args.level == "top":
             lane_inside = read_chain_lengths(os.path.join(os.path.dirname(os.path.normpath(args.results)),
-                                                          "fbc_lane", "3_chains.txt"))
+                                                          lane_name, "3_chains.txt"))
         check_chains(report, args.level, design, flops, macros, lane_inside)
         check_layers(report, args.level, design, limits)
     except Failure as error:

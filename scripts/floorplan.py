@@ -41,6 +41,21 @@ WEST_COLUMN_WIDTH = 18.0
 EAST_COLUMN_WIDTH = 18.0
 STRIP_HEIGHT = 18.0
 
+# EIGHT-LANE OUTLINE
+# The derivative's lane holds the same cells and SRAMs at 56%, about 12,650
+# um2 of core from the routed lane of run trial-7f (7,085 um2 used). Four
+# columns with release 1.2's ring make the die 4w + 58.3 um wide and
+# 2h + 40.2 um tall, which is two to one for w = h + 5.5 um. That gives
+# 117.4 x 111.9 um, taken to the grid as 272 x 52 steps (13,198 um2, under
+# the lane's limit of 13,221 um2; 273 steps would pass it).
+OUTLINES = {
+    "fbc": {"lane": (LANE_WIDTH, LANE_HEIGHT), "gap": (LANE_GAP_X, LANE_GAP_Y),
+            "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
+    "fbc8": {"lane": (117.504, 112.32), "gap": (LANE_GAP_X, LANE_GAP_Y),
+             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
+}
+LANE_COUNTS = {"fbc": 6, "fbc8": 8}
+
 # PINS
 PIN_DEPTH = 0.288
 PIN_WIDTH = 0.024
@@ -143,17 +158,25 @@ def offset(pin):
     return x if edge in ("north", "south") else y
 
 
-def lane_outline():
-    width = snap_down(LANE_WIDTH, LANE_X_GRID)
-    height = snap_down(LANE_HEIGHT, LANE_Y_GRID)
-    return width, height
+def lane_outline(variant="fbc"):
+    width, height = OUTLINES[variant]["lane"]
+    return snap_down(width, LANE_X_GRID), snap_down(height, LANE_Y_GRID)
 
 
-def lane_pins(ports):
+def ring(variant):
+    """Channel widths in a row and between rows, west and east column widths, strip height, on the grid."""
+    outline = OUTLINES[variant]
+    gap_x, gap_y = outline["gap"]
+    west, east = outline["columns"]
+    return (snap_up(gap_x, LANE_X_GRID), snap_up(gap_y, ROW_HEIGHT), snap_up(west, LANE_X_GRID),
+            snap_up(east, LANE_X_GRID), snap_up(outline["strip"], ROW_HEIGHT))
+
+
+def lane_pins(ports, variant="fbc"):
     # All signal pins are on the north edge: the input link over the west
     # third, clock, reset and scan in the middle, the output link over the
     # east third.
-    width, height = lane_outline()
+    width, height = lane_outline(variant)
     third = width / 3
     input_link = ordered(ports, ["in_valid", "in_credit", "in_data"])
     middle = ordered(ports, ["scan_in", "rst_core_n", "clk_core", "scan_en", "scan_out"])
@@ -169,8 +192,8 @@ def lane_pins(ports):
     return pins
 
 
-def lane_plan(ports, macros):
-    width, height = lane_outline()
+def lane_plan(ports, macros, variant):
+    width, height = lane_outline(variant)
     core = (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN)
     out = [f"set die_area {{0 0 {fmt(width)} {fmt(height)}}}",
            f"set core_area {{{' '.join(fmt(value) for value in core)}}}",
@@ -205,37 +228,37 @@ def lane_plan(ports, macros):
     pack_y = snap_up(core[1], TRACK_PITCH)
     macro_places.append(f"{{{name}}} {fmt(pack_x)} {fmt(pack_y)} R0")
     out.append(tcl_list("macro_places", macro_places))
-    out.append(pin_places(lane_pins(ports)))
+    out.append(pin_places(lane_pins(ports, variant)))
     return out
 
 
-def top_lanes(macros):
+def top_lanes(macros, variant="fbc"):
     lanes = {}
     for name, master, macro_width, macro_height in macros:
         match = re.search(r"(?:^|[./])u_lane_(\d+)$", name)
         if not match or master != "fbc_lane":
             sys.exit(f"floorplan.py: unexpected macro {name} ({master}) at the top")
         lanes[int(match.group(1))] = name
-    count = len(lanes)
-    if count not in (6, 8) or sorted(lanes) != list(range(count)):
-        sys.exit(f"floorplan.py: lanes {sorted(lanes)} are not 0 to 5 or 0 to 7")
+    count = LANE_COUNTS[variant]
+    if sorted(lanes) != list(range(count)):
+        sys.exit(f"floorplan.py: lanes {sorted(lanes)} are not 0 to {count - 1}")
     return lanes
 
 
-def top_outline(count):
-    lane_width, lane_height = lane_outline()
+def top_outline(count, variant="fbc"):
+    lane_width, lane_height = lane_outline(variant)
+    gap_x, gap_y, west_column, east_column, strip = ring(variant)
     columns = count // 2
-    width = (snap_up(WEST_COLUMN_WIDTH, LANE_X_GRID) + snap_up(EAST_COLUMN_WIDTH, LANE_X_GRID)
-             + columns * lane_width + (columns - 1) * snap_up(LANE_GAP_X, LANE_X_GRID))
-    height = 2 * snap_up(STRIP_HEIGHT, ROW_HEIGHT) + 2 * lane_height + snap_up(LANE_GAP_Y, ROW_HEIGHT)
+    width = west_column + east_column + columns * lane_width + (columns - 1) * gap_x
+    height = 2 * strip + 2 * lane_height + gap_y
     return width, height
 
 
-def top_pins(ports, count):
+def top_pins(ports, count, variant="fbc"):
     # The stream enters at the west and the AXI port leaves at the east, each
     # centred on the die. The AHB pins sit over the middle of the north strip,
     # the clock, reset and scan pins under the middle of the south strip.
-    width, height = top_outline(count)
+    width, height = top_outline(count, variant)
     stream = ordered(ports, ["pix_valid", "pix_sof", "pix_ready", "pix_data"])
     axi = ordered(ports, ["axi_awvalid", "axi_awready", "axi_awaddr", "axi_awlen", "axi_awsize",
                           "axi_awburst", "axi_awid", "axi_bvalid", "axi_bready", "axi_bresp",
@@ -258,18 +281,14 @@ def top_pins(ports, count):
     return pins
 
 
-def top_plan(ports, macros):
-    lane_width, lane_height = lane_outline()
-    gap_x = snap_up(LANE_GAP_X, LANE_X_GRID)
-    gap_y = snap_up(LANE_GAP_Y, ROW_HEIGHT)
-    west_column = snap_up(WEST_COLUMN_WIDTH, LANE_X_GRID)
-    east_column = snap_up(EAST_COLUMN_WIDTH, LANE_X_GRID)
-    strip = snap_up(STRIP_HEIGHT, ROW_HEIGHT)
+def top_plan(ports, macros, variant):
+    lane_width, lane_height = lane_outline(variant)
+    gap_x, gap_y, west_column, east_column, strip = ring(variant)
 
-    lanes = top_lanes(macros)
+    lanes = top_lanes(macros, variant)
     count = len(lanes)
     columns = count // 2
-    width, height = top_outline(count)
+    width, height = top_outline(count, variant)
     core = (CORE_MARGIN, CORE_MARGIN, width - CORE_MARGIN, height - CORE_MARGIN)
     out = [f"set die_area {{0 0 {fmt(width)} {fmt(height)}}}",
            f"set core_area {{{' '.join(fmt(value) for value in core)}}}",
@@ -301,7 +320,7 @@ def top_plan(ports, macros):
     channels.append((west_column, south_y + lane_height, width - east_column, north_y))
     out.append("set lane_channels {" + " ".join(
         "{" + " ".join(fmt(value) for value in box) + "}" for box in channels) + "}")
-    out.append(pin_places(top_pins(ports, count)))
+    out.append(pin_places(top_pins(ports, count, variant)))
     return out
 
 
@@ -344,6 +363,8 @@ def main():
     parser.add_argument("objects", help="table of ports and macros dumped by the flow")
     parser.add_argument("plan", nargs="?", help="Tcl file to write")
     parser.add_argument("--pin-table", help="CSV of the pins to write")
+    parser.add_argument("--variant", choices=sorted(OUTLINES), default="fbc",
+                        help="six-lane block of release 1.2 (fbc) or the eight-lane derivative (fbc8)")
     args = parser.parse_args()
     if not args.plan and not args.pin_table:
         parser.error("give a plan, a pin table or both")
@@ -352,13 +373,14 @@ def main():
     if not ports:
         sys.exit(f"floorplan.py: no ports in {args.objects}")
     if args.plan:
-        lines = lane_plan(ports, macros) if args.level == "lane" else top_plan(ports, macros)
+        lines = (lane_plan(ports, macros, args.variant) if args.level == "lane"
+                 else top_plan(ports, macros, args.variant))
         with open(args.plan, "w") as plan:
             plan.write("\n".join(lines) + "\n")
     if args.pin_table and args.level == "lane":
-        write_lane_table(args.pin_table, ports, lane_pins(ports))
+        write_lane_table(args.pin_table, ports, lane_pins(ports, args.variant))
     elif args.pin_table:
-        write_top_table(args.pin_table, top_pins(ports, len(top_lanes(macros))))
+        write_top_table(args.pin_table, top_pins(ports, LANE_COUNTS[args.variant], args.variant))
 
 
 if __name__ == "__main__":

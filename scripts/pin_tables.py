@@ -11,9 +11,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
+import eco_sources  # noqa: E402
 import floorplan  # noqa: E402
 
-TABLES = {"lane": ("designs/fbc_lane.json", "lane_pins.csv"), "top": ("design.json", "top_pins.csv")}
+# Table, level, floorplan variant, design file, and the patches that make the
+# level's top module from it. The derivative's top is the frozen top at
+# NUM_LANES = 8.
+TABLES = [("lane_pins.csv", "lane", "fbc", "designs/fbc_lane.json", []),
+          ("top_pins.csv", "top", "fbc", "design.json", []),
+          ("fbc8_lane_pins.csv", "lane", "fbc8", "designs/fbc_lane.json", []),
+          ("fbc8_top_pins.csv", "top", "fbc8", "design.json", ["derivative/num_lanes.patch"])]
 READER_LIMIT = 120                # seconds for the RTL reader and the floorplan script
 
 
@@ -32,9 +39,17 @@ def top_source(design):
     return name, sources[0]
 
 
-def read_ports(design, folder):
+def read_ports(design, folder, patches):
     """Ports of the design's top module, one a bit, and its parameter defaults."""
     name, source = top_source(design)
+    if patches:
+        patched = folder / "patched"
+        try:
+            changed = eco_sources.apply_patches([ROOT / patch for patch in patches], patched)
+        except ValueError as error:
+            raise Unchecked(str(error))
+        if source in changed:
+            source = str(patched / source)
     dump = folder / f"{name}.json"
 
     # Only the header is elaborated, so the submodules and macros need no views.
@@ -64,22 +79,25 @@ def read_ports(design, folder):
 # TABLES
 def generate(folder):
     tables = {}
-    for level, (design, table) in TABLES.items():
-        ports, parameters = read_ports(design, folder)
+    for table, level, variant, design, patches in TABLES:
+        work = folder / table.removesuffix(".csv")
+        work.mkdir()
+        ports, parameters = read_ports(design, work, patches)
         lines = [f"port {name} {direction}" for name, direction in ports]
 
         # The top's pins follow from its outline, which the lane count sets.
         if level == "top":
             if "NUM_LANES" not in parameters:
                 raise Unchecked(f"{design}: the top module gives no NUM_LANES")
-            width, height = floorplan.lane_outline()
+            width, height = floorplan.lane_outline(variant)
             lines += [f"macro u_lane_{index} fbc_lane {width} {height}"
                       for index in range(parameters["NUM_LANES"])]
-        objects = folder / f"{level}_objects.tsv"
+        objects = work / f"{level}_objects.tsv"
         objects.write_text("\n".join(lines) + "\n")
 
-        out = folder / table
-        command = [sys.executable, "scripts/floorplan.py", level, str(objects), "--pin-table", str(out)]
+        out = work / table
+        command = [sys.executable, "scripts/floorplan.py", level, str(objects), "--pin-table", str(out),
+                   "--variant", variant]
         try:
             result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=READER_LIMIT)
         except subprocess.TimeoutExpired:

@@ -275,7 +275,7 @@ def floorplan_items(capsys, check, name):
     if check == "utilization":
         check_floorplan.check_utilization(report, "lane", design, SIZES, macros)
     else:
-        check_floorplan.check_channels(report, design, macros)
+        check_floorplan.check_channels(report, design, macros, "fbc")
     return report.failed, capsys.readouterr().out
 
 
