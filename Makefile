@@ -2,15 +2,65 @@ include tools/flow.mk
 
 THREADS ?= 8
 BUILD := build/flow
-LANE := $(BUILD)/fbc_lane
-TOP := $(BUILD)/fbc_top
+
+# RELEASES
+# Release 2.0 is the eight-lane derivative, which make builds by default.
+# Release 1.2 (six lanes, the frozen top and its ECO) builds with
+# RELEASE=1.2 into folders of its own, by make release-1.2.
+RELEASE ?= 2.0
+ifeq ($(RELEASE),1.2)
+export LANE_LEVEL := fbc_lane
+export TOP_LEVEL := fbc_top
+FLOORPLAN_VARIANT := fbc
+else ifeq ($(RELEASE),2.0)
+export LANE_LEVEL := fbc8_lane
+export TOP_LEVEL := fbc8_top
+FLOORPLAN_VARIANT := fbc8
+else
+$(error RELEASE must be 1.2 or 2.0)
+endif
+LANE := $(BUILD)/$(LANE_LEVEL)
+TOP := $(BUILD)/$(TOP_LEVEL)
 TOP_ECO := $(BUILD)/fbc_top_eco
+# The top that the own checks and the views read: release 1.2's after its ECO
+ifeq ($(RELEASE),1.2)
+FINAL_TOP_LEVEL := fbc_top_eco
+else
+FINAL_TOP_LEVEL := $(TOP_LEVEL)
+endif
+FINAL_TOP := $(BUILD)/$(FINAL_TOP_LEVEL)
+LANE_SDC := constraints/$(LANE_LEVEL).func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 LANE_RTL ?= $(call design_files,designs/fbc_lane.json)
-TOP_RTL ?= $(call design_files,design.json)
+
+# DERIVATIVE SOURCES
+# The derivative's top is the frozen top RTL at NUM_LANES = 8 with release
+# 1.2's AHB slave. Its sources are the committed files with the ECO's patches
+# and its own applied to copies, like the ECO's (TOP FUNCTIONAL ECO below).
+DERIVATIVE_SRC := build/fbc8/src
+DERIVATIVE_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch derivative/num_lanes.patch \
+    derivative/top_bench.patch
+DERIVATIVE_DESIGN := $(DERIVATIVE_SRC)/design.json
+
+$(DERIVATIVE_SRC)/patches.hash: FORCE
+	@$(call stamp,$@,$(DERIVATIVE_PATCHES) scripts/eco_sources.py design.json rtl/top/fbc_top.sv \
+	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv,)
+
+$(DERIVATIVE_DESIGN): $(DERIVATIVE_SRC)/patches.hash
+	python3 scripts/eco_sources.py --out $(DERIVATIVE_SRC) $(DERIVATIVE_PATCHES)
+
+.PHONY: derivative-sources
+derivative-sources: $(DERIVATIVE_DESIGN)
+
+ifeq ($(RELEASE),1.2)
+TOP_DESIGN := design.json
+else
+TOP_DESIGN := $(DERIVATIVE_DESIGN)
+endif
+TOP_RTL = $(call design_files,$(TOP_DESIGN))
 
 COMMON_TCL := flow/common/technology.tcl flow/common/libraries.tcl flow/common/procs.tcl flow/common/cells.tcl
 SCAN_FILES := flow/common/scan.tcl scripts/scan_chains.py
@@ -53,7 +103,7 @@ route-top: $(TOP)/5_route.done
 gds-top: $(TOP)/6_final.done
 equivalence-lane: $(LANE)/5_equivalence.done
 pictures: $(LANE)/fbc_lane_place.png $(TOP)/fbc_top_place.png $(LANE)/fbc_lane_route.png $(TOP)/fbc_top_route.png \
-    $(TOP_ECO)/fbc_top_route.png
+    $(FINAL_TOP)/fbc_top_route.png
 
 ci-flow: synth-lane place-lane equivalence-lane early-lane check-floorplan synth-top early-top
 
@@ -62,11 +112,11 @@ clean-flow:
 
 # LANE SYNTHESIS
 LANE_SYNTH_ENV = SYNTH_TOP=fbc_lane SYNTH_OUT_DIR=$(LANE) SYNTH_SOURCES="$(LANE_RTL)" \
-    SYNTH_SDC=constraints/fbc_lane.func.sdc SYNTH_BLACKBOXES= SYNTH_EXTRA_LIBS= SYNTH_EXTRA_LEFS= \
+    SYNTH_SDC=$(LANE_SDC) SYNTH_BLACKBOXES= SYNTH_EXTRA_LIBS= SYNTH_EXTRA_LEFS= \
     NUM_CORES=$(THREADS)
 
 $(LANE)/1_synth.hash: FORCE
-	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl constraints/fbc_lane.func.sdc $(LANE_RTL),$(SYNTH_VERSION) $(LANE_RTL))
+	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl $(LANE_SDC) $(LANE_RTL),$(SYNTH_VERSION) $(LANE_RTL))
 
 $(LANE)/1_synth.done: $(LANE)/1_synth.hash
 	rm -rf $(LANE)/stages
@@ -75,8 +125,7 @@ $(LANE)/1_synth.done: $(LANE)/1_synth.hash
 	@touch $@
 
 # LANE LAYOUT
-LANE_ENV = RESULTS_DIR=$(LANE) EXTRA_LEFS= EXTRA_LIBS=
-LANE_SDC := constraints/fbc_lane.func.sdc
+LANE_ENV = RESULTS_DIR=$(LANE) EXTRA_LEFS= EXTRA_LIBS= SDC_FILE=$(LANE_SDC) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)
 
 $(LANE)/2_1_floorplan.hash: $(LANE)/1_synth.done FORCE
 	@$(call stamp,$@,$(LANE)/1_synth.v flow/lane/floorplan.tcl scripts/floorplan.py $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION))
@@ -213,10 +262,10 @@ $(LANE)/5_equivalence.done: $(LANE)/5_equivalence.hash
 	@touch $@
 
 early-lane: $(LANE)/3_place.done
-	signoff run signoff/fbc_lane.toml -j $(THREADS) --out $(BUILD)/early/fbc_lane --early $(LANE)/3_place.def
+	signoff run signoff/$(LANE_LEVEL).toml -j $(THREADS) --out $(BUILD)/early/$(LANE_LEVEL) --early $(LANE)/3_place.def
 
 check-floorplan: $(LANE)/3_place.done
-	python3 scripts/check_floorplan.py lane $(LANE)
+	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT)
 
 # TOP SYNTHESIS
 # The lanes are black boxes, timed by the slow view of the placed lane.
@@ -224,7 +273,7 @@ TOP_SYNTH_ENV = SYNTH_TOP=fbc_top SYNTH_OUT_DIR=$(TOP) SYNTH_SOURCES="$(TOP_RTL)
     SYNTH_SDC=constraints/fbc_top.func.sdc SYNTH_BLACKBOXES=fbc_lane \
     SYNTH_EXTRA_LIBS=$(LANE)/fbc_lane_SS.lib SYNTH_EXTRA_LEFS=$(LANE)/fbc_lane.lef NUM_CORES=$(THREADS)
 
-$(TOP)/1_synth.hash: $(LANE)/4_abstract.done FORCE
+$(TOP)/1_synth.hash: $(LANE)/4_abstract.done $(TOP_DESIGN) FORCE
 	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl constraints/fbc_top.func.sdc $(TOP_RTL) $(LANE)/fbc_lane_SS.lib $(LANE)/fbc_lane.lef,$(SYNTH_VERSION) $(TOP_RTL))
 
 $(TOP)/1_synth.done: $(TOP)/1_synth.hash
@@ -269,7 +318,7 @@ $(LANE)/7_budget.done: $(LANE)/7_budget.hash
 
 # TOP LAYOUT
 TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib \
-    LANE_CHAINS=$(LANE)/3_chains.txt
+    LANE_CHAINS=$(LANE)/3_chains.txt FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)
 TOP_LAYOUT_ENV = $(TOP_ENV) EXTRA_LIBS=$(LANE_BUDGET_VIEWS)/fbc_lane_CORNER.lib
 TOP_SDC := constraints/fbc_top.func.sdc
 TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_BUDGET_VIEWS)/fbc_lane_SS.lib $(LANE_BUDGET_VIEWS)/fbc_lane_FF.lib \
@@ -376,6 +425,7 @@ $(ECO_DESIGN): $(ECO_SRC)/patches.hash
 .PHONY: eco-sources synth-top-eco eco-top
 eco-sources: $(ECO_DESIGN)
 
+ifeq ($(RELEASE),1.2)
 $(TOP_ECO)/1_synth.hash: $(ECO_DESIGN) $(LANE)/4_abstract.done FORCE
 	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl constraints/fbc_top.func.sdc $(ECO_TOP_RTL) $(LANE)/fbc_lane_SS.lib $(LANE)/fbc_lane.lef,$(SYNTH_VERSION) $(ECO_TOP_RTL))
 
@@ -400,6 +450,7 @@ $(TOP_ECO)/6_final.done: $(TOP_ECO)/6_final.hash
 	@touch $@
 
 eco-top: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done
+endif
 
 # TOP CONGESTION
 # A global route of the placed top, for the ring sizes. Nothing is kept.
@@ -410,17 +461,17 @@ congestion-top: $(TOP)/3_place.done
 
 # TOP CHECKS
 early-top: $(TOP)/1_synth.done
-	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top --early $(TOP)/1_synth.v \
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --out $(BUILD)/early/$(TOP_LEVEL) --early $(TOP)/1_synth.v \
 	    -D lane_views=$(LANE)
 
 early-top-placed: $(TOP)/3_place.done
-	signoff run signoff/fbc_top.toml -j $(THREADS) --out $(BUILD)/early/fbc_top.placed --early $(TOP)/3_place.def \
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --out $(BUILD)/early/$(TOP_LEVEL).placed --early $(TOP)/3_place.def \
 	    -D lane_views=$(LANE_VIEWS)
 
 # The placement checks read the frozen top's placement, which the ECO keeps
 # (sign-off's frozen check), and the SLVT share the ECO's final database.
-check-floorplan-top: $(TOP_ECO)/6_final.done
-	python3 scripts/check_floorplan.py top $(TOP) --database $(TOP_ECO)/6_final.odb
+check-floorplan-top: $(FINAL_TOP)/6_final.done
+	python3 scripts/check_floorplan.py top $(TOP) --variant $(FLOORPLAN_VARIANT) --database $(FINAL_TOP)/6_final.odb
 
 # SIGN-OFF
 # Whole runs, one at a time, since a level's run can take most of the
@@ -431,19 +482,31 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff
 
 signoff-lane: $(LANE)/6_final.done
-	signoff run signoff/fbc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_lane
+	signoff run signoff/$(LANE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LANE_LEVEL)
 
-signoff-top: $(TOP)/6_final.done signoff-lane
-	signoff run signoff/fbc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_top \
-	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
+signoff-top: $(TOP)/6_final.done $(TOP_DESIGN) signoff-lane
+	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL) \
+	    -D lane_run=$(SIGNOFF_OUT)/$(LANE_LEVEL)
 
 # The ECO'd top of release 1.2, after the frozen top of release 1.1.
+ifeq ($(RELEASE),1.2)
 signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) signoff-top
 	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_top_eco \
 	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
+endif
 
+ifeq ($(RELEASE),1.2)
 signoff: signoff-top-eco
 	bash tests/run_checks.sh --routed
+else
+signoff: signoff-top
+	bash tests/run_checks.sh --routed
+endif
+
+# Release 1.2 rebuilt and signed off as it was released, in its own folders.
+.PHONY: release-1.2
+release-1.2:
+	$(MAKE) RELEASE=1.2 signoff
 
 # OWN CHECKS
 # What the sign-off command does not judge: the two levels' IR drops added
@@ -453,23 +516,23 @@ signoff: signoff-top-eco
 FLAT_OUT := $(BUILD)/flat_timing
 
 check-ir-sum:
-	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/fbc_lane $(SIGNOFF_OUT)/fbc_top_eco
+	python3 scripts/check_ir_sum.py $(SIGNOFF_OUT)/$(LANE_LEVEL) $(SIGNOFF_OUT)/$(FINAL_TOP_LEVEL)
 
 check-context-loop: $(LANE)/6_final.done
 	env $(LANE_ENV) python3 scripts/check_context_loop.py run $(LANE)
 
 flat-timing: private THREADS := 4
-flat-timing: $(LANE)/6_final.done $(TOP_ECO)/6_final.done $(LANE)/7_abstract.done
-	python3 scripts/flat_timing.py --top-netlist $(TOP_ECO)/6_final.v --lane-netlist $(LANE)/6_final.v \
-	    --top-spef $(TOP_ECO)/6_final.spef --lane-spef $(LANE)/6_final.spef --lane-views $(LANE_VIEWS) --out $(FLAT_OUT)
+flat-timing: $(LANE)/6_final.done $(FINAL_TOP)/6_final.done $(LANE)/7_abstract.done
+	python3 scripts/flat_timing.py --top-netlist $(FINAL_TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
+	    --top-spef $(FINAL_TOP)/6_final.spef --lane-spef $(LANE)/6_final.spef --lane-views $(LANE_VIEWS) --out $(FLAT_OUT)
 
 # Four-state reset of both levels, and the credit round trip of every lane
 # under the top testbench's traffic.
-reset-xcheck:
-	python3 scripts/sim_checks.py --check reset --work $(BUILD)/sim_checks
+reset-xcheck: $(TOP_DESIGN)
+	python3 scripts/sim_checks.py --check reset --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
-credit-round-trip:
-	python3 scripts/sim_checks.py --check credit --work $(BUILD)/sim_checks
+credit-round-trip: $(TOP_DESIGN)
+	python3 scripts/sim_checks.py --check credit --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 # The lane RTL's assertions, which sign-off's mutants check leaves out, and the
 # pack RAM rules' checker bound into the packer (tb), in lane testbench runs.
@@ -496,18 +559,19 @@ SCAN_OUT := $(BUILD)/scan_shift
 scan-shift-lane: private THREADS := 4
 scan-shift-lane: $(LANE)/3_place.done
 	python3 scripts/scan_shift.py --netlist $(LANE)/3_place.v --chains $(LANE)/3_chains.txt \
-	    --threads $(THREADS) --out $(SCAN_OUT)/fbc_lane
+	    --threads $(THREADS) --out $(SCAN_OUT)/$(LANE_LEVEL)
 	SCAN_SHIFT_NETLIST=$(LANE)/3_place.v python3 -m pytest -q tests/test_scan_shift.py
 
 scan-shift-top: private THREADS := 4
-scan-shift-top: $(TOP_ECO)/6_final.done $(LANE)/6_final.done
-	python3 scripts/scan_shift.py --netlist $(TOP_ECO)/6_final.v --lane-netlist $(LANE)/6_final.v \
+scan-shift-top: $(FINAL_TOP)/6_final.done $(LANE)/6_final.done
+	python3 scripts/scan_shift.py --netlist $(FINAL_TOP)/6_final.v --lane-netlist $(LANE)/6_final.v \
 	    --chains $(TOP)/4_chains.txt --lane-chains $(LANE)/3_chains.txt --threads $(THREADS) \
-	    --out $(SCAN_OUT)/fbc_top
+	    --out $(SCAN_OUT)/$(FINAL_TOP_LEVEL)
 
 # The SLVT share is taken from the final database, fill and taps aside.
 check-floorplan-freeze: $(LANE)/6_final.done
-	python3 scripts/check_floorplan.py lane $(LANE) --def $(LANE)/5_route.def --freeze --database $(LANE)/6_final.odb
+	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(LANE)/5_route.def --freeze \
+	    --database $(LANE)/6_final.odb
 
 # PIN TABLES
 # The committed pin tables of both levels come from the floorplan script on
@@ -536,10 +600,12 @@ $(TOP)/fbc_top_route.png: $(TOP)/6_final.done
 	    PICTURE_PNG=$(TOP)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
 	$(SHRINK) $(TOP)/picture_route_full.png $@
 
+ifeq ($(RELEASE),1.2)
 $(TOP_ECO)/fbc_top_route.png: $(TOP_ECO)/6_final.done
 	$(call logged,$(TOP_ECO)/picture_route.log,env $(TOP_ENV) PICTURE_DEF=$(TOP_ECO)/6_final.def \
 	    PICTURE_PNG=$(TOP_ECO)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
 	$(SHRINK) $(TOP_ECO)/picture_route_full.png $@
+endif
 
 $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
 	$(call logged,$(TOP)/picture.log,env $(TOP_ENV) PICTURE_DEF=$(TOP)/3_place.def PICTURE_PNG=$(TOP)/picture_full.png \
@@ -553,9 +619,9 @@ $(TOP)/fbc_top_place.png: $(TOP)/3_place.done
 # clock arrivals.
 VIEWS_OUT ?= build/views
 
-views: $(LANE)/6_final.done $(LANE)/7_abstract.done $(TOP_ECO)/6_final.done
-	python3 scripts/views.py write --out $(VIEWS_OUT) --lane $(LANE) --top $(TOP_ECO) --lane-views $(LANE_VIEWS) \
-	    --lane-env "$(LANE_ENV)" --top-env "$(TOP_ENV) RESULTS_DIR=$(TOP_ECO)"
+views: $(LANE)/6_final.done $(LANE)/7_abstract.done $(FINAL_TOP)/6_final.done
+	python3 scripts/views.py write --out $(VIEWS_OUT) --lane $(LANE) --top $(FINAL_TOP) --lane-views $(LANE_VIEWS) \
+	    --lane-env "$(LANE_ENV)" --top-env "$(TOP_ENV) RESULTS_DIR=$(FINAL_TOP)"
 	python3 scripts/views.py check --views $(VIEWS_OUT)
 
 # LANE BUDGETS
@@ -565,7 +631,7 @@ LANE_BUDGETS_OUT := $(BUILD)/lane_budgets
 
 .PHONY: lane-budgets
 lane-budgets: private THREADS := 4
-lane-budgets: $(LANE)/6_final.done $(TOP_ECO)/6_final.done
-	python3 scripts/lane_budgets.py --top-netlist $(TOP_ECO)/6_final.v --top-spef $(TOP_ECO)/6_final.spef \
-	    --top-def $(TOP_ECO)/6_final.def --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
+lane-budgets: $(LANE)/6_final.done $(FINAL_TOP)/6_final.done
+	python3 scripts/lane_budgets.py --top-netlist $(FINAL_TOP)/6_final.v --top-spef $(FINAL_TOP)/6_final.spef \
+	    --top-def $(FINAL_TOP)/6_final.def --lane-netlist $(LANE)/6_final.v --lane-spef $(LANE)/6_final.spef \
 	    --out $(LANE_BUDGETS_OUT)

@@ -7,7 +7,7 @@ read_def $results/3_place.def
 
 # CONSTRAINTS
 # The view is written from a copy of the constraints without the driving cells.
-write_constraints_without_drivers constraints/fbc_lane.func.sdc $results/4_abstract.sdc
+write_constraints_without_drivers $::env(SDC_FILE) $results/4_abstract.sdc
 set scan_free 1
 read_constraints $results/4_abstract.sdc
 source $platform/setRC.tcl

@@ -9,7 +9,7 @@ read_spef $::env(CONTEXT_SPEF)
 # The tree is marked as built before the constraints are read, so that the
 # port budgets count from the routed clock's mean arrival.
 set ::clock_tree_built 1
-read_constraints constraints/fbc_lane.func.sdc
+read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -2,7 +2,7 @@ source flow/common/corners.tcl
 source flow/common/procs.tcl
 source flow/common/layout.tcl
 set results $::env(RESULTS_DIR)
-set sdc constraints/fbc_lane.func.sdc
+set sdc $::env(SDC_FILE)
 
 # DESIGN
 read_def $results/3_place.def

@@ -6,11 +6,11 @@ set results $::env(RESULTS_DIR)
 read_verilog $results/1_synth.v
 link_design fbc_lane
 set scan_free 1
-read_constraints constraints/fbc_lane.func.sdc
+read_constraints $::env(SDC_FILE)
 
 # PLAN
 write_floorplan_objects $results/2_1_objects.tsv
-exec python3 scripts/floorplan.py lane $results/2_1_objects.tsv $results/2_1_plan.tcl
+exec python3 scripts/floorplan.py lane $results/2_1_objects.tsv $results/2_1_plan.tcl --variant $::env(FLOORPLAN_VARIANT)
 source $results/2_1_plan.tcl
 
 # OUTLINE

@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 # DESIGN
 read_def $results/2_3_pdn.def
 set scan_free 1
-read_constraints constraints/fbc_lane.func.sdc
+read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M6 -clock M2-M6
 check_constraints $results/3_constraints.txt

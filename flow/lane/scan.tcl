@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 # DESIGN
 read_def $results/2_1_floorplan.def
 set scan_free 1
-read_constraints constraints/fbc_lane.func.sdc
+read_constraints $::env(SDC_FILE)
 
 # SCAN FLOPS
 insert_scan_flops scan_en

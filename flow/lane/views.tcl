@@ -8,7 +8,7 @@ read_def $results/6_final.def
 
 # CONSTRAINTS
 # The view is written from a copy of the constraints without the driving cells.
-write_constraints_without_drivers constraints/fbc_lane.func.sdc $views/fbc_lane.sdc
+write_constraints_without_drivers $::env(SDC_FILE) $views/fbc_lane.sdc
 set scan_free 1
 read_constraints $views/fbc_lane.sdc
 source $platform/setRC.tcl

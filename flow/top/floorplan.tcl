@@ -10,7 +10,7 @@ read_constraints constraints/fbc_top.func.sdc
 
 # PLAN
 write_floorplan_objects $results/2_1_objects.tsv
-exec python3 scripts/floorplan.py top $results/2_1_objects.tsv $results/2_1_plan.tcl
+exec python3 scripts/floorplan.py top $results/2_1_objects.tsv $results/2_1_plan.tcl --variant $::env(FLOORPLAN_VARIANT)
 source $results/2_1_plan.tcl
 
 # OUTLINE

@@ -1,0 +1,69 @@
+# CLOCKS
+set period 909
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 27 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# The flow sets scan_free to time shift paths at the functional clock, so
+# that hold repair also covers the chains.
+if {![info exists ::scan_free] || !$::scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en is constant in both sign-off modes, and the flow times it only
+    # to build its buffer tree. Setup to the clock gate's test enable is cut,
+    # because the gate sits at the root of the tree, where a budget counted
+    # from the mean register arrival can never be met.
+    set_false_path -setup -from [get_ports scan_en] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they get twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram7_64x256}]
+
+# PORT ENVIRONMENT
+set inputs [get_ports {rst_core_n in_valid in_data[*] out_credit scan_en scan_in[*]}]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_load 4 $outputs
+
+# PORT BUDGETS
+# The links between a lane and the far end of the ring take 85% of the
+# period on inputs and 80% on outputs, because lane 7's input link and lanes
+# 0 and 1's credit and size wires run 490 to 580 um. Each has one flop at the
+# lane's pin, which needs less than the rest. The station link stays at 66%,
+# since every station sits in the strip beside its lane. Hold is split by
+# negative minimum delays as in the six-lane lane (budgets note).
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set input_link [get_ports {in_valid in_data[*]}]
+set credit_input [get_ports out_credit]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set reset_input [get_ports rst_core_n]
+set size_outputs [get_ports {out_ready out_size[*] out_raw}]
+set credit_output [get_ports in_credit]
+set station_link [get_ports {out_valid out_data[*] out_last}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.85 * $period}] $input_link
+set_input_delay {*}$outside -min -25 $input_link
+set_input_delay {*}$outside -max [expr {0.85 * $period}] $credit_input
+set_input_delay {*}$outside -min 0 $credit_input
+set_input_delay {*}$outside -max [expr {0.60 * $period}] $scan_inputs
+set_input_delay {*}$outside -min -35 $scan_inputs
+set_input_delay {*}$outside -max [expr {0.60 * $period}] $reset_input
+set_input_delay {*}$outside -min 0 $reset_input
+set_output_delay {*}$outside -max [expr {0.80 * $period}] $size_outputs
+set_output_delay {*}$outside -min -40 $size_outputs
+set_output_delay {*}$outside -max [expr {0.80 * $period}] $credit_output
+set_output_delay {*}$outside -min -10 $credit_output
+set_output_delay {*}$outside -max [expr {0.66 * $period}] $station_link
+set_output_delay {*}$outside -min -40 $station_link
+set_output_delay {*}$outside -max [expr {0.66 * $period}] $scan_outputs
+set_output_delay {*}$outside -min -50 $scan_outputs
