@@ -235,3 +235,12 @@ proc write_constraints_without_drivers {source_path copy_path} {
     close $source
     close $copy
 }
+
+# The constraints of a level by module and mode. The derivative's lane has
+# its own, which LANE_LEVEL names; both releases' tops share fbc_top's.
+proc level_constraints {design mode} {
+    if {$design eq "fbc_lane" && [info exists ::env(LANE_LEVEL)]} {
+        return constraints/$::env(LANE_LEVEL).$mode.sdc
+    }
+    return constraints/$design.$mode.sdc
+}

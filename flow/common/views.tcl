@@ -27,7 +27,7 @@ if {$mode eq "model"} {
     # Written from the functional constraints without the driving cells, which
     # the model would count into every arc, and with the scan enable free, so
     # that the chains have arcs too.
-    write_constraints_without_drivers constraints/$design.func.sdc $work/$design.model.sdc
+    write_constraints_without_drivers [level_constraints $design func] $work/$design.model.sdc
     set scan_free 1
     read_constraints $work/$design.model.sdc
     report_worst_slack -max -digits 3
@@ -43,7 +43,7 @@ if {$mode eq "model"} {
     # CONSTRAINTS
     # The sign-off mode as sign-off reads it, written out by the timer and
     # then freed of its reference pins.
-    read_mode_constraints constraints/$design.$mode.sdc
+    read_mode_constraints [level_constraints $design $mode]
     write_figures $work/${design}_$corner.$mode.txt
     write_port_slacks $work/${design}_$corner.$mode.ports.txt
     write_sdc -digits 6 $work/${design}_$corner.$mode.raw.sdc
