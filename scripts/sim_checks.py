@@ -13,8 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PASSED, FAILED, NOT_RUN = 0, 1, 2
 RUN_TIMEOUT = 300                     # seconds a simulation
-LANES = 6
 NOTES_SHOWN = 12
+LANE_DESIGN = "designs/fbc_lane.json"
 CELL_MODELS = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"   # the clock gate cell
 
 # MUTANTS
@@ -100,15 +100,27 @@ MUTANTS = {
         "breaks": "throughput",
         "what": "each lane idles one clock between tiles, so it codes a tile every 129 clocks",
     },
+    "outstanding_limit": {
+        "file": "rtl/top/fbc_credit_issuer.sv",
+        "edits": [("  parameter int MAX_OUTSTANDING = 16\n", "  parameter int MAX_OUTSTANDING = 15\n")],
+        "breaks": "raw-fill",
+        "what": "at most 15 bursts outstanding, too few for eight lanes at the NoC's write response limit",
+    },
 }
 
 # With HREADY tied the frozen slave keeps its outputs unknown, a listed miss of
-# release 1.1, so the tied run is only in the group of the ECO's RTL.
-CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "lane-assertions")
+# release 1.1, so the tied run is only in the group for a top with release
+# 1.2's slave, which the ECO's and the derivative's design files name.
+CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "raw-fill", "lane-assertions")
 GROUPS = {"reset": ("lane-reset", "top-reset"),
           "all": ("lane-reset", "top-reset", "credit", "throughput", "lane-assertions"),
           "eco-reset": ("top-reset", "top-reset-tied")}
 THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
+
+# Raw tiles long past the fill. The run is not in the design file's list,
+# so it is named here, and only the derivative's testbench has it.
+RAW_FILL_TEST = "+test=raw_fill"
+RAW_FILL_FIGURE = "FIGURE raw_fill_pixels_per_kcycle "
 
 # The lane RTL's assertions (the coder clock gating rule among them), which
 # sign-off's mutants check leaves out, and the pack RAM rules' checker that the
@@ -129,6 +141,57 @@ def read_json(path):
         return json.loads((ROOT / path).read_text())
     except (OSError, ValueError) as error:
         raise NotRun(f"cannot read {path}: {error}")
+
+
+def read_source(path):
+    try:
+        return (ROOT / path).read_text()
+    except OSError as error:
+        raise NotRun(f"cannot read {path}: {error}")
+
+
+# A testbench beside the design file, as a patch of the derivative leaves it,
+# stands in for the project's own.
+def bench_source(design, name):
+    beside = (ROOT / design).parent / name
+    if not beside.is_file():
+        return name
+    return str(beside.relative_to(ROOT)) if beside.is_relative_to(ROOT) else str(beside)
+
+
+NUM_LANES = re.compile(r"\bparameter\s+int\s+NUM_LANES\s*=\s*(\d+)")
+BENCH_LANES = re.compile(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", re.MULTILINE)
+
+
+def design_lanes(design):
+    data = read_json(design)
+    top = data.get("top")
+    if not top:
+        raise NotRun(f"{design} names no top module")
+    declaration = re.compile(rf"^\s*module\s+{re.escape(top)}\b", re.MULTILINE)
+    for path in data["files"]:
+        text = read_source(path)
+        found = declaration.search(text)
+        if found:
+            end = text.find("endmodule", found.end())
+            default = NUM_LANES.search(text, found.end(), end if end >= 0 else len(text))
+            if not default:
+                raise NotRun(f"module {top} in {path} has no NUM_LANES default")
+            return int(default[1])
+    raise NotRun(f"no file of {design} declares module {top}")
+
+
+# The simulator connects ports of another width without a word, so a bench
+# for another lane count would pass unseen.
+def expect_bench_lanes(files, lanes):
+    declared = []
+    for path in files:
+        declared += [(path, int(found[1])) for found in BENCH_LANES.finditer(read_source(path))]
+    if not declared:
+        raise NotRun(f"no LANES in {', '.join(files)}")
+    for path, count in declared:
+        if count != lanes:
+            raise NotRun(f"{path} is for {count} lanes, the design has {lanes}")
 
 
 def macro_models(config):
@@ -202,9 +265,11 @@ def judge(code, output, pass_marks, fail_pattern):
     return NOT_RUN, [f"no verdict, exit {code}"] + tail
 
 
-def run_reset(name, command, rtl, work, threads):
+def run_reset(name, command, rtl, work, threads, design, lanes):
     top = "fbc_lane_reset_tb" if name == "lane-reset" else "fbc_reset_tb"
-    bench = f"tb/{top}.sv"
+    bench = bench_source(design, f"tb/{top}.sv")
+    if name != "lane-reset":
+        expect_bench_lanes([bench], lanes)
     plusargs = ["+hready_tied"] if name == "top-reset-tied" else []
     filelist = write_filelist(work / f"{name}.f", rtl, [bench])
     code, output, seconds = simulate(command, top, filelist, plusargs, work / f"{name}.log", threads)
@@ -217,11 +282,13 @@ def run_reset(name, command, rtl, work, threads):
 LANE_LINE = re.compile(r"^credit round trip lane (\d+): (\d+) measured, min (\d+), max (\d+) clocks")
 
 
-def run_credit(command, rtl, work, threads, design):
+def run_credit(command, rtl, work, threads, design, lanes):
     bench = read_json(design)["bench"]
-    filelist = write_filelist(work / "credit.f", rtl, bench["files"] + ["tb/fbc_credit_monitor.sv"])
+    expect_bench_lanes(bench["files"], lanes)
+    monitor = bench_source(design, "tb/fbc_credit_monitor.sv")
+    filelist = write_filelist(work / "credit.f", rtl, bench["files"] + [monitor])
+    totals = {}
     results = []
-    lanes = {}
     for index, run in enumerate(bench["plusargs"]):
         plusargs = run.split()
         code, output, seconds = simulate(command, bench["top"], filelist, plusargs, work / f"credit_{index}.log",
@@ -230,18 +297,18 @@ def run_credit(command, rtl, work, threads, design):
                                r"^(BENCH FAIL|CREDIT ROUND TRIP (FAIL|lane)|CREDIT FAULT)")
         found = [LANE_LINE.match(line) for line in output.splitlines()]
         found = [match for match in found if match]
-        if verdict == PASSED and sorted(int(match[1]) for match in found) != list(range(LANES)):
-            verdict, notes = NOT_RUN, [f"expected a round trip line for each of {LANES} lanes, read {len(found)}"]
+        if verdict == PASSED and sorted(int(match[1]) for match in found) != list(range(lanes)):
+            verdict, notes = NOT_RUN, [f"expected a round trip line for each of {lanes} lanes, read {len(found)}"]
         for match in found:
             lane, count, low, high = (int(value) for value in match.groups())
-            total = lanes.setdefault(lane, [0, None, 0])
+            total = totals.setdefault(lane, [0, None, 0])
             total[0] += count
             if count:
                 total[1] = low if total[1] is None else min(total[1], low)
                 total[2] = max(total[2], high)
         summary = [line for line in output.splitlines() if line.startswith("credit round trip lane")]
         results.append(("credit", run, verdict, seconds, notes, summary))
-    return results, lanes
+    return results, totals
 
 
 def run_bench_tests(name, command, rtl, work, threads, design, tests, fail_pattern):
@@ -259,7 +326,8 @@ def run_bench_tests(name, command, rtl, work, threads, design, tests, fail_patte
     return ends
 
 
-def run_throughput(command, rtl, work, threads, design):
+def run_throughput(command, rtl, work, threads, design, lanes):
+    expect_bench_lanes(read_json(design)["bench"]["files"], lanes)
     results = []
     for run, verdict, seconds, notes, output in run_bench_tests("throughput", command, rtl, work, threads, design,
                                                                 THROUGHPUT_TESTS, r"^BENCH FAIL"):
@@ -270,8 +338,25 @@ def run_throughput(command, rtl, work, threads, design):
     return results
 
 
+def run_raw_fill(command, rtl, work, threads, design, lanes):
+    bench = read_json(design)["bench"]
+    expect_bench_lanes(bench["files"], lanes)
+    filelist = write_filelist(work / "raw_fill.f", rtl, bench["files"])
+    code, output, seconds = simulate(command, bench["top"], filelist, RAW_FILL_TEST.split(), work / "raw_fill.log",
+                                     threads)
+    summary = [line for line in output.splitlines()
+               if line.startswith(("note: fill", "steady state", "note: rounds", "FIGURE "))]
+    if re.search(r"^BENCH FAIL: unknown test raw_fill\b", output, re.MULTILINE):
+        return [("raw-fill", RAW_FILL_TEST, NOT_RUN, seconds, ["the testbench has no raw_fill run"], [])]
+    verdict, notes = judge(code, output, ["BENCH PASS"], r"^BENCH FAIL")
+    if verdict == PASSED and not any(line.startswith(RAW_FILL_FIGURE) for line in summary):
+        verdict, notes = NOT_RUN, [f"no {RAW_FILL_FIGURE.strip()} line"]
+    return [("raw-fill", RAW_FILL_TEST, verdict, seconds, notes, summary)]
+
+
 def run_lane_assertions(command, rtl, work, threads):
-    ends = run_bench_tests("lane_assertions", command, rtl + [PACK_RAM_RULES], work, threads, "designs/fbc_lane.json",
+    rules = bench_source(LANE_DESIGN, PACK_RAM_RULES)
+    ends = run_bench_tests("lane_assertions", command, rtl + [rules], work, threads, LANE_DESIGN,
                            LANE_ASSERTION_TESTS, r"^BENCH FAIL|(?i:assertion failed)")
     return [("lane-assertions", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 
@@ -283,15 +368,19 @@ def main():
         description="Four-state reset checks of the lane and the top, the credit round trip of every lane in the top "
                     "testbench's runs, the steady-state throughput of its workload and noise runs, and the lane RTL's "
                     "assertions (coder clock gating) and the pack RAM rules' bound checker in four lane testbench "
-                    "runs. top-reset-tied repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is only in the group "
-                    "eco-reset, for the ECO's design file. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check "
-                    "could not run.",
+                    "runs. top-reset-tied repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is "
+                    "only in the group eco-reset, for a design file whose top has release 1.2's slave (the ECO's or "
+                    "the derivative's). raw-fill is the derivative's long run of raw tiles, in no group. The lane "
+                    "count is the NUM_LANES default of the top module, and a testbench file beside the design file "
+                    "replaces the project's. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check could not "
+                    "run.",
         epilog="mutants: " + "; ".join(f"{name}, {mutant['what']} (fails {mutant['breaks']})"
                                         for name, mutant in MUTANTS.items()))
     parser.add_argument("--check", action="append", choices=sorted(CHECKS + tuple(GROUPS)),
                         help="check or group to run, repeatable (default: all)")
     parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this fault")
-    parser.add_argument("--design", default="design.json", help="the top's design file, such as the ECO's")
+    parser.add_argument("--design", default="design.json",
+                        help="the top's design file, such as the ECO's or the derivative's")
     parser.add_argument("--work", default="build/sim_checks", help="folder for file lists, copies and logs")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -316,11 +405,12 @@ def main():
         print(f"mutant {args.mutant}: {MUTANTS[args.mutant]['what']}")
 
     results = []
-    lanes = {}
+    totals = {}
     try:
         models = macro_models("signoff/fbc_top.toml") + [cell_models()]
         top_rtl = read_json(args.design)["files"]
-        lane_rtl = read_json("designs/fbc_lane.json")["files"]
+        lanes = design_lanes(args.design)
+        lane_rtl = read_json(LANE_DESIGN)["files"]
         if args.mutant:
             if MUTANTS[args.mutant]["file"] not in top_rtl + lane_rtl:
                 raise NotRun(f"mutant {args.mutant}: {MUTANTS[args.mutant]['file']} is in neither design's files")
@@ -330,15 +420,18 @@ def main():
                 lane_rtl = make_mutant(args.mutant, lane_rtl, work)
         for check in checks:
             if check == "credit":
-                credit_results, lanes = run_credit(command, top_rtl + models, work, args.threads, args.design)
+                credit_results, totals = run_credit(command, top_rtl + models, work, args.threads, args.design, lanes)
                 results += credit_results
             elif check == "throughput":
-                results += run_throughput(command, top_rtl + models, work, args.threads, args.design)
+                results += run_throughput(command, top_rtl + models, work, args.threads, args.design, lanes)
+            elif check == "raw-fill":
+                results += run_raw_fill(command, top_rtl + models, work, args.threads, args.design, lanes)
             elif check == "lane-assertions":
                 results += run_lane_assertions(command, lane_rtl + models, work, args.threads)
+            elif check == "lane-reset":
+                results += run_reset(check, command, lane_rtl + models, work, args.threads, LANE_DESIGN, None)
             else:
-                rtl = lane_rtl if check == "lane-reset" else top_rtl
-                results += run_reset(check, command, rtl + models, work, args.threads)
+                results += run_reset(check, command, top_rtl + models, work, args.threads, args.design, lanes)
     except NotRun as error:
         print(f"sim_checks: {error}")
         return NOT_RUN
@@ -352,10 +445,10 @@ def main():
             notes = notes[:NOTES_SHOWN] + [f"... {len(notes) - NOTES_SHOWN} more in the log"]
         for line in lines + notes:
             print(f"        {line}")
-    if lanes:
+    if totals:
         print("lane  measured  min  max  (clocks, all credit runs)")
-        for lane in sorted(lanes):
-            count, low, high = lanes[lane]
+        for lane in sorted(totals):
+            count, low, high = totals[lane]
             print(f"{lane:4d}  {count:8d}  {low if low is not None else '-':>3}  {high if count else '-':>3}")
 
     verdicts = [result[2] for result in results]

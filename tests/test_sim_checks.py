@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import subprocess
@@ -154,3 +155,157 @@ def test_eco_group_passes_with_hready_tied(tmp_path):
     result = run_checks(tmp_path / "work", "--check", "eco-reset", "--design", str(tmp_path / "src" / "design.json"))
     assert result.returncode == 0, result.stdout
     assert "PASS    top-reset-tied" in result.stdout
+
+
+# LANE COUNT AND TESTBENCHES
+
+DERIVATIVE_PATCHES = ["eco/ahb_slave_reset.patch", "eco/top_bench.patch", "derivative/num_lanes.patch",
+                      "derivative/top_bench.patch", "derivative/sim_checks_tb.patch"]
+
+
+def make_sources(out, patches):
+    subprocess.run([sys.executable, str(ROOT / "scripts" / "eco_sources.py"), "--out", str(out), *patches],
+                   cwd=ROOT, check=True, stdout=subprocess.PIPE)
+    return out / "design.json"
+
+
+@pytest.fixture(scope="module")
+def derivative(tmp_path_factory):
+    return make_sources(tmp_path_factory.mktemp("fbc8") / "src", DERIVATIVE_PATCHES)
+
+
+# The derivative's top and benches without the eight-lane sim check benches
+@pytest.fixture(scope="module")
+def derivative_six_lane_benches(tmp_path_factory):
+    return make_sources(tmp_path_factory.mktemp("fbc8_old") / "src", DERIVATIVE_PATCHES[:-1])
+
+
+def write_top(folder, text):
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "top.sv").write_text(text)
+    design = folder / "design.json"
+    design.write_text(json.dumps({"top": "fbc_top", "files": [str(folder / "top.sv")]}))
+    return str(design)
+
+
+def test_lane_count_of_release_1_2():
+    assert sim_checks.design_lanes("design.json") == 6
+
+
+def test_lane_count_of_the_derivative(derivative):
+    assert sim_checks.design_lanes(str(derivative)) == 8
+
+
+def test_lane_count_from_the_top_module(tmp_path):
+    design = write_top(tmp_path, "module fbc_other #(\n  parameter int NUM_LANES = 4\n) ();\nendmodule\n\n"
+                                 "module fbc_top #(\n  parameter int NUM_LANES = 7\n) ();\nendmodule\n")
+    assert sim_checks.design_lanes(design) == 7
+
+
+@pytest.mark.parametrize("text", ["module fbc_top (\n  input logic clk\n);\nendmodule\n",
+                                  "module fbc_other #(\n  parameter int NUM_LANES = 6\n) ();\nendmodule\n"])
+def test_lane_count_that_cannot_be_read(tmp_path, text):
+    with pytest.raises(sim_checks.NotRun):
+        sim_checks.design_lanes(write_top(tmp_path, text))
+
+
+def test_project_bench_without_a_copy(tmp_path):
+    assert sim_checks.bench_source("design.json", "tb/fbc_credit_monitor.sv") == "tb/fbc_credit_monitor.sv"
+    assert sim_checks.bench_source(str(tmp_path / "design.json"), "tb/fbc_reset_tb.sv") == "tb/fbc_reset_tb.sv"
+
+
+def test_bench_copy_beside_the_design(derivative):
+    for name in ("tb/fbc_reset_tb.sv", "tb/fbc_credit_monitor.sv"):
+        assert sim_checks.bench_source(str(derivative), name) == str(derivative.parent / name)
+    assert sim_checks.bench_source(str(derivative), "tb/fbc_lane_reset_tb.sv") == "tb/fbc_lane_reset_tb.sv"
+
+
+def test_reset_bench_for_six_lanes_on_eight(tmp_path, derivative_six_lane_benches):
+    result = run_checks(tmp_path, "--check", "top-reset", "--design", str(derivative_six_lane_benches))
+    assert result.returncode == 2, result.stdout
+    assert "tb/fbc_reset_tb.sv is for 6 lanes, the design has 8" in result.stdout
+
+
+def test_credit_monitor_for_six_lanes_on_eight(tmp_path, derivative_six_lane_benches):
+    result = run_checks(tmp_path, "--check", "credit", "--design", str(derivative_six_lane_benches))
+    assert result.returncode == 2, result.stdout
+    assert result.stdout.count("expected a round trip line for each of 8 lanes, read 6") == 12
+
+
+# DERIVATIVE
+
+def test_derivative_reset_with_hready_tied(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "reset", "--check", "eco-reset", "--design", str(derivative))
+    assert result.returncode == 0, result.stdout
+    assert "PASS    top-reset-tied" in result.stdout
+
+
+def test_derivative_reset_finds_unreset_skid(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "eco-reset", "--mutant", "top_reset", "--design", str(derivative))
+    assert result.returncode == 1, result.stdout
+    assert "UNKNOWN pix_ready" in result.stdout
+
+
+def test_derivative_credit_round_trip_on_eight_lanes(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "credit", "--design", str(derivative))
+    assert result.returncode == 0, result.stdout
+    rows = re.findall(r"^ +(\d+) +\d+ +4 +4$", result.stdout, re.MULTILINE)
+    assert rows == [str(lane) for lane in range(8)], result.stdout
+
+
+def test_derivative_credit_round_trip_finds_late_credit(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "credit", "--mutant", "credit_delay", "--design", str(derivative))
+    assert result.returncode == 1, result.stdout
+    assert "CREDIT ROUND TRIP lane 7: 6 clocks for the flit" in result.stdout
+
+
+def test_derivative_throughput_passes(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "throughput", "--design", str(derivative))
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE pixels_per_kcycle 4000" in result.stdout
+
+
+# A listed miss. With lanes as fast as the input, the two workload frames end
+# before a clock lost at every tile has filled the lanes' slots, so the input
+# never waits in the window. Four frames show 3973.
+@pytest.mark.xfail(strict=True, reason="two workload frames at eight lanes hide a one-clock gap between tiles")
+def test_derivative_throughput_finds_slow_lane(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "throughput", "--mutant", "tile_gap", "--design", str(derivative))
+    assert result.returncode == 1, result.stdout
+
+
+# RAW FILL
+
+def fake_simulator(tmp_path, lines):
+    script = tmp_path / "simulator.py"
+    script.write_text(f"print({chr(10).join(lines)!r})\n")
+    return f"{sys.executable} {script}"
+
+
+@pytest.mark.parametrize("lines, code, note", [
+    (["FIGURE raw_fill_pixels_per_kcycle 3969", "BENCH PASS"], 0, "FIGURE raw_fill_pixels_per_kcycle 3969"),
+    (["FIGURE pixels_per_kcycle 4000", "BENCH PASS"], 2, "no FIGURE raw_fill_pixels_per_kcycle line"),
+    (["FIGURE raw_fill_pixels_per_kcycle 3820", "BENCH FAIL: below 3969"], 1, "BENCH FAIL: below 3969"),
+    (["BENCH FAIL: unknown test raw_fill (at 0.000 ns)"], 2, "the testbench has no raw_fill run"),
+    (["FIGURE raw_fill_pixels_per_kcycle 3969"], 2, "no verdict"),
+])
+def test_raw_fill_verdicts(tmp_path, lines, code, note):
+    result = run_checks(tmp_path / "work", "--check", "raw-fill", simulate=fake_simulator(tmp_path, lines))
+    assert result.returncode == code, result.stdout
+    assert note in result.stdout
+
+
+def test_raw_fill_only_by_name():
+    assert not [name for name, checks in sim_checks.GROUPS.items() if "raw-fill" in checks]
+
+
+def test_derivative_raw_fill_passes(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "raw-fill", "--design", str(derivative))
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE raw_fill_pixels_per_kcycle" in result.stdout
+
+
+def test_derivative_raw_fill_finds_outstanding_limit(tmp_path, derivative):
+    result = run_checks(tmp_path, "--check", "raw-fill", "--mutant", "outstanding_limit", "--design", str(derivative))
+    assert result.returncode == 1, result.stdout
+    assert "pixels a kilocycle is below 3969" in result.stdout
