@@ -42,23 +42,28 @@ LANE_RTL ?= $(call design_files,designs/fbc_lane.json)
 # and its own applied to copies, like the ECO's (TOP FUNCTIONAL ECO below).
 DERIVATIVE_SRC := build/fbc8/src
 DERIVATIVE_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch derivative/num_lanes.patch \
-    derivative/top_bench.patch
+    derivative/top_bench.patch derivative/sim_checks_tb.patch
 DERIVATIVE_DESIGN := $(DERIVATIVE_SRC)/design.json
 
-$(DERIVATIVE_SRC)/patches.hash: FORCE
+# The stamp stands beside the folder, which the script empties.
+build/fbc8/patches.hash: FORCE
 	@$(call stamp,$@,$(DERIVATIVE_PATCHES) scripts/eco_sources.py design.json rtl/top/fbc_top.sv \
-	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv,)
+	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
 
-$(DERIVATIVE_DESIGN): $(DERIVATIVE_SRC)/patches.hash
+$(DERIVATIVE_DESIGN): build/fbc8/patches.hash
 	python3 scripts/eco_sources.py --out $(DERIVATIVE_SRC) $(DERIVATIVE_PATCHES)
 
 .PHONY: derivative-sources
 derivative-sources: $(DERIVATIVE_DESIGN)
 
+# The derivative carries release 1.2's slave, so its reset check also ties
+# HREADY to HREADYOUT.
 ifeq ($(RELEASE),1.2)
 TOP_DESIGN := design.json
+RESET_CHECKS := --check reset
 else
 TOP_DESIGN := $(DERIVATIVE_DESIGN)
+RESET_CHECKS := --check reset --check eco-reset
 endif
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
 
@@ -416,10 +421,11 @@ ECO_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_TOP_RTL = $(call design_files,$(ECO_DESIGN))
 
-$(ECO_SRC)/patches.hash: FORCE
-	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) tb/fbc_tb.sv,)
+# The stamp stands beside the folder, which the script empties.
+build/eco/patches.hash: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(call design_files,design.json) tb/fbc_tb.sv,)
 
-$(ECO_DESIGN): $(ECO_SRC)/patches.hash
+$(ECO_DESIGN): build/eco/patches.hash
 	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 .PHONY: eco-sources synth-top-eco eco-top
@@ -529,10 +535,16 @@ flat-timing: $(LANE)/6_final.done $(FINAL_TOP)/6_final.done $(LANE)/7_abstract.d
 # Four-state reset of both levels, and the credit round trip of every lane
 # under the top testbench's traffic.
 reset-xcheck: $(TOP_DESIGN)
-	python3 scripts/sim_checks.py --check reset --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
+	python3 scripts/sim_checks.py $(RESET_CHECKS) --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 credit-round-trip: $(TOP_DESIGN)
 	python3 scripts/sim_checks.py --check credit --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
+
+# The derivative's raw tiles long past the fill, with the NoC at its write
+# response limit.
+.PHONY: raw-fill
+raw-fill: $(DERIVATIVE_DESIGN)
+	python3 scripts/sim_checks.py --check raw-fill --design $(DERIVATIVE_DESIGN) --work $(BUILD)/sim_checks/fbc8_top
 
 # The lane RTL's assertions, which sign-off's mutants check leaves out, and the
 # pack RAM rules' checker bound into the packer (tb), in lane testbench runs.
@@ -543,6 +555,16 @@ lane-assertions:
 # It takes about 15 minutes on three cores, so CI leaves it out.
 prove-lane-mutant8:
 	python3 tb/proofs/prove_lane_edit.py --work $(BUILD)/proofs/lane_mutant8 --jobs 3
+
+# The function checks of both levels, as CI runs them.
+.PHONY: lane-function top-function
+lane-function:
+	signoff run signoff/$(LANE_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/checks/signoff_lane_function
+
+top-function: $(TOP_DESIGN)
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/checks/signoff_top_function
 
 # The ECO's design, bench and lock, as CI runs them.
 eco-function: $(ECO_DESIGN)

@@ -30,7 +30,7 @@ run_check() {
 run_check model 300 python3 -m pytest -q -m "not placed_lane" tests
 
 # LANE
-run_check lane_function 2400 signoff run signoff/fbc_lane.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff_lane_function
+run_check lane_function 2400 make lane-function
 run_check lane_flow 2400 make ci-flow
 run_check scan_shift_lane 600 make scan-shift-lane
 run_check lane_equivalence 1200 make equivalence-lane
@@ -39,14 +39,18 @@ run_check lane_assertions 600 make lane-assertions
 run_check floorplan 600 make check-floorplan
 
 # TOP
-run_check top_function 3600 signoff run signoff/fbc_top.toml --only lock,design,bench,coverage,mutants --out build/checks/signoff_top_function
+run_check top_function 3600 make top-function
 run_check top_early 1800 make early-top
 run_check reset_xcheck 600 make reset-xcheck
 run_check credit_round_trip 600 make credit-round-trip
+if [ "${RELEASE:-2.0}" = "2.0" ]; then
+  run_check raw_fill 600 make raw-fill
+fi
 
-# TOP ECO
-# The release 1.2 patches: the ECO configuration's design and bench, and the
+# RELEASE 1.2
+# Its lane's lock, and the ECO configuration's lock, design and bench and the
 # four-state reset of its RTL with HREADY tied too.
+run_check release_1.2_lane_lock 300 signoff run signoff/fbc_lane.toml --only lock --out build/checks/signoff_lane_lock
 run_check top_eco_function 1800 make eco-function
 run_check reset_xcheck_eco 600 make reset-xcheck-eco
 
