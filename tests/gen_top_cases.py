@@ -79,6 +79,25 @@ def mixed_tiles(rng):
     return tiles
 
 
+# Natural tiles, with noise tiles in place of some of them so that every group
+# of eight tiles comes to at most 120 beats. Eight lanes then write at most 121
+# beats, header included, for every 128 clocks of input.
+GROUP_BEATS = 120
+
+
+def heavy_tiles(rng, groups):
+    tiles = []
+    for _ in range(groups):
+        group = natural_frame(rng, 4, 2, noise=3)
+        beats = [len(encode_tile(tile).words) for tile in group]
+        for index in rng.sample(range(8), 8):
+            if sum(beats) + 16 - beats[index] <= GROUP_BEATS:
+                group[index] = noise_tile(rng)
+                beats[index] = 16
+        tiles += group
+    return tiles
+
+
 def set_lines(tiles, counts):
     codes = [encode_tile(tile) for tile in tiles]
     for tile, code in zip(tiles, codes):
@@ -116,6 +135,11 @@ def main():
         "small_a": (natural_frame(rng, 4, 4), [16, 13, 12, 8]),
         "small_b": (natural_frame(rng, 4, 4), [16, 12, 11, 8]),
         "coding": (coding_tiles(rng), [72]),
+        # Every set draws from the one generator, so new sets go last to leave
+        # the files above unchanged.
+        "heavy_a": (heavy_tiles(rng, 32), [256]),
+        "heavy_b": (heavy_tiles(rng, 32), [256]),
+        "noise_long": ([noise_tile(rng) for _ in range(128)], [128]),
     }
 
     for name, (tiles, counts) in sets.items():
