@@ -25,12 +25,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
 set_load 4 $outputs
 
 # PORT BUDGETS
-# The links between a lane and the far end of the ring take 85% of the
-# period on inputs and 80% on outputs, because lane 7's input link and lanes
-# 0 and 1's credit and size wires run 490 to 580 um. Each has one flop at the
-# lane's pin, which needs less than the rest. The station link stays at 66%,
-# since every station sits in the strip beside its lane. Hold is split by
-# negative minimum delays as in the six-lane lane (budgets note).
+# The longest link wire, 490 to 580 um to lanes 0, 1 and 7, needs about 59%
+# of the period at the top. The lane's port registers take the clock up to
+# 45 ps after the mean arrival at SS and 25 ps before it at FF, so its own
+# share must cover that swing, the QN inverter of the scan flops and the hold
+# buffers that the early arrival at its inputs and the guaranteed
+# clock-to-output at its outputs ask for. The top therefore takes 75% on
+# out_credit, 70% on the other long links and 62% on the station link, whose
+# station sits in the strip beside its lane. Hold is split by negative
+# minimum delays as in the six-lane lane (budgets note).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set input_link [get_ports {in_valid in_data[*]}]
@@ -41,19 +44,19 @@ set size_outputs [get_ports {out_ready out_size[*] out_raw}]
 set credit_output [get_ports in_credit]
 set station_link [get_ports {out_valid out_data[*] out_last}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.85 * $period}] $input_link
+set_input_delay {*}$outside -max [expr {0.70 * $period}] $input_link
 set_input_delay {*}$outside -min -25 $input_link
-set_input_delay {*}$outside -max [expr {0.85 * $period}] $credit_input
+set_input_delay {*}$outside -max [expr {0.75 * $period}] $credit_input
 set_input_delay {*}$outside -min 0 $credit_input
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $scan_inputs
 set_input_delay {*}$outside -min -35 $scan_inputs
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $reset_input
 set_input_delay {*}$outside -min 0 $reset_input
-set_output_delay {*}$outside -max [expr {0.80 * $period}] $size_outputs
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $size_outputs
 set_output_delay {*}$outside -min -40 $size_outputs
-set_output_delay {*}$outside -max [expr {0.80 * $period}] $credit_output
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $credit_output
 set_output_delay {*}$outside -min -10 $credit_output
-set_output_delay {*}$outside -max [expr {0.66 * $period}] $station_link
+set_output_delay {*}$outside -max [expr {0.62 * $period}] $station_link
 set_output_delay {*}$outside -min -40 $station_link
 set_output_delay {*}$outside -max [expr {0.66 * $period}] $scan_outputs
 set_output_delay {*}$outside -min -50 $scan_outputs

@@ -1,4 +1,17 @@
 name,figure,value
+fbc8_lane,bench_cycles_per_tile,128
+fbc8_lane,cell_area_um2,5056.66
+fbc8_lane,core_area_um2,12706.3
+fbc8_lane,die_area_um2,13198
+fbc8_lane,excepted_endpoints,0
+fbc8_lane,exceptions,2
+fbc8_lane,hold_slack_ns,0.004805
+fbc8_lane,period_ns,0.909
+fbc8_lane,power_mw,38.4583
+fbc8_lane,setup_slack_ns,0.010814
+fbc8_lane,synth_cells,28576
+fbc8_lane,timed_endpoints,26890
+fbc8_lane,wire_length_um,218082
 fbc_lane,bench_cycles_per_tile,128
 fbc_lane,cell_area_um2,5027.42
 fbc_lane,core_area_um2,12719.4

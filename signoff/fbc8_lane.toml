@@ -20,40 +20,40 @@ sdc = ["constraints/fbc8_lane.shift.sdc"]
 [[timing.port]]
 name = "out_credit"
 modes = ["func"]
-input_ns = [0.0, 0.77265]
-output_ns = [0.0, 0.7272]
+input_ns = [0.0, 0.68175]
+output_ns = [0.0, 0.68175]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_ready"
 modes = ["func"]
-input_ns = [0.0, 0.77265]
-output_ns = [-0.04, 0.7272]
+input_ns = [0.0, 0.68175]
+output_ns = [-0.04, 0.6363]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_size*"
 modes = ["func"]
-input_ns = [0.0, 0.77265]
-output_ns = [-0.04, 0.7272]
+input_ns = [0.0, 0.68175]
+output_ns = [-0.04, 0.6363]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_raw"
 modes = ["func"]
-input_ns = [0.0, 0.77265]
-output_ns = [-0.04, 0.7272]
+input_ns = [0.0, 0.68175]
+output_ns = [-0.04, 0.6363]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [-0.025, 0.77265]
-output_ns = [-0.01, 0.7272]
+input_ns = [-0.025, 0.6363]
+output_ns = [-0.01, 0.6363]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -61,7 +61,7 @@ load_ff = 4
 name = "out_*"
 modes = ["func"]
 input_ns = [0.0, 0.5454]
-output_ns = [-0.04, 0.59994]
+output_ns = [-0.04, 0.56358]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -92,40 +92,40 @@ load_ff = 4
 [[timing.port]]
 name = "out_credit"
 modes = ["shift"]
-input_ns = [0.0, 8.5]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_ready"
 modes = ["shift"]
-input_ns = [0.0, 8.5]
-output_ns = [-0.04, 8.0]
+input_ns = [0.0, 7.5]
+output_ns = [-0.04, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_size*"
 modes = ["shift"]
-input_ns = [0.0, 8.5]
-output_ns = [-0.04, 8.0]
+input_ns = [0.0, 7.5]
+output_ns = [-0.04, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "out_raw"
 modes = ["shift"]
-input_ns = [0.0, 8.5]
-output_ns = [-0.04, 8.0]
+input_ns = [0.0, 7.5]
+output_ns = [-0.04, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [-0.025, 8.5]
-output_ns = [-0.01, 8.0]
+input_ns = [-0.025, 7.0]
+output_ns = [-0.01, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
@@ -133,7 +133,7 @@ load_ff = 4
 name = "out_*"
 modes = ["shift"]
 input_ns = [0.0, 6.0]
-output_ns = [-0.04, 6.6]
+output_ns = [-0.04, 6.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
