@@ -265,13 +265,12 @@ def test_derivative_throughput_passes(tmp_path, derivative):
     assert "FIGURE pixels_per_kcycle 4000" in result.stdout
 
 
-# A listed miss. With lanes as fast as the input, the two workload frames end
-# before a clock lost at every tile has filled the lanes' slots, so the input
-# never waits in the window. Four frames show 3973.
-@pytest.mark.xfail(strict=True, reason="two workload frames at eight lanes hide a one-clock gap between tiles")
+# Two workload frames ended before a clock lost at every tile had filled the
+# lanes' slots; the workload's four frames read 3973.
 def test_derivative_throughput_finds_slow_lane(tmp_path, derivative):
     result = run_checks(tmp_path, "--check", "throughput", "--mutant", "tile_gap", "--design", str(derivative))
     assert result.returncode == 1, result.stdout
+    assert "FIGURE pixels_per_kcycle 3973" in result.stdout
 
 
 # RAW FILL
