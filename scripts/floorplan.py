@@ -48,11 +48,16 @@ STRIP_HEIGHT = 18.0
 # 2h + 40.2 um tall, which is two to one for w = h + 5.5 um. That gives
 # 117.4 x 111.9 um, taken to the grid as 272 x 52 steps (13,198 um2, under
 # the lane's limit of 13,221 um2; 273 steps would pass it).
+# Each strip serves four lanes. At 18 um the global route of the placed top
+# overflowed at the south strip's bottom rows beside the clock and scan pins
+# (run d8-top-1), so both strips take the die area that the limit leaves:
+# 80 rows each make the die 528.336 x 271.89 um (143,649 um2 of 143,801).
+EIGHT_LANE_STRIP_HEIGHT = 21.6
 OUTLINES = {
     "fbc": {"lane": (LANE_WIDTH, LANE_HEIGHT), "gap": (LANE_GAP_X, LANE_GAP_Y),
             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
     "fbc8": {"lane": (117.504, 112.32), "gap": (LANE_GAP_X, LANE_GAP_Y),
-             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
+             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": EIGHT_LANE_STRIP_HEIGHT},
 }
 LANE_COUNTS = {"fbc": 6, "fbc8": 8}
 
