@@ -647,7 +647,7 @@ views: $(LANE)/6_final.done $(LANE)/7_abstract.done $(FINAL_TOP)/6_final.done
 	python3 scripts/views.py check --views $(VIEWS_OUT)
 
 # LANE BUDGETS
-# The top's share of every lane port budget in each of the six placements,
+# The top's share of every lane port budget in each lane's placement,
 # beside the lane's own share, from flat timing of the routed levels.
 LANE_BUDGETS_OUT := $(BUILD)/lane_budgets
 

@@ -20,6 +20,14 @@ SIDES = ("setup", "hold")
 MOST_SESSIONS = 2
 SESSION_LIMIT = 3600    # seconds
 
+# The design review's D3 paths, the longest one-cycle wires of the eight-lane
+# floorplan, keyed by the number of lanes in the top netlist. They are
+# reported in the functional mode, for which the review set their budgets.
+REVIEWED_PINS = {8: (("u_lane_0", "out_credit"), ("u_lane_1", "out_credit"),
+                     ("u_lane_7", "in_data"), ("u_lane_7", "in_credit"))}
+REVIEWED_MODE = "func"
+LANE_INSTANCE = re.compile(r"^\s*fbc_lane\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
+
 
 class Unchecked(Exception):
     pass
@@ -112,6 +120,73 @@ def parse_endpoints(text, source="endpoints"):
     return slacks
 
 
+def parse_watch(text, pins, source="watch"):
+    found = {}
+    lines = text.splitlines()
+    if not lines or lines[-1] != "end of watch":
+        raise Unchecked(f"{source}: no end marker, the list is cut short")
+    for number, line in enumerate(lines[:-1], 1):
+        match = re.match(r"^(setup|hold) (\S+) (none|-?\d+(?:\.\d+)?)(?: (\S+) (\S+))?$", line)
+        if not match:
+            raise Unchecked(f"{source}:{number}: unparsed line: {line!r}")
+        side, pin, slack, finish, start = match.groups()
+        if slack == "none":
+            raise Unchecked(f"{source}:{number}: no timed path through {pin}")
+        found[(side, pin)] = (float(slack), finish, start)
+    for pin in pins:
+        for side in SIDES:
+            if (side, pin) not in found:
+                raise Unchecked(f"{source}: no {side} slack of {pin}")
+    return found
+
+
+DELAY_LINE = re.compile(r"^set_(input|output)_delay (-?\d+(?:\.\d+)?) (.*)\[get_ports \{([^}]+)\}\]$")
+
+
+def parse_budgets(text, ports, source="constraints"):
+    """The port delays of the lane's constraints, that is the top's share of
+    each watched port, and the clock period."""
+    budgets = {port: {"max": set(), "min": set()} for port in ports}
+    period = None
+    for line in text.splitlines():
+        match = re.match(r"^create_clock -name clk_core -period (\d+(?:\.\d+)?) ", line)
+        if match:
+            period = float(match.group(1))
+        match = DELAY_LINE.match(line)
+        if not match:
+            continue
+        _, value, options, names = match.groups()
+        sides = [side for side in ("max", "min") if f"-{side} " in options + " "] or ["max", "min"]
+        for name in names.split():
+            port = name.split("[")[0]
+            if port in budgets:
+                for side in sides:
+                    budgets[port][side].add(float(value))
+    if period is None:
+        raise Unchecked(f"{source}: no period of clk_core")
+    for port, entry in budgets.items():
+        for side in ("max", "min"):
+            if not entry[side]:
+                raise Unchecked(f"{source}: no {side} delay on {port}")
+    return budgets, period
+
+
+def lane_instances(netlist):
+    return [name.lstrip("\\") for name in LANE_INSTANCE.findall(netlist.read_text(errors="replace"))]
+
+
+def reviewed_pins(netlist):
+    lanes = lane_instances(netlist)
+    pins = []
+    for lane, port in REVIEWED_PINS.get(len(lanes), ()):
+        # Lanes in a generate block carry its name in front of their own.
+        found = [name for name in lanes if name == lane or name.endswith("." + lane)]
+        if len(found) != 1:
+            raise Unchecked(f"{netlist}: {len(found)} lane instances named {lane} among {len(lanes)}")
+        pins.append(f"{found[0]}/{port}")
+    return pins
+
+
 def sdc_messages(text):
     return [line.strip() for line in text.splitlines() if re.search(r"warning|error", line, re.IGNORECASE)]
 
@@ -119,7 +194,7 @@ def sdc_messages(text):
 # SESSIONS
 def run_session(command, env, folder):
     folder.mkdir(parents=True, exist_ok=True)
-    for stale in ("results.txt", "endpoints.txt", "sdc.log", "annotation.txt"):
+    for stale in ("results.txt", "endpoints.txt", "sdc.log", "annotation.txt", "watch.txt", "constraints.sdc"):
         (folder / stale).unlink(missing_ok=True)
     start = time.monotonic()
     with open(folder / "session.log", "w") as log:
@@ -159,10 +234,13 @@ def session_env(args, level, corner, mode, folder):
                 "TOP_NETLIST": str(args.top_netlist), "LANE_NETLIST": str(args.lane_netlist),
                 "TOP_SPEF": str(args.top_spef), "LANE_SPEF": str(args.lane_spef),
                 "LANE_VIEWS": str(args.lane_views)})
+    env.pop("WATCH_PINS", None)
+    if mode == REVIEWED_MODE and args.watch:
+        env["WATCH_PINS"] = " ".join(args.watch)
     return env
 
 
-def read_session(folder, level, corner, mode, record):
+def read_session(folder, level, corner, mode, record, pins=()):
     if record["status"] != "ran":
         raise Unchecked(f"{level} {mode} {corner}: session {record['status']}, see {folder}/session.log")
     results_path = folder / "results.txt"
@@ -191,6 +269,17 @@ def read_session(folder, level, corner, mode, record):
         if not endpoints_path.is_file():
             raise Unchecked(f"{level} {mode} {corner}: no endpoint list")
         results["slacks"] = parse_endpoints(endpoints_path.read_text(), str(endpoints_path))
+    if pins:
+        watch_path = folder / "watch.txt"
+        if not watch_path.is_file():
+            raise Unchecked(f"{level} {mode} {corner}: no slacks of the watched pins, see {folder}/session.log")
+        results["watch"] = parse_watch(watch_path.read_text(), pins, str(watch_path))
+        if level == "lane":
+            sdc_path = folder / "constraints.sdc"
+            if not sdc_path.is_file():
+                raise Unchecked(f"lane {mode} {corner}: the constraints were not written out")
+            ports = sorted({pin.split("/")[-1] for pin in pins})
+            results["budgets"], results["period"] = parse_budgets(sdc_path.read_text(), ports, str(sdc_path))
     return results
 
 
@@ -212,6 +301,36 @@ def compare(runs, mode, corner):
             rows.append({"mode": mode, "corner": corner, "side": side, "slack": slack, "endpoint": finish,
                          "startpoint": start, "level": level, "name": name, "budget": budget})
     return rows
+
+
+# REVIEWED PATHS
+def review_rows(runs, pins, corners):
+    rows = []
+    for corner in corners:
+        lane = runs[("lane", corner, REVIEWED_MODE)]
+        for pin in pins:
+            budgets = lane["budgets"][pin.split("/")[-1]]
+            for side in SIDES:
+                slack, finish, start = runs[("flat", corner, REVIEWED_MODE)]["watch"][(side, pin)]
+                values = sorted(budgets["max" if side == "setup" else "min"])
+                share = "/".join(f"{value:.1f}" for value in values)
+                if side == "setup":
+                    share += "".join(f" ({100 * value / lane['period']:.0f}%)" for value in values)
+                rows.append({"corner": corner, "side": side, "pin": pin, "slack": slack,
+                             "lane": lane["watch"][(side, pin)][0],
+                             "top": runs[("top", corner, REVIEWED_MODE)]["watch"][(side, pin)][0],
+                             "share": share, "start": start, "finish": finish})
+    return rows
+
+
+def review_table(rows):
+    head = ["corner", "check", "lane pin", "flat", "lane alone", "top alone", "top's share", "worst flat path"]
+    lines = [head]
+    for row in rows:
+        lines.append([row["corner"], row["side"], row["pin"], f"{row['slack']:.1f}", f"{row['lane']:.1f}",
+                      f"{row['top']:.1f}", row["share"], f"{row['start']} to {row['finish']}"])
+    widths = [max(len(row[column]) for row in lines) for column in range(len(head))]
+    return ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in lines]
 
 
 # OUTPUT
@@ -238,9 +357,14 @@ def endpoint_line(row):
             f"{LEVEL_NAMES[row['level']]:<11}{budget:>16}  {row['endpoint']}  from {row['startpoint']}")
 
 
-def write_outputs(out, runs, records, rows, corners, modes, verdict):
+def write_outputs(out, runs, records, rows, corners, modes, verdict, reviewed=()):
     lines = ["Slack in ps, from one session a corner, mode and run.", ""]
     lines += summary_table(runs, corners, modes)
+    if reviewed:
+        lines += ["", f"Design review D3 paths in the {REVIEWED_MODE} mode: the worst flat path through each lane pin,",
+                  "the lane's port alone and the lane view's pin in the top alone, with the top's share",
+                  "of the port's budget (setup: maximum delay and share of the period, hold: minimum delay):", ""]
+        lines += review_table(reviewed)
     lines += ["", "Every failing flat endpoint, with the slack of the same endpoint in the run of its level:", ""]
     lines += [endpoint_line(row) for row in rows] or ["none"]
     lines += ["", "Sessions:", ""]
@@ -286,7 +410,8 @@ def main(argv=None):
         inputs = [args.top_netlist, args.lane_netlist, args.top_spef, args.lane_spef,
                   ROOT / SESSION_TCL, args.lane_views / "fbc_lane.lef"]
         inputs += [args.lane_views / f"fbc_lane_{corner}.lib" for corner in args.corners]
-        inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", "fbc_lane")
+        lane_level = os.environ.get("LANE_LEVEL", "fbc_lane")
+        inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", lane_level)
                    for mode in args.modes]
         for path in inputs:
             if not path.is_file() or path.stat().st_size == 0:
@@ -295,6 +420,7 @@ def main(argv=None):
             setattr(args, name, getattr(args, name).resolve())
         out = args.out.resolve()
         out.mkdir(parents=True, exist_ok=True)
+        args.watch = reviewed_pins(args.top_netlist)
 
         sessions = [(level, corner, mode) for mode in args.modes for corner in args.corners for level in LEVELS]
         folders = {key: out / f"{key[2]}_{key[1]}_{key[0]}" for key in sessions}
@@ -303,7 +429,9 @@ def main(argv=None):
                                         session_env(args, *key, folders[key]), folders[key])
                        for key in sessions}
             records = {key: future.result() for key, future in futures.items()}
-        runs = {key: read_session(folders[key], *key, records[key]) for key in sessions}
+        runs = {key: read_session(folders[key], *key, records[key], args.watch if key[2] == REVIEWED_MODE else ())
+                for key in sessions}
+        reviewed = review_rows(runs, args.watch, args.corners) if REVIEWED_MODE in args.modes else []
     except Unchecked as error:
         print(f"flat_timing.py: not checked: {error}", file=sys.stderr)
         return 2
@@ -314,7 +442,7 @@ def main(argv=None):
         verdict = f"FAIL: flat timing misses {', '.join(failing)}"
     else:
         verdict = "PASS: flat timing meets setup and hold in every corner and mode"
-    write_outputs(out, runs, records, rows, args.corners, args.modes, verdict)
+    write_outputs(out, runs, records, rows, args.corners, args.modes, verdict, reviewed)
     print((out / "summary.txt").read_text(), end="")
     return 1 if failing else 0
 

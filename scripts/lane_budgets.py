@@ -33,6 +33,11 @@ GROUPS = (
 UNTIMED = ("scan_en",)
 CLOCK = "clk_core"
 
+# The derivative budgets the two halves of the output link apart, so the link
+# is reported by half wherever its ports' budgets differ in a mode.
+HALVES = {"output link": (("output size", (r"out_ready", r"out_size\[\d+\]", r"out_raw")),
+                          ("station link", (r"out_valid", r"out_data\[\d+\]", r"out_last")))}
+
 # DEF orientations by their OpenDB names
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90",
                 "FE": "MYR90"}
@@ -56,6 +61,22 @@ def group_of(port):
         if any(re.fullmatch(pattern, port) for pattern in patterns):
             return name, direction
     return None, None
+
+
+def member(port, patterns):
+    return any(re.fullmatch(pattern, port) for pattern in patterns)
+
+
+def report_groups(budgets):
+    """The port groups of one mode's tables, as (name, direction, patterns)."""
+    groups = []
+    for name, direction, patterns in GROUPS:
+        ports = [port for port in budgets if member(port, patterns)]
+        if name in HALVES and len({(budgets[port]["max"], budgets[port]["min"]) for port in ports}) > 1:
+            groups += [(half, direction, half_patterns) for half, half_patterns in HALVES[name]]
+        else:
+            groups.append((name, direction, patterns))
+    return groups
 
 
 # TOP LAYOUT
@@ -294,13 +315,13 @@ def collect(mode, check, lane_run, flat_run, orientations):
     budgets = lane_run["budgets"]
     rows = []
     for lane in flat_run["lanes"]:
-        for group, direction, _ in GROUPS:
-            ports = sorted(port for port in lane_run["ports"] if group_of(port)[0] == group)
+        for group, direction, patterns in report_groups(budgets):
+            ports = sorted(port for port in lane_run["ports"] if member(port, patterns))
             own = [(lane_run["ports"][port][check], port) for port in ports
                    if lane_run["ports"][port][check] is not None]
             shares = []
             for record in flat_run["records"]:
-                if record["lane"] != lane or record["check"] != check or group_of(record["port"])[0] != group:
+                if record["lane"] != lane or record["check"] != check or not member(record["port"], patterns):
                     continue
                 if any(record["far"].startswith(other + "/") for other in flat_run["lanes"]):
                     raise Unchecked(f"{lane}/{record['port']} runs to {record['far']} in another lane, "
@@ -355,11 +376,19 @@ def mode_tables(rows, modes, periods):
     for row in rows:
         if (row["lane"], row["orientation"]) not in lanes:
             lanes.append((row["lane"], row["orientation"]))
+
+    # Lanes in a generate block come first in the netlist, so the columns go
+    # by lane number.
+    lanes.sort(key=lambda entry: int(re.search(r"(\d+)$", entry[0]).group(1)))
     tables = {}
     for mode in modes:
         head = ["port group", "check", "budget", "lane"] + [f"{lane} ({orientation})" for lane, orientation in lanes]
         body = []
-        for group, _, _ in GROUPS:
+        groups = []
+        for row in rows:
+            if row["mode"] == mode and row["group"] not in groups:
+                groups.append(row["group"])
+        for group in groups:
             for check, _ in CHECKS:
                 picked = {row["lane"]: row for row in rows
                           if row["mode"] == mode and row["group"] == group and row["check"] == check}
@@ -408,7 +437,8 @@ def main(argv=None):
             raise Unchecked("PLATFORM_DIR is not set")
         inputs = [args.top_netlist, args.top_spef, args.top_def, args.lane_netlist, args.lane_spef,
                   ROOT / SESSION_TCL]
-        inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", "fbc_lane")
+        lane_level = os.environ.get("LANE_LEVEL", "fbc_lane")
+        inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", lane_level)
                    for mode in args.modes]
         for path in inputs:
             if not path.is_file() or path.stat().st_size == 0:

@@ -19,12 +19,12 @@ LEVELS = ("lane", "top")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SRAMS = ("fakeram7_64x256", "fakeregfile_64x64")
-LANES = 6
 SESSION_LIMIT = 1800    # seconds
 TOLERANCE = 0.002       # ps; the sessions print slack to 0.001 ps
 SUPPLIES = ("VDD", "VSS")
 CHIP_LAYERS = ("M8", "M9")
 BLOCKED_LAYERS = tuple(f"M{number}" for number in range(1, 8))
+LANE_INSTANCE = re.compile(r"^\s*fbc_lane\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 
 
 class Unchecked(Exception):
@@ -34,7 +34,7 @@ class Unchecked(Exception):
 # THE VIEWS
 def view_files():
     """Every file of the hand-off, with what it is."""
-    layouts = {"lane": "lane layout", "top": "top layout, the six lanes merged in"}
+    layouts = {"lane": "lane layout", "top": "top layout, the lanes merged in"}
     abstracts = {"lane": "lane abstract, as the top was built with it", "top": "top abstract for the chip"}
     models = {"lane": "lane timing model, as the top was closed with it", "top": "top timing model"}
     files = []
@@ -235,7 +235,13 @@ def read_gds(path):
     return found, problems
 
 
-def check_layouts(views):
+# The top netlist sets the lane count, which the layout and the read-back of
+# the timing views must both hold.
+def netlist_lanes(views):
+    return len(LANE_INSTANCE.findall((views / "fbc_top.v").read_text(errors="replace")))
+
+
+def check_layouts(views, lanes):
     found = {}
     problems = []
     for level in LEVELS:
@@ -256,8 +262,8 @@ def check_layouts(views):
         else:
             count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == lane.cell_index())
             found["top"]["lanes"] = count
-            if count != LANES:
-                problems.append(f"fbc_top.gds: {count} instances of fbc_lane, not {LANES}")
+            if count != lanes:
+                problems.append(f"fbc_top.gds: {count} instances of fbc_lane, not {lanes} as in fbc_top.v")
             if lane.dbbox() != found["lane"]["box"]:
                 problems.append(f"fbc_top.gds: its fbc_lane spans {lane.dbbox()}, fbc_lane.gds {found['lane']['box']}")
     for gds in found.values():
@@ -431,7 +437,7 @@ def difference(found, expected):
     return "; ".join(parts)
 
 
-def judge_timing(level, corner, mode, results, written, written_ports, read_ports):
+def judge_timing(level, corner, mode, results, written, written_ports, read_ports, lanes):
     problems = []
     where = f"{level} {mode} {corner}"
     if (results["level"], results["corner"], results["mode"]) != (level, corner, mode):
@@ -440,7 +446,7 @@ def judge_timing(level, corner, mode, results, written, written_ports, read_port
         problems.append(f"{where}: {results['unresolved']} cells without a timing view")
     if results["physical"]:
         problems.append(f"{where}: {results['physical']} fill, tap or decap cells in the netlist")
-    expected_lanes = LANES if level == "top" else 0
+    expected_lanes = lanes if level == "top" else 0
     if results["lanes"] != expected_lanes:
         problems.append(f"{where}: {results['lanes']} lane instances, not {expected_lanes}")
     if results["unannotated"] or results["partial"]:
@@ -494,7 +500,10 @@ def check_stages(views, stages, problems, gds, timing, abstracts, start):
     missing += [name for name in record_files() if not (views / name).is_file()]
     if missing:
         raise Unchecked(f"{len(missing)} views missing or empty in {views}, such as {missing[0]}")
-    stages.append("inventory: every view present")
+    lanes = netlist_lanes(views)
+    if not lanes:
+        raise Unchecked(f"no instance of fbc_lane in {views / 'fbc_top.v'}")
+    stages.append(f"inventory: every view present, {lanes} lane instances in fbc_top.v")
 
     # CONSTRAINTS
     for level in LEVELS:
@@ -504,7 +513,7 @@ def check_stages(views, stages, problems, gds, timing, abstracts, start):
                 problems += sdc_problems((views / name).read_text(errors="replace"), name)
     if not problems:
         stages.append(f"constraints: {len(LEVELS) * len(CORNERS) * len(MODES)} files stand alone")
-        found, faults = check_layouts(views)
+        found, faults = check_layouts(views, lanes)
         gds.update(found)
         problems += faults
     if not problems:
@@ -549,7 +558,8 @@ def check_stages(views, stages, problems, gds, timing, abstracts, start):
                         written_ports = parse_port_slacks(Path(f"{stem}.ports.txt").read_text(), f"{stem}.ports.txt")
                         read_ports = parse_port_slacks((folder / "port_slacks.txt").read_text(),
                                                        str(folder / "port_slacks.txt"))
-                        problems += judge_timing(level, corner, mode, results, written, written_ports, read_ports)
+                        problems += judge_timing(level, corner, mode, results, written, written_ports, read_ports,
+                                                 lanes)
                         results["seconds"] = records[(level, corner, mode)][1]
                         timing[(level, corner, mode)] = results
             stages.append(f"read-back sessions: {len(sessions)}")

@@ -27,8 +27,9 @@ def inputs(folder):
     return paths
 
 
-def run(paths, out, outcome, pnr=FAKE):
-    env = dict(os.environ, PLATFORM_DIR="/nonexistent/platform", FAKE_SESSION=outcome)
+def run(paths, out, outcome, pnr=FAKE, lanes=("u_lane_0", "u_lane_1"), budgets=""):
+    env = dict(os.environ, PLATFORM_DIR="/nonexistent/platform", FAKE_SESSION=outcome, FAKE_LANES=" ".join(lanes),
+               FAKE_BUDGETS=budgets)
     env.pop("PNR", None)
     if pnr is not None:
         env["PNR"] = pnr
@@ -96,6 +97,69 @@ def test_unset_tool_is_not_checked(tmp_path):
     result = run(inputs(tmp_path), tmp_path / "out", "meet", pnr=None)
     assert result.returncode == 2
     assert "PNR" in result.stderr
+
+
+# EIGHT PLACEMENTS
+# Lanes 6 and 7 sit in a generate block, whose name comes in front of theirs.
+EIGHT_LANES = [f"u_lane_{index}" for index in range(6)] + ["lanes_6_7.u_lane_6", "lanes_6_7.u_lane_7"]
+
+
+def eight_lane_def(path, lanes=EIGHT_LANES):
+    rows = [f"    - {name} fbc_lane + FIXED ( {18144 + 124848 * (index // 2)} {21600 + 116370 * (index % 2)} ) "
+            f"{'FS' if index % 2 == 0 else 'N'} ;" for index, name in enumerate(lanes)]
+    path.write_text("\n".join(["VERSION 5.8 ;", "DESIGN fbc_top ;", f"COMPONENTS {len(rows)} ;", *rows,
+                               "END COMPONENTS", "END DESIGN"]) + "\n")
+
+
+def test_eight_placements_pass(tmp_path):
+    paths = inputs(tmp_path)
+    eight_lane_def(paths["top.def"])
+    result = run(paths, tmp_path / "out", "meet", lanes=EIGHT_LANES[6:] + EIGHT_LANES[:6])
+    assert result.returncode == 0, result.stderr
+    rows = table(tmp_path / "out")
+    assert len(rows) == 2 * 2 * len(EIGHT_LANES) * len(lane_budgets.GROUPS)
+    assert {row["orientation"] for row in rows if row["lane"] == "lanes_6_7.u_lane_6"} == {"MX"}
+    assert {row["orientation"] for row in rows if row["lane"] == "lanes_6_7.u_lane_7"} == {"R0"}
+    head = next(line for line in (tmp_path / "out" / "lane_budgets.rst").read_text().splitlines()
+                if "port group" in line)
+    orientations = ["MX" if index % 2 == 0 else "R0" for index in range(len(EIGHT_LANES))]
+    assert head.split()[5:] == [word for lane, turn in zip(EIGHT_LANES, orientations) for word in (lane, f"({turn})")]
+
+
+def test_lane_missing_from_the_layout_is_not_checked(tmp_path):
+    paths = inputs(tmp_path)
+    eight_lane_def(paths["top.def"], EIGHT_LANES[:7])
+    result = run(paths, tmp_path / "out", "meet", lanes=EIGHT_LANES)
+    assert result.returncode == 2
+    assert "lanes_6_7.u_lane_7" in result.stderr
+
+
+def test_output_link_with_two_budgets_is_reported_by_half(tmp_path):
+    result = run(inputs(tmp_path), tmp_path / "out", "meet", budgets="derivative")
+    assert result.returncode == 0, result.stderr
+    rows = table(tmp_path / "out")
+    groups = {row["group"] for row in rows}
+    assert "output link" not in groups
+    assert {"output size", "station link"} <= groups
+    assert len(rows) == 2 * 2 * 2 * (len(lane_budgets.GROUPS) + 1)
+    station = {row["budget_ps"] for row in rows if row["group"] == "station link" and row["check"] == "setup"}
+    assert station == {"563.6", "6200.0"}
+    assert {row["ports"] for row in rows if row["group"] == "output size"} == {"2"}
+    text = (tmp_path / "out" / "lane_budgets.rst").read_text()
+    assert "station link" in text and "output size" in text
+
+
+def test_uneven_budgets_within_a_half_are_not_checked(tmp_path):
+    result = run(inputs(tmp_path), tmp_path / "out", "meet", budgets="uneven")
+    assert result.returncode == 2
+    assert "the ports of output size have different setup budgets in func" in result.stderr
+
+
+def test_orientations_keep_the_generate_block(tmp_path):
+    eight_lane_def(tmp_path / "top.def")
+    found = lane_budgets.lane_orientations(tmp_path / "top.def")
+    assert sorted(found) == sorted(EIGHT_LANES)
+    assert found["lanes_6_7.u_lane_7"] == "R0"
 
 
 # PARTS

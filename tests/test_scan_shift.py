@@ -182,6 +182,33 @@ def test_small_top_against_other_order_fails(tmp_path):
     assert "does not pass u_lane_1/scan_out[0]" in result.stdout
 
 
+# Lanes 6 and 7 of the eight-lane top sit in a generate block, whose name
+# comes in front of theirs as an escaped identifier.
+def generate_block_top(tmp_path):
+    netlist = write_edit(tmp_path, SMALL_TOP, SMALL_TOP.read_text().replace(
+        " fbc_lane u_lane_0 (", " fbc_lane \\lanes_6_7.u_lane_6  ("))
+    assert "lanes_6_7.u_lane_6" in netlist.read_text()
+    return netlist
+
+
+def test_small_top_with_lane_in_generate_block_agrees(tmp_path):
+    order = tmp_path / "chains.txt"
+    order.write_text(SMALL_TOP_CHAINS.read_text().replace("u_lane_0/", "lanes_6_7.u_lane_6/"))
+    result = run_check(generate_block_top(tmp_path), tmp_path / "out", "--lane-netlist", str(SMALL),
+                       "--chains", str(order), simulate=False)
+    assert "3 chains agree" in result.stdout
+    assert "FAULT" not in result.stdout
+
+
+def test_small_top_with_lane_in_generate_block_against_other_lane_fails(tmp_path):
+    order = tmp_path / "chains.txt"
+    order.write_text(SMALL_TOP_CHAINS.read_text().replace("u_lane_0/", "lanes_6_7.u_lane_7/"))
+    result = run_check(generate_block_top(tmp_path), tmp_path / "out", "--lane-netlist", str(SMALL),
+                       "--chains", str(order), simulate=False)
+    assert result.returncode == 1
+    assert "does not pass lanes_6_7.u_lane_7/scan_out[0]" in result.stdout
+
+
 # PLACED LANE
 @pytest.mark.placed_lane
 def test_placed_lane_passes(tmp_path):

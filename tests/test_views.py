@@ -42,7 +42,14 @@ def write_gds(path, name, lanes=0):
     layout.write(str(path))
 
 
-def make_views(folder, lanes=6):
+def top_netlist(lanes):
+    names = [f"u_lane_{index}" for index in range(min(lanes, 6))]
+    names += [f"\\lanes_6_7.u_lane_{index} " for index in range(6, lanes)]
+    body = "".join(f"  fbc_lane {name} (.clk_core(clk_core));\n" for name in names)
+    return f"module fbc_top (clk_core);\n  input clk_core;\n{body}endmodule\n"
+
+
+def make_views(folder, lanes=6, netlist_lanes=None):
     """A views folder whose files stand in for the real ones."""
     folder.mkdir()
     (folder / "work").mkdir()
@@ -54,6 +61,7 @@ def make_views(folder, lanes=6):
             path.write_text("placeholder\n")
     write_gds(folder / "fbc_lane.gds", "fbc_lane")
     write_gds(folder / "fbc_top.gds", "fbc_top", lanes)
+    (folder / "fbc_top.v").write_text(top_netlist(lanes if netlist_lanes is None else netlist_lanes))
     for name in views.record_files():
         if name.endswith(".ports.txt"):
             first = "clk_core"
@@ -67,8 +75,8 @@ def make_views(folder, lanes=6):
     return folder
 
 
-def run_check(folder, outcome="good", pnr=FAKE):
-    env = dict(os.environ, PLATFORM_DIR="/nonexistent/platform", FAKE_VIEWS=outcome)
+def run_check(folder, outcome="good", pnr=FAKE, read_lanes=6):
+    env = dict(os.environ, PLATFORM_DIR="/nonexistent/platform", FAKE_VIEWS=outcome, FAKE_LANES=str(read_lanes))
     env.pop("PNR", None)
     if pnr is not None:
         env["PNR"] = pnr
@@ -140,10 +148,44 @@ def test_bad_read_back_fails(tmp_path, outcome, reason):
 
 
 def test_top_gds_without_six_lanes_fails(tmp_path):
-    folder = make_views(tmp_path / "views", lanes=5)
+    folder = make_views(tmp_path / "views", lanes=5, netlist_lanes=6)
     result = run_check(folder)
     assert result.returncode == 1
     assert "5 instances of fbc_lane, not 6" in (folder / "summary.txt").read_text()
+
+
+# EIGHT LANES
+# The lane count is that of the top netlist in the views.
+
+def test_eight_lane_views_pass(tmp_path):
+    folder = make_views(tmp_path / "views", lanes=8)
+    result = run_check(folder, read_lanes=8)
+    assert result.returncode == 0, result.stdout + result.stderr
+    summary = (folder / "summary.txt").read_text()
+    assert "8 instances of fbc_lane" in summary
+    assert "8 lane instances in fbc_top.v" in summary
+
+
+def test_top_gds_with_six_of_eight_lanes_fails(tmp_path):
+    folder = make_views(tmp_path / "views", lanes=6, netlist_lanes=8)
+    result = run_check(folder, read_lanes=8)
+    assert result.returncode == 1
+    assert "6 instances of fbc_lane, not 8 as in fbc_top.v" in (folder / "summary.txt").read_text()
+
+
+def test_read_back_with_other_lane_count_fails(tmp_path):
+    folder = make_views(tmp_path / "views", lanes=8)
+    result = run_check(folder, read_lanes=6)
+    assert result.returncode == 1
+    assert "top func SS: 6 lane instances, not 8" in (folder / "summary.txt").read_text()
+
+
+def test_top_netlist_without_lanes_is_not_checked(tmp_path):
+    folder = make_views(tmp_path / "views")
+    (folder / "fbc_top.v").write_text("module fbc_top (clk_core);\n  input clk_core;\nendmodule\n")
+    result = run_check(folder)
+    assert result.returncode == 2
+    assert "no instance of fbc_lane" in result.stderr
 
 
 @pytest.mark.parametrize("outcome", ["crash", "cut"])

@@ -179,6 +179,61 @@ if {$every} {
 puts $results "end of results"
 close $results
 
+# WATCHED LANE PINS
+# A bus counts by its worst bit. Flat timing gives the worst path through the
+# lane's pin, the lane alone its port's slack and the top alone the slack at
+# the pin of the lane's view. The lane's run also writes its constraints, for
+# the budgets of the watched ports.
+if {[info exists ::env(WATCH_PINS)] && $::env(WATCH_PINS) ne ""} {
+    set watch [open $out/watch.txt w]
+    if {$level eq "lane"} {
+        write_sdc -digits 4 $out/constraints.sdc
+    }
+    foreach name $::env(WATCH_PINS) {
+        set port [lindex [split $name /] end]
+        if {$level eq "lane"} {
+            set objects [get_ports -quiet [list $port]]
+            if {![llength $objects]} {
+                set objects [get_ports -quiet "$port\[*\]"]
+            }
+        } else {
+            set objects [get_pins -quiet [list $name]]
+            if {![llength $objects]} {
+                set objects [get_pins -quiet "$name\[*\]"]
+            }
+        }
+        foreach {side delay} {setup max hold min} {
+            set worst ""
+            set ends {}
+            if {$level eq "flat" && [llength $objects]} {
+                foreach end [find_timing_paths -through $objects -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                    set slack [get_property $end slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                        set ends [list [get_full_name [get_property $end endpoint]] \
+                            [get_full_name [get_property $end startpoint]]]
+                    }
+                }
+            } else {
+                foreach object $objects {
+                    set slack [get_property $object slack_$delay]
+                    if {![string match *INF $slack] && ($worst eq "" || $slack < $worst)} {
+                        set worst $slack
+                    }
+                }
+            }
+            if {$worst eq ""} {
+                puts $watch "$side $name none"
+            } else {
+                puts $watch [string trimright [format "%s %s %.3f %s" $side $name $worst [join $ends]]]
+            }
+        }
+    }
+    puts $watch "end of watch"
+    close $watch
+}
+
 # WORST PATHS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $out/paths_setup.txt

@@ -4,7 +4,10 @@ from pathlib import Path
 
 # Stands in for the layout tool: writes what one session of the lane budget
 # script would, as FAKE_SESSION asks (meet, miss, pathless, cut, crash,
-# unreferenced, stray_port, unannotated or no_reference).
+# unreferenced, stray_port, unannotated or no_reference), with the lanes that
+# FAKE_LANES names (u_lane_0 and u_lane_1 unless set). FAKE_BUDGETS=derivative
+# gives the station link 62% and the other outputs 70%, and uneven also
+# out_ready 68%.
 outcome = os.environ["FAKE_SESSION"]
 level = os.environ["LEVEL"]
 mode = os.environ["MODE"]
@@ -15,9 +18,17 @@ if outcome == "crash":
     sys.exit(3)
 
 period = 909.0 if mode == "func" else 10000.0
+budgets = os.environ.get("FAKE_BUDGETS", "")
+shares = {}
+if budgets:
+    shares = {"out_data[0]": 0.62}
+if budgets == "uneven":
+    shares["out_ready"] = 0.68
 reference = "u_packer.queue_data[6][38]$_DFFE_PP_/CLK"
 inputs = ["in_valid", "in_data[0]", "out_credit", "rst_core_n", "scan_in[0]"]
 outputs = ["in_credit", "out_ready", "out_data[0]", "scan_out[0]"]
+if budgets:
+    outputs.append("out_size[0]")
 if outcome == "stray_port" and level == "lane":
     outputs.append("debug_out")
 lines = [f"level {level}", f"corner {corner}", f"mode {mode}", f"period {period:.6f}"]
@@ -31,7 +42,7 @@ if level == "lane":
             sdc.append(f"set_input_delay {value:.4f} -clock [get_clocks {{clk_core}}] -{side} -add_delay{where} "
                        f"[get_ports {{{port}}}]")
     for port in outputs:
-        for side, value in (("min", 0.0), ("max", 0.7 * period)):
+        for side, value in (("min", 0.0), ("max", shares.get(port, 0.7) * period)):
             sdc.append(f"set_output_delay {value:.4f} -clock [get_clocks {{clk_core}}] -{side} -add_delay "
                        f"-reference_pin [get_pins {{{reference}}}] [get_ports {{{port}}}]")
     (out / "constraints.sdc").write_text("\n".join(sdc) + "\n")
@@ -42,8 +53,9 @@ if level == "lane":
     if outcome != "no_reference":
         lines.append(f"reference {reference} 208.4 246.6")
 else:
-    lanes = {"u_lane_0": (416.0, 488.0), "u_lane_1": (430.0, 504.0)}
-    lines.append("lanes 2 u_lane_0 u_lane_1")
+    names = os.environ.get("FAKE_LANES", "u_lane_0 u_lane_1").split()
+    lanes = {name: (416.0 + 14.0 * (index % 2), 488.0 + 16.0 * (index % 2)) for index, name in enumerate(names)}
+    lines.append(f"lanes {len(names)} {' '.join(names)}")
     for lane, (early, late) in lanes.items():
         lines.append(f"reference {lane} {lane}/{reference} {early} {late}")
     common = 12.5
@@ -59,7 +71,7 @@ else:
                 lines.append(f"input {lane} {port} {lane}/input1/A {check} {time:.6f} u_distributor.flit_q[0] "
                              f"u_distributor.flit_q[0]/CLK 456.8 530.3 {common} 245.6")
         for port in outputs:
-            setup = late + period - 0.7 * period - common + 30.0
+            setup = late + period - shares.get(port, 0.7) * period - common + 30.0
             hold = early + common - 10.0
             for check, time in (("setup", setup), ("hold", hold)):
                 lines.append(f"output {lane} {port} rebuffer1/A {check} {time:.6f} u_station_0.down_data[0] "

@@ -4,7 +4,8 @@ from pathlib import Path
 
 # Stands in for the layout tool in the read-back of the views: writes what
 # one session of the read-back script would, as FAKE_VIEWS asks (good,
-# unresolved, unannotated, drift, cut, crash, no_chip_supply or obstructed).
+# unresolved, unannotated, drift, cut, crash, no_chip_supply or obstructed),
+# with FAKE_LANES lane instances at the top (6 unless set).
 outcome = os.environ["FAKE_VIEWS"]
 level = os.environ["LEVEL"]
 out = Path(os.environ["CHECK_DIR"])
@@ -35,7 +36,7 @@ if level == "abstract":
     (out / "abstract.txt").write_text("\n".join(lines) + "\n")
     sys.exit(0)
 
-lanes = 6 if level == "top" else 0
+lanes = int(os.environ.get("FAKE_LANES", "6")) if level == "top" else 0
 unresolved = 2 if outcome == "unresolved" else 0
 unannotated = 5 if outcome == "unannotated" else 0
 lines = [f"level {level}", f"corner {os.environ['CORNER']}", f"mode {os.environ['MODE']}",
