@@ -336,3 +336,77 @@ On the routed layout at RTL freeze (run trial-4) every port budget passes
 sign-off's timing at both levels, at both corners and in both modes, and
 flat timing of the top with its lanes meets setup and hold with no flat path
 failing while its budgets pass.
+
+Eight-lane derivative
+---------------------
+
+The derivative's lane (``fbc8_lane``) has the same ports and the same one
+flop on each side of every link, but the eight-lane floorplan moves the far
+ends. The longest one-cycle wires are ``out_credit`` and ``out_ready``
+between the east column and ``u_lane_0`` and ``u_lane_1`` (490 to 580 um)
+and the input link of ``u_lane_7`` from the west column (500 to 530 um), and
+the longest of them needs about 540 ps of the top, 59% of the period
+(specification, Eight-lane derivative). The budgets are written in
+``constraints/fbc8_lane.func.sdc`` and ``constraints/fbc8_lane.shift.sdc``,
+and ``signoff/fbc8_lane.toml`` holds the same figures. The lane's pins are
+listed in ``doc/fbc8_lane_pins.csv``.
+
+============== ================================= ===== ========== ========= ========== =========
+port group     ports                             dir   max, func  max,      min (ps)   lane gets
+                                                       (ps)       shift
+============== ================================= ===== ========== ========= ========== =========
+input link     ``in_valid``, ``in_data[127:0]``  in    636.3      7.0 ns    -25        30%
+input credit   ``in_credit``                     out   636.3      7.0 ns    -10        30%
+output credit  ``out_credit``                    in    681.8      7.5 ns    0          25%
+output size    ``out_ready``, ``out_size[4:0]``, out   636.3      7.0 ns    -40        30%
+               ``out_raw``
+station link   ``out_valid``, ``out_last``,      out   563.6      6.2 ns    -40        38%
+               ``out_data[255:0]``
+reset          ``rst_core_n``                    in    545.4      6.0 ns    0          40%
+scan           ``scan_en``, ``scan_in[3:0]``     in    545.4      6.0 ns    -35        40%
+scan           ``scan_out[3:0]``                 out   599.9      6.6 ns    -50        34%
+clock          ``clk_core``                      in                                    no budget
+============== ================================= ===== ========== ========= ========== =========
+
+The plan's first guess gave these long links 85% at the top and 15% to the
+lane, since a single flop at the pin needs little. The routed lane showed
+what the lane's share must also hold:
+
+* The lane's port registers take the clock up to 45 ps after the mean
+  arrival at SS and 25 ps before it at FF, so the lane's side must cover that
+  swing at both corners.
+* An input whose minimum delay is negative needs hold buffers inside the
+  lane, about 60 ps at FF for the input link, which cost about twice that at
+  SS.
+* An output must guarantee its minimum clock-to-output at FF, which a delay
+  cell at the port gives and which costs up to 100 ps at SS, on top of the
+  scan flop's QN inverter.
+
+So the input link gives the top 70%, ``out_credit`` 75%, and the other long
+outputs 70%, each still above the 59% that the longest wire needs. The
+station link moves from 66% to 62%, because its station sits in the strip
+beside its lane and the six-lane top met it with 90 ps to spare (trial-7f).
+Scan and reset keep release 1.2's budgets, and so do the hold minimums,
+which release 1.2 moved to where the top met them.
+
+================ ================================ ========================================
+run              budgets (top's share)            result
+================ ================================ ========================================
+d8-lane-1        inputs 85%, outputs 80%          sign-off: 130 input link ends miss hold
+                                                  (-65.0 ps at SS), 5 ``out_size`` ends
+                                                  miss output hold by up to 2.7 ps
+d8-lane-2        input link 75%, ``out_credit``   sign-off: 96 input link ends miss hold
+                 80%, long outputs 75%            at FF (-12.4 ps)
+d8-lane-3        input link 70%                   sign-off's slack check: ``out_credit``
+                                                  misses hold by 7.3 ps, every other end
+                                                  meets
+d8-lane-4        ``out_credit`` 75%               flow's extraction: 13 output ends miss
+                                                  setup, worst ``out_data[52]`` -10.9 ps,
+                                                  behind a delay cell for output hold;
+                                                  not signed off
+d8-lane-5        long outputs 70%, station link   sign-off: every slack item met, setup
+                 62%                              and hold (run record d8-lane)
+================ ================================ ========================================
+
+Whether the top meets its share in all eight placements is measured on the
+routed top, as for release 1.2 (``make lane-budgets``).

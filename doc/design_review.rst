@@ -7,7 +7,9 @@ case. R1 to R13 come from the first review of the architecture; R14 to R19 from
 a second review of the plan; R20 from the reading of release 1.1 as an
 integrator would read it, and R21 to R28 from the review of the release 1.2
 change to the AHB slave's reset, which worked the reset cases through the
-changed sections of the specification. Each row gives the failing case, its severity, the
+changed sections of the specification. D1 to D5 come from the review of the
+eight-lane derivative (release 2.0), which recomputed its area, pins, buffer
+depths and budgets from the plan's derivative section. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are the ``+test=`` runs of the lane testbench (``lane:``) and the
 top testbench (``top:``).
@@ -238,4 +240,56 @@ top testbench (``top:``).
        status bit while it reads ``CORE_READY`` low. The reset table now
        says so.
      - ``top:core_reset`` (``STATUS`` after a core reset)
-
+   * - D1
+     - Release 1.2's workload had only to supply three pixels a clock, so
+       idle input clocks, WREADY stalls or incompressible tiles would still
+       read 3000; at eight lanes the input and write ports both run at their
+       ceiling, all-raw content falls to 3,969 after the fill, and a 30-tile
+       frame runs at 3,750.
+     - serious
+     - The specification defines the derivative's throughput case (input
+       every clock, the NoC model's ready and response latency, frames of a
+       multiple of eight tiles, at most 15 beats a tile on average) and the
+       all-raw case, and gives the loss of a frame that is not a multiple of
+       eight (Eight-lane derivative, Throughput at four pixels a clock).
+     - ``top:workload`` at eight lanes (4000, ``pix_ready`` high in the
+       window); ``top:noise`` on W (3,969); the raw-fill run at the input
+   * - D2
+     - With six lanes each flit stream was busy 96 of 128 clocks, so a lost
+       clock at each tile hand-over would not show; at eight lanes it makes
+       a tile take 33 clocks and settles the input at 3,879.
+     - serious
+     - The workload ran on the frozen RTL at ``NUM_LANES = 8`` before the
+       lane outline was fixed: 4000 with ``pix_ready`` never low, so the RTL
+       stands unchanged and is frozen for the derivative.
+     - run d8-bench; ``top:workload`` on the derivative's netlists at
+       sign-off
+   * - D3
+     - Lane 7's input link runs 500 to 530 um and lanes 0 and 1's
+       ``out_credit`` and ``out_ready`` 490 to 580 um; the longest needs
+       about 540 ps of the top against the 545 ps that a 60% share gives.
+     - minor
+     - Budgets from the derivative's coordinates: 70 to 75% of the period to
+       the top on these links, the rest leaving the lane room for its pin
+       flop and the hold buffers of its inputs (budgets note).
+     - flat SS timing of ``u_lane_0`` and ``u_lane_1`` ``out_credit``,
+       ``u_lane_7`` ``in_data`` and ``in_credit``; ``make credit-round-trip``;
+       ``make lane-budgets`` in all eight placements
+   * - D4
+     - Nine bursts per 128 clocks at eight lanes (6.75 at six) let sixteen
+       outstanding bursts cover about 228 clocks from AW to B against 303,
+       so a NoC between the two passes release 1.2 and stalls the
+       derivative.
+     - minor
+     - The integration notes state the derivative's write-response limit,
+       190 core clocks after a burst's last beat.
+     - ``top:workload`` with the NoC model's response at that limit
+   * - D5
+     - The top's ``cells`` limit of 30,000 seemed to leave 2,217 cells above
+       the eight-lane synthesis for repeaters, tree and hold cells.
+     - none
+     - No fault: the size check bounds only the synthesized netlist at 1.5
+       times ``cells`` (45,000), buffers and ties aside, and layout cells are
+       not counted.
+     - sign-off's size check of ``fbc8_top``; the first synthesis reports
+       its logic cells against that bound

@@ -11,6 +11,12 @@ provide.
 Configuration and rate
 ----------------------
 
+Two configurations are kept. Release 2.0 (``fbc8_lane``, ``fbc8_top``) has
+eight lanes and sustains four pixels a clock, 8K at 120 Hz, on a die of
+528.336 x 271.89 um. Release 1.2 (``fbc_lane``, ``fbc_top`` and its ECO)
+has six lanes. The rest of this section describes release 1.2; the section
+on the eight-lane derivative below says what differs.
+
 The block is built with six lanes (``NUM_LANES = 6``). Each lane codes one
 tile every 128 clocks, so the block sustains three pixels a clock at 1.1 GHz,
 which carries an 8K frame at 90 Hz. The testbench measures 3000 pixels per
@@ -184,6 +190,29 @@ port arcs of both levels' timing models do not rest on that view. The lane's
 paths into and out of its SRAMs do, at SS and FF, and with them every slack
 figure of the lane that such a path sets, in the read-back and in sign-off.
 
+Eight-lane derivative
+---------------------
+
+Release 2.0 has the ports, registers, clocks, resets and integration rules of
+release 1.2, with ``4 * 8 + 6`` = 38 scan chains. What the chip must provide
+beyond them:
+
+* The input rate is four pixels a clock. The workload that shows it feeds
+  ``pix_valid`` in every clock, in frames of a multiple of eight tiles
+  (specification, Eight-lane derivative). A frame of ``n = 8m + r`` tiles
+  with ``r`` from 1 to 7 runs at ``500 n / (m + 1)`` pixels per 1000 clocks,
+  so the compositor should send multiples of eight. An 8K frame is one.
+* All-raw content runs at 128/129 of four pixels a clock (3,969 pixels per
+  1000 clocks), above the 3,819 that 8K at 120 Hz needs at 1.1 GHz.
+* The NoC must return each write response within 190 core clocks of the last
+  W beat of its burst, with ``axi_awready`` and ``axi_wready`` high, to keep
+  four pixels a clock. Sixteen outstanding bursts cover about 228 clocks from
+  AW to B at nine bursts per 128 clocks, and the testbench kept 4000 up to
+  195 clocks (run d8-bench). Release 1.2 tolerated about 265.
+* Lanes 6 and 7 stand in the generate block ``lanes_6_7`` of the top, so
+  their instance names in the netlists are ``lanes_6_7.u_lane_6`` and
+  ``lanes_6_7.u_lane_7``.
+
 Releases
 --------
 
@@ -197,6 +226,12 @@ release      handed off
 1.2          the same lane, and the top of release 1.1 after a functional ECO
              on the AHB slave's data phase (``build/flow/fbc_top_eco``). The
              bus must be reset by ``rst_fabric_n`` and needs no other rule.
+             ``make release-1.2`` rebuilds and signs it off.
+2.0          the eight-lane derivative: the frozen lane RTL on its own
+             outline (``build/flow/fbc8_lane``) and the frozen top RTL at
+             ``NUM_LANES = 8`` with release 1.2's slave synthesized in
+             (``build/flow/fbc8_top``). Not released yet: its top is still
+             being laid out.
 ============ ================================================================
 
 The ECO of release 1.2 adds 13 gates in front of the ten data-phase registers

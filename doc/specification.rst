@@ -532,3 +532,163 @@ Tiles are dealt again from lane 0 at each frame, so a frame whose tile count
 is not a multiple of ``NUM_LANES`` leaves the last lanes idle for part of a
 round at the frame boundary. An 8K frame has 518,400 tiles, a multiple of
 six.
+
+Eight-lane derivative
+---------------------
+
+Release 2.0 is the block at ``NUM_LANES = 8``: 8K at 120 Hz, four pixels a
+clock and 24 SRAM macros. Its levels are ``fbc8_lane`` and ``fbc8_top``. The
+lane is the frozen lane RTL, hardened again on a squarer outline. The top is
+the frozen top RTL at ``NUM_LANES = 8`` with release 1.2's AHB slave
+synthesized in, not added by an ECO. Release 1.2 stays buildable from the same
+checkout (``make release-1.2``), and everything in the sections above holds
+for the derivative unless this section says otherwise.
+
+Sources and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sources are copies of the committed files with patches
+applied, in this order: the ECO's slave and bench patches
+(``eco/ahb_slave_reset.patch``, ``eco/top_bench.patch``), then
+``derivative/num_lanes.patch`` (the top's ``NUM_LANES`` default, 8) and
+``derivative/top_bench.patch`` (the bench at eight lanes and its runs). The
+frozen RTL files themselves do not change, so release 1.2 rebuilds exactly.
+Lanes 6 and 7 and their stations stand in the frozen top's generate block
+``lanes_6_7``, so their full instance names are ``lanes_6_7.u_lane_6`` and
+``lanes_6_7.u_lane_7``.
+
+Before the lane outline was fixed, the top bench's workload ran on this RTL
+at eight lanes (run d8-bench). With the input fed in every clock it read 4000
+pixels per 1000 clocks and ``pix_ready`` never fell in either frame, so no
+stream hand-over, frame start or credit wait costs a clock. The RTL therefore
+needs no change for the derivative, and its freeze is the frozen RTL of
+release 1.2 with the patches above. A later change needs a reason from a
+report, a review or a failing test, given here and in its commit.
+
+Outline
+~~~~~~~
+
+The lane holds the same cells and macros as release 1.2's. Its routed
+database in run trial-7f used 7,085 um2 (55.7% of 12,719 um2), so 56% asks
+for a core of about 12,650 um2. With release 1.2's ring, four columns give a
+die of ``4w + 58.3`` um by ``2h + 40.2`` um, which is two to one for
+``w = h + 5.5`` um. The core of ``(w - 2.16) x (h - 2.16)`` then gives
+117.4 x 111.9 um, taken to the lane grid (0.432 um by 2.16 um) as 272 by 52
+steps. One step wider passes the lane's area limit of 13,221 um2.
+
+================================ ============================================
+item                             figure
+================================ ============================================
+lane outline                     117.504 x 112.32 um (13,198 um2)
+lane core                        115.344 x 110.16 um (12,706 um2)
+lane utilization                 54.7% placed, before the tree and hold
+                                 buffers, and 56.1% routed (run d8-lane-5)
+channels between lanes           7.344 um in a row, 4.05 um between rows
+west column, east column         18.144 um each
+south strip, north strip         21.6 um each
+die                              528.336 x 271.89 um (143,649 um2), 1.94 to 1
+================================ ============================================
+
+With release 1.2's strips of 18.09 um the die would be 528.336 x 264.87 um
+(139,940 um2). Each strip still carries one flit stream and one chain of
+station words, about 400 east-west wires, but over a longer run and past the
+clock, reset and scan pins of all eight lanes. The global route of the placed
+top overflowed there at 18 um, on 5,594 edges at the south strip's bottom
+rows beside those pins (run d8-top-1), so both strips take the area that the
+limit of 143,801 um2 (release 1.2's die per lane times eight) leaves, 80 rows
+each. The same placement then overflowed on 209 edges with no bin above 100%
+(run d8-top-4).
+
+The lane keeps release 1.2's arrangement, since its data flow is unchanged:
+the 407 signal pins on the north edge on M5 (input link in the west third,
+clock, reset and scan in the middle, output link in the east third), the tile
+RAMs at the north-west under the input pins, and the pack RAM at the east
+with its pin edge facing the coder. The output link's 266 pins keep their
+pitch of three tracks on the 39 um third. The taller lane leaves 63 um
+between the pack RAM and the output pins for the send path and the output
+registers. The pin table is ``doc/fbc8_lane_pins.csv``, generated from the
+floorplan script like release 1.2's.
+
+Write FIFO and the output credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each chain now has four stations, one more than with six lanes. A credit
+granted in clock 0 puts its word into the merge register after
+``1 + NUM_LANES / 2 + 3`` = 8 clocks at eight lanes (credit line, stations,
+the lane's three clocks from credit pin to ``out_data``). The word enters the
+write FIFO in clock 9, leaves in clock 10 at the earliest, and its
+reservation can be granted again in clock 11. The loop is therefore 11 clocks
+(10 with six lanes), and the 12 entries of the write FIFO cover it, so the
+depth stays. The noise run shows it: W is busy in every clock of its window.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The input credit loop keeps its four registers (the stream's flit register,
+the lane's port register, the lane's credit register and the top's credit
+capture register), so the round trip stays at 4 clocks on every lane. Lane
+7's input link starts about 394 um east of the die's west edge, and its flit
+and credit wires from the staging pool run 500 to 530 um. They close in one
+clock with repeaters and no pipeline station, which the port budgets below
+allow for.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets are taken from the derivative's coordinates. The longest
+one-cycle wires are ``out_credit`` and ``out_ready`` between the east column
+and lanes 0 and 1 (490 to 580 um) and lane 7's input link from the west
+column (500 to 530 um). At 0.65 ps/um of repeated M4 at SS, with the 5%
+derate, clock-to-output, clock OCV, setup and uncertainty, the longest needs
+about 540 ps of the top, 59% of the period. The lane's side needs its pin
+buffer, a short wire to the port register, its setup and uncertainty, and on
+an input whose minimum delay is negative the hold buffers that the early
+arrival asks for, which cost about twice as much at SS as they give at FF.
+The input link's hold needs about 60 ps of buffers at FF, so it gives the top
+70% of the period, and the credit and size links give it 75%.
+The station link keeps release 1.2's 66%, and scan and reset keep theirs. The
+budgets note gives every group with its reason and the runs that moved it.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The lanes take about 8 x 38.4 mW (release 1.2's lane at sign-off) and the
+ring about 20 mW (release 1.2's ring took 15.5 mW with six lanes), about
+330 mW in all. That is 2.36 mW per 1,000 um2 against 2.28 in release 1.2, so
+the top's M8 and M9 mesh keeps its pitch of 10.8 um, and its share of the drop
+is expected near 1.95% (1.881% in release 1.2, scaled by the power density),
+under the top's 2.25%. The lane keeps 0.75%. Both figures are estimates until
+the derivative's sign-off runs measure them.
+
+Throughput at four pixels a clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight lanes take a tile every 16 clocks, the input port's own rate, and the
+write port then runs near its ceiling, so a single lost clock shows. The
+derivative's throughput case is defined as follows:
+
+* ``pix_valid`` is high in every clock, beats back to back from the first;
+* the NoC model holds ``axi_awready`` and ``axi_wready`` high once out of
+  reset, and returns each write response, in order, 190 core clocks after
+  the burst's last W beat (the integration notes' limit);
+* frames hold a multiple of eight tiles;
+* tiles average at most 15 beats over any 1,024 tiles.
+
+The figure is taken at the input (first beat of each tile) over whole rounds
+of eight tiles, at least eight, inside one frame, from the first round that
+starts after every lane holds two tiles of the frame. It must be 4000 pixels
+per 1000 clocks, and ``pix_ready`` must be high in every clock of the window.
+
+All-raw content needs 129 write beats (128 data and a header beat) per eight
+tiles, so the write port runs at 128/129 of four pixels a clock. On W this
+holds from the start, and the noise run measures at least 3,969 pixels per
+1000 clocks there (3968.99, rounded to the nearest integer). At the input it
+holds only once the lanes' tile and pack slots, the pool and the write FIFO
+have filled, 25,340 clocks after the first beat in the raw-fill run, which
+measures there.
+
+Tiles are dealt from lane 0 at each frame, so a frame of ``n = 8m + r``
+tiles with ``r`` between 1 and 7 leaves lanes ``r`` to 7 idle in its last
+round. Lane 0 then codes ``m + 1`` tiles, which sets the frame's rate at
+``500 n / (m + 1)`` pixels per 1000 clocks (3,750 for a 30-tile frame). An
+8K frame has 518,400 tiles, a multiple of eight, and loses nothing.
