@@ -48,9 +48,10 @@ if [ "${RELEASE:-2.0}" = "2.0" ]; then
 fi
 
 # RELEASE 1.2
-# Its lane's lock, and the ECO configuration's lock, design and bench and the
-# four-state reset of its RTL with HREADY tied too.
-run_check release_1.2_lane_lock 300 signoff run signoff/fbc_lane.toml --only lock --out build/checks/signoff_lane_lock
+# Its lane's lock and design, and the ECO configuration's lock, design and
+# bench and the four-state reset of its RTL with HREADY tied too. A run of
+# the lock alone judges nothing where the lock folder is absent, as in CI.
+run_check release_1.2_lane_lock 300 signoff run signoff/fbc_lane.toml --only lock,design --out build/checks/signoff_lane_lock
 run_check top_eco_function 1800 make eco-function
 run_check reset_xcheck_eco 600 make reset-xcheck-eco
 
