@@ -390,12 +390,22 @@ $(TOP)/5_route.done: $(TOP)/5_route.hash
 # run trial-6 the worst flat hold equals the top's own, at the same endpoint.
 TOP_ECO_HOLD ?= $(TOP_HOLD_MARGIN)
 
+# The derivative's flat timing read its core inputs' hold 7.3 ps below the
+# top's own at FF (run d8-top-4), so its ECO repairs them with that guard.
+ifeq ($(RELEASE),2.0)
+ECO_INPUT_HOLD_GUARD := 10
+ECO_INPUT_HOLD_PORTS := pix_* axi_*
+TOP_ECO_GUARD = ECO_INPUT_HOLD_GUARD=$(ECO_INPUT_HOLD_GUARD) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)"
+else
+TOP_ECO_GUARD :=
+endif
+
 $(TOP)/5_eco.hash: $(TOP)/5_route.done FORCE
-	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(TOP_REPAIR_TEXT) $(TOP_ECO_HOLD))
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(TOP_REPAIR_TEXT) $(TOP_ECO_HOLD) $(ECO_INPUT_HOLD_GUARD) $(ECO_INPUT_HOLD_PORTS))
 
 $(TOP)/5_eco.done: $(TOP)/5_eco.hash
 	$(call logged,$(TOP)/5_eco.log,env $(TOP_REPAIR_ENV) SDC_FILE=$(TOP_SDC) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) $(PNR) flow/common/eco.tcl)
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) $(TOP_ECO_GUARD) $(PNR) flow/common/eco.tcl)
 	@grep -h "^worst slack\|^tns\|^eco:" $(TOP)/5_eco.log
 	@touch $@
 

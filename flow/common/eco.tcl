@@ -15,6 +15,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # TIMING BEFORE
 extract_routed $results/5_eco_before.spef
 read_constraints_on_tree $sdc
+
+# INPUT HOLD GUARD
+# Flat timing counts a core input's delay from the mean clock arrival over
+# the lanes' registers too, which at FF came 7.3 ps before the top's own and
+# failed hold at the skid by up to 2.0 ps (run d8-top-4). Where a guard is
+# given, the core inputs' minimum delay is moved that much earlier in this
+# session, so that the repair leaves them that much more hold.
+if {[info exists ::env(ECO_INPUT_HOLD_GUARD)]} {
+    set guard $::env(ECO_INPUT_HOLD_GUARD)
+    set guarded [get_ports -filter "direction == input" $::env(ECO_INPUT_HOLD_PORTS)]
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$guard}] $guarded
+    puts "eco: minimum delay of [llength $guarded] core inputs moved $guard ps earlier"
+}
 report_slacks
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
