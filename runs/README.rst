@@ -4,28 +4,38 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner;
 hold and DRC are given once a run reaches the clock tree and routing.
 
-======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
-run      commit   level   stage reached WNS (ps) TNS   hold    overflow DRC  area
-======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
-trial-1  ee2acc7  lane    placement     +43.1    0     not run not run  none 118.8 x 105.84 um
-trial-1  ee2acc7  top (8) placement     -13.0    -16.7 not run not run  none 514.9 x 252.7 um
-trial-2  fa5db36  lane    placement     +36.1    0     not run 2        none 138.672 x 92.88 um
-trial-2  fa5db36  top (6) placement     +8.1     0     not run 23 edges none 456.624 x 225.99 um
-trial-3  139d97e  lane    GDS, sign-off +36.6    0     +10.1   0        0    138.672 x 92.88 um
-trial-3  8b84605  top (6) GDS, sign-off -8.0     -12.2 +3.8    0        0    466.992 x 225.99 um
-trial-4  6afb730  lane    GDS, sign-off +28.8    0     +11.6   0        0    139.104 x 95.04 um
-trial-4  6afb730  top (6) GDS, sign-off +42.2    0     +14.1   0        0    468.288 x 230.31 um
-trial-5  9bffd6f* top (6) GDS, quick    +14.9    0     +2.6    0        0    468.288 x 230.31 um
-trial-5b 9bffd6f  top (6) GDS, quick    +53.6    0     +4.1    0        0    468.288 x 230.31 um
-trial-6  c7cbe73  lane    GDS, sign-off +33.4    0     +9.6    0        0    139.104 x 95.04 um
-trial-6  c7cbe73  top (6) GDS, sign-off +19.6    0     +1.9    0        0    468.288 x 230.31 um
-trial-7e 7507381  top (6) GDS, flow     +38.0    0     +4.0    0        0    468.288 x 230.31 um
-trial-7f f1988fc  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
-trial-7f f1988fc  top (6) GDS, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
-eco-1    c89b3ba  top (6) ECO, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
-rel-1.2  24e3926  lane    GDS, sign-off +22.5    0     +9.6    0        0    139.104 x 95.04 um
-rel-1.2  24e3926  top (6) ECO, sign-off +46.0    0     +3.3    0        0    468.288 x 230.31 um
-======== ======== ======= ============= ======== ===== ======= ======== ==== ===================
+======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
+run      commit   level   stage reached WNS (ps) TNS     hold    overflow DRC  area
+======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
+trial-1  ee2acc7  lane    placement     +43.1    0       not run not run  none 118.8 x 105.84 um
+trial-1  ee2acc7  top (8) placement     -13.0    -16.7   not run not run  none 514.9 x 252.7 um
+trial-2  fa5db36  lane    placement     +36.1    0       not run 2        none 138.672 x 92.88 um
+trial-2  fa5db36  top (6) placement     +8.1     0       not run 23 edges none 456.624 x 225.99 um
+trial-3  139d97e  lane    GDS, sign-off +36.6    0       +10.1   0        0    138.672 x 92.88 um
+trial-3  8b84605  top (6) GDS, sign-off -8.0     -12.2   +3.8    0        0    466.992 x 225.99 um
+trial-4  6afb730  lane    GDS, sign-off +28.8    0       +11.6   0        0    139.104 x 95.04 um
+trial-4  6afb730  top (6) GDS, sign-off +42.2    0       +14.1   0        0    468.288 x 230.31 um
+trial-5  9bffd6f* top (6) GDS, quick    +14.9    0       +2.6    0        0    468.288 x 230.31 um
+trial-5b 9bffd6f  top (6) GDS, quick    +53.6    0       +4.1    0        0    468.288 x 230.31 um
+trial-6  c7cbe73  lane    GDS, sign-off +33.4    0       +9.6    0        0    139.104 x 95.04 um
+trial-6  c7cbe73  top (6) GDS, sign-off +19.6    0       +1.9    0        0    468.288 x 230.31 um
+trial-7e 7507381  top (6) GDS, flow     +38.0    0       +4.0    0        0    468.288 x 230.31 um
+trial-7f f1988fc  lane    GDS, sign-off +22.5    0       +9.6    0        0    139.104 x 95.04 um
+trial-7f f1988fc  top (6) GDS, sign-off +46.0    0       +3.3    0        0    468.288 x 230.31 um
+eco-1    c89b3ba  top (6) ECO, sign-off +46.0    0       +3.3    0        0    468.288 x 230.31 um
+rel-1.2  24e3926  lane    GDS, sign-off +22.5    0       +9.6    0        0    139.104 x 95.04 um
+rel-1.2  24e3926  top (6) ECO, sign-off +46.0    0       +3.3    0        0    468.288 x 230.31 um
+d8-lane1 ffc78a4  lane    GDS, sign-off +14.2    0       -65.0   0        0    117.504 x 112.32 um
+d8-lane2 ffc78a4* lane    GDS, sign-off ok       0       -12.4   0        0    117.504 x 112.32 um
+d8-lane3 ffc78a4* lane    GDS, slack    +4.4     0       -7.3    0        0    117.504 x 112.32 um
+d8-lane4 ffc78a4* lane    GDS, flow     -10.9    -96.8   +0.8    0        0    117.504 x 112.32 um
+d8-lane5 54213a6  lane    GDS, sign-off +10.8    0       +4.8    0        0    117.504 x 112.32 um
+d8-top1  ffc78a4* top (8) placement     +51.7    0       not run 5,594    none 528.336 x 264.87 um
+d8-top2  5abb35b* top (8) placement     -94.3    -15953  not run 75,426   none 528.336 x 264.87 um
+d8-top3  5abb35b* top (8) placement     -522.4   -87592  not run 849,584  none 528.336 x 264.87 um
+d8-top4  cca34a7  top (8) GDS, sign-off +12.7    0       +2.4    0        0    528.336 x 271.89 um
+d8-top5  515d530  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
+======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
 the top's last route (made at ``146c3f3`` with the flow of ``8b84605``; the
@@ -63,6 +73,13 @@ described in ``trial-7.rst``; their build folder is lost. Overflow is that
 of the final global route; "2" and "23 edges" were scratch runs before
 routing was part of the flow.
 
+The d8 runs are the eight-lane derivative of release 2.0. A star marks a
+run made from the working tree after the commit named, with the budgets or
+floorplan of its row in ``d8-lane.rst`` and ``d8-top.rst``. The top's overflow at placement is that of the congestion map (global
+route with a 0.25 layer adjustment, ``make congestion-top``); the routed
+top's is that of the route stage's global route. D8-lane2's setup met at
+every corner in its stopped sign-off run, whose figures were not printed.
+
 Records: ``trial-1.rst`` (first synthesis, lane count, first placement) and
 ``trial-2.rst`` (six lanes on the derived floorplan), ``trial-3-lane.rst``
 and ``trial-3-top.rst`` (clock trees, routing, GDS and the first whole
@@ -70,5 +87,7 @@ sign-off runs), ``trial-4.rst`` (freeze, ECO, flat timing, own checks and
 whole runs), ``trial-5.rst`` (the top's clock tree and hold cells) and
 ``trial-6.rst`` (closure under the corrected limits), ``trial-7.rst``
 (the lane budgets closed in all six placements), ``eco-1.rst`` (the
-functional ECO of the AHB slave) and ``release-1.2.rst`` (the release run). Pictures are in
-``pictures/``.
+functional ECO of the AHB slave) and ``release-1.2.rst`` (the release run);
+``d8-bench.rst`` (the top bench at eight lanes on the frozen RTL),
+``d8-lane.rst`` (the derivative's lane and its budgets) and ``d8-top.rst``
+(the derivative's top). Pictures are in ``pictures/``.

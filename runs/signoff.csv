@@ -12,6 +12,21 @@ fbc8_lane,setup_slack_ns,0.010814
 fbc8_lane,synth_cells,28576
 fbc8_lane,timed_endpoints,26890
 fbc8_lane,wire_length_um,218082
+fbc8_top,bench_noise_pixels_per_kcycle,3969
+fbc8_top,bench_pixels_per_kcycle,4000
+fbc8_top,cell_area_um2,7583.38
+fbc8_top,core_area_um2,141925
+fbc8_top,die_area_um2,143649
+fbc8_top,excepted_endpoints,688
+fbc8_top,exceptions,24
+fbc8_top,hold_slack_ns,0.002394
+fbc8_top,max_delays_ns,4.209
+fbc8_top,period_ns,0.909
+fbc8_top,power_mw,335.644
+fbc8_top,setup_slack_ns,0.012624
+fbc8_top,synth_cells,28947
+fbc8_top,timed_endpoints,51643
+fbc8_top,wire_length_um,823473
 fbc_lane,bench_cycles_per_tile,128
 fbc_lane,cell_area_um2,5027.42
 fbc_lane,core_area_um2,12719.4

@@ -2,14 +2,97 @@
 
 Bocaccio-FBC is a lossless frame-buffer compressor for the half-float RGBA
 frames of an 8K HDR display controller, in ASAP7 at 1.1 GHz. The top takes
-8x8-pixel tiles at up to four pixels a clock, deals them to six identical
+8x8-pixel tiles at four pixels a clock, deals them to eight identical
 hardened lane partitions that predict each sample from its neighbours and code
 the residuals with adaptive Golomb-Rice codes, and writes every packed tile to
 its own slot in memory through a 256-bit AXI4 write master, with a size header
 per tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane
-holds three SRAM macros, so the block has 18.
+holds three SRAM macros, so the block has 24. Eight lanes carry 8K at 120 Hz.
 
-![Top level routed, six lanes, after the ECO of release 1.2 (run eco-1)](runs/pictures/eco-1-top-routed.png)
+![Top level routed, eight lanes, release 2.0 (run d8-top-5)](runs/pictures/d8-top-5-routed.png)
+
+**Release 2.0**, the eight-lane derivative, is being built and is not
+released yet. Its lane (`fbc8_lane`) is the frozen lane RTL on a squarer
+outline, and its top (`fbc8_top`) the frozen top RTL at `NUM_LANES = 8` with
+release 1.2's AHB slave synthesized in; no RTL changed (specification,
+Eight-lane derivative). The lane reached SIGNOFF PASS (run d8-lane-5), and
+the top's first full pass routed with no overflow and no router markers
+(run d8-top-4). After an ECO stage that keeps more hold at the core inputs
+for flat timing, the top reached SIGNOFF PASS too (run d8-top-5), and every
+own check passed on both levels. The release is not tagged yet: that waits
+for a clean `make signoff` of one commit. **Release 1.2**, six lanes and 8K at 90 Hz, is
+the signed-off release, kept in its own section below and rebuilt by
+`make release-1.2`.
+
+## Release 2.0 targets and results
+
+Figures of the lane are from run d8-lane-5 (`54213a6`) and those of the top
+from run d8-top-5 (`515d530`), sign-off's where sign-off measures them;
+bench figures are from the simulator's runs of the derivative's bench
+(`885babd`).
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, setup (SS) | 0.909 ns, no negative slack | lane +10.8 ps, top +12.6 ps; flat +11.6 ps | d8-lane-5; d8-top-5 |
+| hold (FF) | no negative slack | lane +4.8 ps, top +2.4 ps; flat +4.4 ps | d8-lane-5; d8-top-5 |
+| flat timing, SS and FF, func and shift | setup and hold met | met in all four; no flat endpoint fails (d8-top-4 missed hold by 2.0 ps at five skid inputs, mended by the top's ECO) | d8-top-5 (`make flat-timing`) |
+| block throughput, sustained workload | at least 4000 pixels per 1000 clocks | 4000 in all four 256-tile frames, `pix_ready` high in every clock of the windows, write responses 190 clocks after the last beat, 16 bursts outstanding | derivative bench, `885babd`; sign-off's bench figure, d8-top-5 |
+| all-raw content | 3,969 after the fill | 3969 on W (noise run) and at the input after the fill at clock 25,340 (`make raw-fill`) | `885babd` |
+| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | d8-lane-5 |
+| die | lane at most 13,221 um2, top at most 143,801 um2, about two to one | lane 117.504 x 112.32 um (13,198 um2), top 528.336 x 271.89 um (143,649 um2), 1.94 to 1 | d8-lane-5; d8-top-5 |
+| lane utilization | 55 to 57% | 54.7% placed before the tree and hold buffers, 56.1% routed | d8-lane-5 (`make check-floorplan-freeze`) |
+| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | d8-top-5 (`make check-floorplan-top`) |
+| SLVT share | at most 28% | lane 6.6%, top 8.7% of logic cells (3,426 of 39,578) | d8-lane-5; d8-top-5 |
+| hold cells at the top | reported | 1,520 (1,426 tree, 78 global route, 16 ECO) | d8-top-5 |
+| static IR drop, both levels | 3% per rail | VDD 0.614% + 1.586% = 2.200%, VSS 0.577% + 1.453% = 2.031% | d8-lane-5, d8-top-5 (`make check-ir-sum`) |
+| power | reported, about 330 mW planned | lane 38.5 mW, top 335.6 mW, the eight lanes 307.7 mW of it | d8-lane-5; d8-top-5 |
+| credit round trip | at most 5 core cycles, lanes 6 and 7 included | 4 clocks on every lane in all twelve bench runs | `make credit-round-trip`, `d1d6989` |
+| context update loop | one cycle | setup +66.8 ps (SS), hold +40.3 ps (FF), 1,056 registers | d8-lane-5 (`make check-context-loop`) |
+| scan | every chain shifts | 38 chains: 37 core chains of 1,666 to 1,720 flops, fabric chain 304, 11,960 bits compared clean | d8-top-5 (`make scan-shift-top`) |
+| lane budgets in all eight placements | every group met | all 128 group placements met in func and shift; thinnest the station link's hold at `u_lane_4`, 5.2 ps | d8-top-5 (`make lane-budgets`) |
+| review D3 paths (flat, func) | reported | `u_lane_0` `out_credit` +265.6 ps setup, `u_lane_1` +305.7, `u_lane_7` `in_data` +103.9 and `in_credit` +291.0, against top shares of 75% and 70% (budgets note) | d8-top-5 (`make flat-timing`) |
+| four-state reset, HREADY tied | no control output unknown after reset | 0 unknown samples, with HREADY free and tied | `make reset-xcheck`, CI of `ebb4f08` |
+| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | d8-top-5 (`make views`) |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | d8-lane-5; d8-top-5 |
+
+## Release 2.0: what is open
+
+* Release 2.0 is not tagged. No clean `make signoff` of the derivative has
+  run yet, and release 1.2's sign-off by `make release-1.2` has not been run
+  for this release. The figures above come from the working build folder,
+  level by level, with the commits named. With the release split by
+  `RELEASE`, release 1.2's lane was rebuilt through placement only
+  (`make RELEASE=1.2 place-lane check-floorplan`: 28,579 cells, the frozen
+  outline of 139.104 x 95.04 um, every floorplan check passed), and its
+  floorplan plans and pin tables come out of the changed floorplan script
+  unchanged.
+* CI from a clean clone of `ebb4f08` took 20 min 43 s and failed only its
+  release 1.2 lane lock check, which judged nothing without the lock folder;
+  it now runs the lock with the design (`a67bbcf`).
+* The write-response limit of 190 clocks leaves 5 clocks of margin: the
+  sustained workload kept 4000 up to 195 clocks in runs of 16 and 32 frames
+  (run d8-bench). The throughput runs never stall `axi_awready` or
+  `axi_wready`, and the all-raw run past the fill is an own check
+  (`make raw-fill`), not a run of sign-off's bench.
+* The thinnest margins are the top's hold of +2.4 ps at sign-off, the station link's
+  hold share of 5.2 ps at `u_lane_4`, and the lane's input link setup of
+  11.2 ps inside the lane, which its budget of 70% to the top sets.
+* The top's ECO keeps 10 ps of extra hold at its core inputs for flat timing,
+  whose input delays count from the mean arrival over all registers, lanes
+  included (7.3 ps earlier at FF than the top's own).
+* Four drawn mutants survive the derivative's benches, numbered 5, 95, 105
+  and 111: the same three packer faults and the long frame counter as in
+  release 1.2, which its section below answers. Both levels pass the
+  mutants check's bars.
+* Lanes 6 and 7 sit in the frozen top's generate block, so their instance
+  names carry the prefix `lanes_6_7.`.
+* The estimates and weaknesses of release 1.2 (typical-only SRAM views, the
+  budget views' error, reset edges 40 ps clear of the clock in the benches)
+  hold for the derivative too. The derivative's bench closes two of release
+  1.2's: back-to-back AHB transfers around the fabric reset, and a core reset
+  after a fabric reset alone.
+
+## Release 1.2
 
 **Release 1.2.** The signed-off design is the lane of release 1.1 and the
 release 1.1 top after a functional ECO on the AHB slave (run eco-1). The
@@ -35,7 +118,7 @@ passed from a clean clone of `24e3926` with an empty HOME (14 checks, 13 min
 comment and the sim checks' help text (`cdd1355`); CI passed from a clean
 clone of `cdd1355` with an empty HOME too (14 checks, 16 min 27 s).
 
-## Targets and results
+### Targets and results
 
 Figures of the top are from run eco-1 (the ECO at `c89b3ba` on the trial-7f
 top, signed off at `8ada854`), those of the lane from run trial-7f (flow
@@ -70,7 +153,7 @@ figure of the top as it was in trial-7f.
 215,000 cells at the first full synthesis (197,829 cells with six, 256,415
 with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 
-## What is open
+### What is open
 
 * `signoff/pending` has one row, of the project's own check: the four-state
   reset with HREADY tied fails on the frozen RTL of release 1.1 (1,812
@@ -135,7 +218,142 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
     frames, about 1.9 ms of simulated time.
 
-## Estimates and weaknesses
+### Estimates and weaknesses
+
+* The SRAMs have typical timing views only, derated by 10% at every corner,
+  and no GDS in the kit. Every figure that crosses an SRAM, and the lane's
+  timing models through them, is an estimate; the GDS holds the SRAMs as
+  empty cells.
+* Release 1.2's AHB slave refuses with an ERROR every transfer sampled from
+  its third edge in reset up to the second edge after `rst_fabric_n` rises,
+  so a bus that starts at once after its own reset gets an ERROR. The bus
+  must be reset by `rst_fabric_n`: a transfer whose wait state meets the
+  slave's first edge in reset is closed OKAY with no effect. At power-up
+  `rst_core_n` must not rise before `rst_fabric_n` (integration notes).
+* The ECO bench keeps every reset pin change 40 ps clear of the clock edges,
+  so a change that a synchronizer sees one edge late is not simulated, and it
+  issues no back-to-back AHB transfers. No run applies a core reset after a
+  fabric reset alone to check that the commit is not resent.
+* From a random start in the simulator, RTL assertions of the core clock
+  domain (the packer's queue overflow among them) can fire before the reset
+  has acted, in 9 of 12 seeds tried; they do not guard on the reset.
+* The pack RAM rules' checker reads the packer's own queue, publish and
+  coded address signals (only the raw word's address it derives from the
+  pixel index), so a fault that corrupts one of those and the queue alike
+  could pass it. It runs only in the four lane runs of `make lane-assertions`,
+  not in the top bench, and not from random starts.
+* The steady-state throughput sits exactly at the rate of six lanes: one lost
+  clock in the eight-round window fails it. Tiles are dealt again from lane 0
+  at each frame, so a frame whose tile count is not a multiple of six leaves
+  lanes idle at its end (a window across the boundary of two 64-tile test
+  frames would read about 2937).
+* The top's hold at the ports is pessimistic by construction: port budgets
+  count from one register, with the 5% derates on the whole fast-corner
+  tree and no common-path credit, which costs 30 to 40 ps at every port
+  register (trial-5 record).
+* Hold repair on global routes misjudged the top's clock leaves by up to
+  110 ps, so the top repairs hold only after the tree and on the extracted
+  design; the setup repair on global routes still adds its own hold cells
+  (70 in trial-7f).
+* The top is laid out against budget views of the lane, whose arcs model
+  the top's share of each budget. Their error against the share was
+  measured on two tops (trial-7a, trial-7e) and has tails of 14 to 29 ps;
+  guard bands cover the outputs, and `make lane-budgets` decides. The output
+  link's hold share is 3.6 ps at `u_lane_2` and the top's hold at sign-off
+  +3.3 ps, so a later layout of the top can miss (budgets note, Budget views).
+* The lane's setup at sign-off fell from +33.4 ps (trial-6) to +22.5 ps when
+  it was laid out again under the new hold minimums; the top's hold cells
+  rose from 809 to 1,502 with the budget views, 490 of them on the output
+  link's station registers.
+* The scan shift check runs without timing; the credit monitor reads lane
+  internals and runs at RTL only. The pictures are scaled with `convert`.
+
+## Building, checking and signing off
+
+The project needs the sign-off command `signoff`, which judges each level
+from `signoff/fbc8_lane.toml` and `signoff/fbc8_top.toml` (release 2.0),
+and `signoff/fbc_lane.toml`, `signoff/fbc_top.toml` (the frozen top of
+release 1.1) and `signoff/fbc_top_eco.toml` (the ECO'd top of release 1.2);
+only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+equivalence run on the tools listed in `tools/README.rst`, with their
+versions and the step that each one runs. Python 3 with pytest runs the
+reference model's and the own checks' tests; run them through make, which
+sets the tools that some of them call, or they fail.
+
+`make` builds release 2.0 into `build/flow/fbc8_lane` and
+`build/flow/fbc8_top`. Its top's sources are the frozen files with the
+patches of `eco/` and `derivative/` applied to copies in `build/fbc8/src`
+(`make derivative-sources`). Every target also builds release 1.2 into its
+own folders with `RELEASE=1.2`.
+
+The test command, which CI runs from `.ci/run`, is:
+
+    make check
+
+It runs the unit tests (each own check is seen to fail on a bad input there),
+then for release 2.0 the function checks of both levels (testbenches,
+coverage and mutants), the lane's flow through placement with its
+equivalence check and scan shift simulation, the lane's assertions and pack
+RAM rules in four lane bench runs, the early sign-off runs, the floorplan
+check, the four-state reset with HREADY free and tied, the credit round trip
+and the all-raw run past the fill, and for release 1.2 the lane's lock, the
+ECO configuration's lock, design and bench and the four-state reset of its
+RTL with HREADY tied.
+
+`make signoff` rebuilds release 2.0's two levels from a clean checkout to
+GDS, runs their two whole sign-off runs and then the checks above and those
+that need routed levels: lane utilization at freeze and the top's floorplan,
+the context loop, the summed IR drop, flat timing, the top's scan shift, the
+lane budgets in all placements and the hand-off views (`make views`, into
+`build/views`). They stand beside the sign-off command for targets that it
+does not measure and replace none of its checks. `make release-1.2` does the
+same for release 1.2 (lane, frozen top, ECO, three whole sign-off runs, and
+the own checks on the ECO'd top). `make signoff SIGNOFF_FLAGS=--record` also
+writes the runs' figures into `runs/signoff.csv`. Release 1.2's run from a
+clean checkout of `24e3926` (rel-1.2) took 143 min 32 s on this machine with
+`THREADS=8`.
+
+`make prove-lane-mutant8`
+    proves, one lane unit at a time by induction, that no lane output can
+    differ, and three altered proofs must fail (`tb/proofs/README.rst`). How
+    the units join is argued from the lane's wiring, not proved.
+  * Top 5 makes lane 1's packer lose bit 1 of its publish wait count while
+    it counts down, so a tile can be published while up to four of its words
+    wait in the write queue, against the specification's rule that a tile is
+    published after its last word is written (Bit packer and pack RAM). The
+    same edit in the lane's packer fails the write queue run twice over: a
+    send timed to end with the tile reads a stale word, and the assertion
+    that a tile is published only once no word of its slot waits fails. The
+    lane's own mutants check did not draw this edit. In the top the
+    lane's next read of that slot comes at least four free clocks after the
+    publish, so every word is written first and only the AXI writes leave
+    earlier; probes reached seven queued words at a lane 1 tile end (the top
+    benches reach two) with no stale read.
+  * Top 92 makes lane 5's raw word builder take the odd pixels too, so each
+    raw word is queued twice, with the same data to the same address. The
+    assertion that no word is queued while a word of the same address waits
+    fails all four lane runs. A search over coded-word and send-read timing
+    bounded the queue at ten words with the fault (eight without), so it
+    never overflows.
+  * Top 104 makes lane 5 queue a raw tile's final partial coded word, which
+    the specification rules out (no more coded words once a tile is raw). It
+    goes to a word of the slot that a raw tile never sends and that the next
+    tile in the slot writes before it is published; no top output differed
+    in any clock of 4,725 probe runs. The assertion that a raw tile queues
+    no partial coded word fails three of the four lane runs.
+  * With each of the three packer edits in every lane, the top bench's
+    workload and noise runs, read for failed assertions in a scratch run
+    while the rules were still written into the packer's RTL, showed the
+    rules of top 92 (both runs) and top 104 (noise) failing and none for top
+    5. That RTL form fired at time 0 from two of sign-off's random starts in
+    the top's gate simulation, which simulates the lanes from their RTL, so
+    the rules became the bound checker, which starts judging once it has
+    seen the reset. The probes above ran in scratch folders, not kept in the
+    repository.
+  * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
+    frames, about 1.9 ms of simulated time.
+
+### Estimates and weaknesses
 
 * The SRAMs have typical timing views only, derated by 10% at every corner,
   and no GDS in the kit. Every figure that crosses an SRAM, and the lane's
@@ -244,6 +462,7 @@ ends undecided), in a scratch run before it was committed.
 | `tools/` | everything that names the flow's tools, with their versions |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `eco/` | patches of the RTL and the top testbench for the ECO of release 1.2 |
+| `derivative/` | patches that make release 2.0's top sources: `NUM_LANES = 8` and the benches at eight lanes |
 | `runs/` | table of runs and a record of each run that decided something |
 
 `make` places both levels into `build/`, which is never committed.
