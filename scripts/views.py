@@ -13,6 +13,8 @@ import traceback
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from flat_timing import lane_instances  # noqa: E402
 WRITE_TCL = "flow/common/views.tcl"
 READ_TCL = "flow/common/read_views.tcl"
 LEVELS = ("lane", "top")
@@ -24,7 +26,6 @@ TOLERANCE = 0.002       # ps; the sessions print slack to 0.001 ps
 SUPPLIES = ("VDD", "VSS")
 CHIP_LAYERS = ("M8", "M9")
 BLOCKED_LAYERS = tuple(f"M{number}" for number in range(1, 8))
-LANE_INSTANCE = re.compile(r"^\s*fbc_lane\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
 
 
 class Unchecked(Exception):
@@ -238,7 +239,7 @@ def read_gds(path):
 # The top netlist sets the lane count, which the layout and the read-back of
 # the timing views must both hold.
 def netlist_lanes(views):
-    return len(LANE_INSTANCE.findall((views / "fbc_top.v").read_text(errors="replace")))
+    return len(lane_instances(views / "fbc_top.v"))
 
 
 def check_layouts(views, lanes):

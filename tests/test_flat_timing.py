@@ -237,6 +237,7 @@ def derate_session(folder, sdc_text, mode="func", lane_level="fbc_lane"):
     script = folder / flat_timing.SESSION_TCL
     script.parent.mkdir(parents=True)
     shutil.copy(ROOT / flat_timing.SESSION_TCL, script)
+    shutil.copy(ROOT / "flow/common/procs.tcl", script.parent / "procs.tcl")
     constraints = folder / "constraints"
     constraints.mkdir()
     (constraints / f"{lane_level}.{mode}.sdc").write_text(sdc_text)

@@ -9,11 +9,10 @@ file mkdir $out
 # lines of the lane's own constraints, which are keyed by library cell. A lane
 # SDC without them stops the session here, before anything is read, since the
 # SRAMs would otherwise keep the plain derate unnoticed.
-# The derivative's lane has constraints of its own, which LANE_LEVEL names.
-set lane_level [expr {[info exists ::env(LANE_LEVEL)] ? $::env(LANE_LEVEL) : "fbc_lane"}]
+source flow/common/procs.tcl
 set sram_derates {}
 if {$level eq "flat"} {
-    set lane_sdc constraints/$lane_level.$mode.sdc
+    set lane_sdc [level_constraints fbc_lane $mode]
     set file [open $lane_sdc]
     foreach line [split [read $file] \n] {
         if {[string match "set_timing_derate *get_lib_cells*" $line]} {
@@ -114,7 +113,7 @@ foreach line [split $text \n] {
 # CONSTRAINTS
 # The sign-off modes, with the clock tree's arrivals for the port budgets.
 set ::clock_tree_built 1
-set sdc constraints/[expr {$design eq "fbc_lane" ? $lane_level : $design}].$mode.sdc
+set sdc [level_constraints $design $mode]
 with_output_to_variable sdc_log {read_sdc $sdc}
 set file [open $out/sdc.log w]
 puts -nonewline $file $sdc_log

@@ -7,6 +7,7 @@ file mkdir $out
 set ::env(EXTRA_LEFS) {}
 set ::env(EXTRA_LIBS) {}
 source flow/common/libraries.tcl
+source flow/common/procs.tcl
 
 # NETLISTS AND PARASITICS
 # Each lane instance takes the lane's own extraction under its path, and the
@@ -33,10 +34,8 @@ if {$level eq "lane"} {
 # CONSTRAINTS
 # The port budgets count from the routed clock, as in sign-off.
 set ::clock_tree_built 1
-# The derivative's lane has constraints of its own, which LANE_LEVEL names.
-set lane_level [expr {[info exists ::env(LANE_LEVEL)] ? $::env(LANE_LEVEL) : "fbc_lane"}]
-set design [expr {$level eq "lane" ? $lane_level : "fbc_top"}]
-with_output_to_variable messages {read_sdc constraints/$design.$mode.sdc}
+set design [expr {$level eq "lane" ? "fbc_lane" : "fbc_top"}]
+with_output_to_variable messages {read_sdc [level_constraints $design $mode]}
 set file [open $out/sdc.log w]
 puts -nonewline $file $messages
 close $file
@@ -45,7 +44,7 @@ set_propagated_clock [all_clocks]
 # The top's constraints name no SRAM, so the lanes' SRAMs take the derates
 # of the lane's constraints, which name library cells only.
 if {$level eq "flat"} {
-    set file [open constraints/$lane_level.$mode.sdc]
+    set file [open [level_constraints fbc_lane $mode]]
     foreach line [split [read $file] \n] {
         if {[regexp {^set_timing_derate .*get_lib_cells} $line]} {
             eval $line
