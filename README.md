@@ -66,8 +66,8 @@ bench figures are from the simulator's runs of the derivative's bench
   outline of 139.104 x 95.04 um, every floorplan check passed), and its
   floorplan plans and pin tables come out of the changed floorplan script
   unchanged.
-* CI from a clean clone of `df30314` with an empty HOME passed all 16
-  checks in 20 min 0 s. An earlier one of `ebb4f08` failed only its release
+* CI from a clean clone of `e0d7f5c` with an empty HOME passed all 16
+  checks in 19 min 56 s (`df30314` before it: 20 min 0 s). An earlier one of `ebb4f08` failed only its release
   1.2 lane lock check, which judged nothing without the lock folder; it now
   runs the lock with the design (`a67bbcf`).
 * The write-response limit of 190 clocks leaves 5 clocks of margin: the
