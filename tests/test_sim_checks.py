@@ -233,17 +233,32 @@ def test_credit_monitor_for_six_lanes_on_eight(tmp_path, derivative_six_lane_ben
 
 
 # DERIVATIVE
+# Each row: the checks and mutant run on the derivative's sources, the exit
+# code and the lines that the output must hold. With the tile_gap mutant two
+# workload frames ended before a clock lost at every tile had filled the
+# lanes' slots; the workload's four frames read 3973.
 
-def test_derivative_reset_with_hready_tied(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "reset", "--check", "eco-reset", "--design", str(derivative))
-    assert result.returncode == 0, result.stdout
-    assert "PASS    top-reset-tied" in result.stdout
+DERIVATIVE_RUNS = [
+    ("reset_with_hready_tied", ["--check", "reset", "--check", "eco-reset"], 0, ["PASS    top-reset-tied"]),
+    ("reset_finds_unreset_skid", ["--check", "eco-reset", "--mutant", "top_reset"], 1, ["UNKNOWN pix_ready"]),
+    ("credit_round_trip_finds_late_credit", ["--check", "credit", "--mutant", "credit_delay"], 1,
+     ["CREDIT ROUND TRIP lane 7: 6 clocks for the flit"]),
+    ("throughput_passes", ["--check", "throughput"], 0, ["FIGURE pixels_per_kcycle 4000"]),
+    ("throughput_finds_slow_lane", ["--check", "throughput", "--mutant", "tile_gap"], 1,
+     ["FIGURE pixels_per_kcycle 3973"]),
+    ("raw_fill_passes", ["--check", "raw-fill"], 0, ["FIGURE raw_fill_pixels_per_kcycle"]),
+    ("raw_fill_finds_outstanding_limit", ["--check", "raw-fill", "--mutant", "outstanding_limit"], 1,
+     ["pixels a kilocycle is below 3969"]),
+]
 
 
-def test_derivative_reset_finds_unreset_skid(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "eco-reset", "--mutant", "top_reset", "--design", str(derivative))
-    assert result.returncode == 1, result.stdout
-    assert "UNKNOWN pix_ready" in result.stdout
+@pytest.mark.parametrize("arguments, code, notes", [row[1:] for row in DERIVATIVE_RUNS],
+                         ids=[row[0] for row in DERIVATIVE_RUNS])
+def test_derivative_runs(tmp_path, derivative, arguments, code, notes):
+    result = run_checks(tmp_path, *arguments, "--design", str(derivative))
+    assert result.returncode == code, result.stdout
+    for note in notes:
+        assert note in result.stdout
 
 
 def test_derivative_credit_round_trip_on_eight_lanes(tmp_path, derivative):
@@ -251,26 +266,6 @@ def test_derivative_credit_round_trip_on_eight_lanes(tmp_path, derivative):
     assert result.returncode == 0, result.stdout
     rows = re.findall(r"^ +(\d+) +\d+ +4 +4$", result.stdout, re.MULTILINE)
     assert rows == [str(lane) for lane in range(8)], result.stdout
-
-
-def test_derivative_credit_round_trip_finds_late_credit(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "credit", "--mutant", "credit_delay", "--design", str(derivative))
-    assert result.returncode == 1, result.stdout
-    assert "CREDIT ROUND TRIP lane 7: 6 clocks for the flit" in result.stdout
-
-
-def test_derivative_throughput_passes(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "throughput", "--design", str(derivative))
-    assert result.returncode == 0, result.stdout
-    assert "FIGURE pixels_per_kcycle 4000" in result.stdout
-
-
-# Two workload frames ended before a clock lost at every tile had filled the
-# lanes' slots; the workload's four frames read 3973.
-def test_derivative_throughput_finds_slow_lane(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "throughput", "--mutant", "tile_gap", "--design", str(derivative))
-    assert result.returncode == 1, result.stdout
-    assert "FIGURE pixels_per_kcycle 3973" in result.stdout
 
 
 # RAW FILL
@@ -296,15 +291,3 @@ def test_raw_fill_verdicts(tmp_path, lines, code, note):
 
 def test_raw_fill_only_by_name():
     assert not [name for name, checks in sim_checks.GROUPS.items() if "raw-fill" in checks]
-
-
-def test_derivative_raw_fill_passes(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "raw-fill", "--design", str(derivative))
-    assert result.returncode == 0, result.stdout
-    assert "FIGURE raw_fill_pixels_per_kcycle" in result.stdout
-
-
-def test_derivative_raw_fill_finds_outstanding_limit(tmp_path, derivative):
-    result = run_checks(tmp_path, "--check", "raw-fill", "--mutant", "outstanding_limit", "--design", str(derivative))
-    assert result.returncode == 1, result.stdout
-    assert "pixels a kilocycle is below 3969" in result.stdout
