@@ -230,9 +230,9 @@ release      handed off
 2.0          the eight-lane derivative: the frozen lane RTL on its own
              outline (``build/flow/fbc8_lane``) and the frozen top RTL at
              ``NUM_LANES = 8`` with release 1.2's slave synthesized in
-             (``build/flow/fbc8_top``). Both levels reached SIGNOFF PASS
-             (runs d8-lane-5 and d8-top-5); the release waits for a clean
-             ``make signoff`` of one commit.
+             (``build/flow/fbc8_top``). ``make signoff`` builds and signs
+             it off; the release run rel-2.0 did so from a clean clone of
+             ``87fe38b`` with SIGNOFF PASS at both levels.
 ============ ================================================================
 
 The ECO of release 1.2 adds 13 gates in front of the ten data-phase registers

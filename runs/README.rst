@@ -35,6 +35,10 @@ d8-top2  5abb35b* top (8) placement     -94.3    -15953  not run 75,426   none 5
 d8-top3  5abb35b* top (8) placement     -522.4   -87592  not run 849,584  none 528.336 x 264.87 um
 d8-top4  cca34a7  top (8) GDS, sign-off +12.7    0       +2.4    0        0    528.336 x 271.89 um
 d8-top5  515d530  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
+rel-2.0  87fe38b  lane    GDS, sign-off +10.8    0       +4.8    0        0    117.504 x 112.32 um
+rel-2.0  87fe38b  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
+rel-2.0  87fe38b  lane    GDS, sign-off +22.5    0       +9.6    0        0    139.104 x 95.04 um
+rel-2.0  87fe38b  top (6) ECO, sign-off +46.0    0       +3.3    0        0    468.288 x 230.31 um
 ======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -89,5 +93,7 @@ whole runs), ``trial-5.rst`` (the top's clock tree and hold cells) and
 (the lane budgets closed in all six placements), ``eco-1.rst`` (the
 functional ECO of the AHB slave) and ``release-1.2.rst`` (the release run);
 ``d8-bench.rst`` (the top bench at eight lanes on the frozen RTL),
-``d8-lane.rst`` (the derivative's lane and its budgets) and ``d8-top.rst``
-(the derivative's top). Pictures are in ``pictures/``.
+``d8-lane.rst`` (the derivative's lane and its budgets), ``d8-top.rst``
+(the derivative's top) and ``release-2.0.rst`` (the release run of release
+2.0, with release 1.2 rebuilt beside it: its last two rows are release
+1.2's lane and ECO'd top). Pictures are in ``pictures/``.

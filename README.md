@@ -9,27 +9,34 @@ its own slot in memory through a 256-bit AXI4 write master, with a size header
 per tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane
 holds three SRAM macros, so the block has 24. Eight lanes carry 8K at 120 Hz.
 
-![Top level routed, eight lanes, release 2.0 (run d8-top-5)](runs/pictures/d8-top-5-routed.png)
+![Top level routed, eight lanes, release 2.0 (run rel-2.0)](runs/pictures/release-2.0-top-routed.png)
 
-**Release 2.0**, the eight-lane derivative, is being built and is not
-released yet. Its lane (`fbc8_lane`) is the frozen lane RTL on a squarer
-outline, and its top (`fbc8_top`) the frozen top RTL at `NUM_LANES = 8` with
-release 1.2's AHB slave synthesized in; no RTL changed (specification,
-Eight-lane derivative). The lane reached SIGNOFF PASS (run d8-lane-5), and
-the top's first full pass routed with no overflow and no router markers
-(run d8-top-4). After an ECO stage that keeps more hold at the core inputs
-for flat timing, the top reached SIGNOFF PASS too (run d8-top-5), and every
-own check passed on both levels. The release is not tagged yet: that waits
-for a clean `make signoff` of one commit. **Release 1.2**, six lanes and 8K at 90 Hz, is
-the signed-off release, kept in its own section below and rebuilt by
-`make release-1.2`.
+**Release 2.0**, the eight-lane derivative, is the released block. Its lane
+(`fbc8_lane`) is the frozen lane RTL on a squarer outline, and its top
+(`fbc8_top`) the frozen top RTL at `NUM_LANES = 8` with release 1.2's AHB
+slave synthesized in; no RTL changed (specification, Eight-lane
+derivative). Release 2.0 is tagged from run rel-2.0: `make signoff
+THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of `87fe38b` rebuilt
+both levels, gave SIGNOFF PASS for `fbc8_lane` (28 checks passed) and
+`fbc8_top` (29), and passed all 24 own and CI checks in 118 min 59 s
+(`runs/release-2.0.rst`). Its databases are the same bytes as those of
+runs d8-lane-5 and d8-top-5, and the figures it recorded equal those in
+`runs/signoff.csv` to the last digit. **Release 1.2**, six lanes and 8K at
+90 Hz, stays signed off in its own section below: `make release-1.2` from a
+clean clone of the same commit rebuilt it and gave SIGNOFF PASS for its
+three runs again (run rel-2.0: 28, 29 and 30 checks passed, the figures
+unchanged, and its 23 own and CI checks passed). The release commit differs
+from `87fe38b` in the sim checks' unit tests and in documents; CI passed on
+`7e41cbb`, which holds those tests.
 
 ## Release 2.0 targets and results
 
 Figures of the lane are from run d8-lane-5 (`54213a6`) and those of the top
 from run d8-top-5 (`515d530`), sign-off's where sign-off measures them;
 bench figures are from the simulator's runs of the derivative's bench
-(`885babd`).
+(`885babd`). The release run rel-2.0 (`87fe38b`) rebuilt the same databases
+byte for byte and gave the same sign-off figures, own-check tables and
+verdicts (`runs/release-2.0.rst`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -53,23 +60,19 @@ bench figures are from the simulator's runs of the derivative's bench
 | review D3 paths (flat, func) | reported | `u_lane_0` `out_credit` +265.6 ps setup, `u_lane_1` +305.7, `u_lane_7` `in_data` +103.9 and `in_credit` +291.0, against top shares of 75% and 70% (budgets note) | d8-top-5 (`make flat-timing`) |
 | four-state reset, HREADY tied | no control output unknown after reset | 0 unknown samples, with HREADY free and tied | `make reset-xcheck`, CI of `ebb4f08` |
 | hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | d8-top-5 (`make views`) |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | d8-lane-5; d8-top-5 |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | d8-lane-5; d8-top-5; again in the release run rel-2.0 (`87fe38b`) |
 
 ## Release 2.0: what is open
 
-* Release 2.0 is not tagged. No clean `make signoff` of the derivative has
-  run yet, and release 1.2's sign-off by `make release-1.2` has not been run
-  for this release. The figures above come from the working build folder,
-  level by level, with the commits named. With the release split by
-  `RELEASE`, release 1.2's lane was rebuilt through placement only
-  (`make RELEASE=1.2 place-lane check-floorplan`: 28,579 cells, the frozen
-  outline of 139.104 x 95.04 um, every floorplan check passed), and its
-  floorplan plans and pin tables come out of the changed floorplan script
-  unchanged.
-* CI from a clean clone of `e0d7f5c` with an empty HOME passed all 16
-  checks in 19 min 56 s (`df30314` before it: 20 min 0 s). An earlier one of `ebb4f08` failed only its release
-  1.2 lane lock check, which judged nothing without the lock folder; it now
-  runs the lock with the design (`a67bbcf`).
+* `signoff/pending` has no row of release 2.0. Its one row is release 1.1's
+  four-state reset with HREADY tied, which the ECO of release 1.2 mended.
+* Sign-off's DRC deck draws windows: at the derivative's top it ran on 297
+  of the die's 1,484 windows in every run, the release run included, and on
+  36 of 144 at the lane. The other windows were not checked.
+* CI from a clean clone of `7e41cbb` with an empty HOME passed all 16
+  checks in 20 min 15 s (`e0d7f5c` before it: 19 min 56 s). An earlier one of
+  `ebb4f08` failed only its release 1.2 lane lock check, which judged nothing
+  without the lock folder; it now runs the lock with the design (`a67bbcf`).
 * The write-response limit of 190 clocks leaves 5 clocks of margin: the
   sustained workload kept 4000 up to 195 clocks in runs of 16 and 32 frames
   (run d8-bench). The throughput runs never stall `axi_awready` or
@@ -81,10 +84,11 @@ bench figures are from the simulator's runs of the derivative's bench
 * The top's ECO keeps 10 ps of extra hold at its core inputs for flat timing,
   whose input delays count from the mean arrival over all registers, lanes
   included (7.3 ps earlier at FF than the top's own).
-* Four drawn mutants survive the derivative's benches, numbered 5, 95, 105
-  and 111: the same three packer faults and the long frame counter as in
-  release 1.2, which its section below answers. Both levels pass the
-  mutants check's bars.
+* Seven drawn mutants survive the derivative's benches: the lane's 6, 8 and
+  10 and the top's 5, 95, 105 and 111, the same faults as release 1.2's (the
+  coder's clock gate held open, the pair counter running in reset, three
+  packer faults and the long frame counter), which its section below
+  answers. Both levels pass the mutants check's bars (run rel-2.0).
 * Lanes 6 and 7 sit in the frozen top's generate block, so their instance
   names carry the prefix `lanes_6_7.`.
 * The estimates and weaknesses of release 1.2 (typical-only SRAM views, the
@@ -118,6 +122,10 @@ passed from a clean clone of `24e3926` with an empty HOME (14 checks, 13 min
 54 s). The release commit differs from `24e3926` in documents, one Makefile
 comment and the sim checks' help text (`cdd1355`); CI passed from a clean
 clone of `cdd1355` with an empty HOME too (14 checks, 16 min 27 s).
+For release 2.0, `make release-1.2` from a clean clone of `87fe38b` (run
+rel-2.0) rebuilt it and gave SIGNOFF PASS for the same three runs (28, 29
+and 30 checks passed) with the same figures, and its 23 own and CI checks
+passed in 159 min 58 s, beside release 2.0's run.
 
 ### Targets and results
 
@@ -310,136 +318,11 @@ lane budgets in all placements and the hand-off views (`make views`, into
 does not measure and replace none of its checks. `make release-1.2` does the
 same for release 1.2 (lane, frozen top, ECO, three whole sign-off runs, and
 the own checks on the ECO'd top). `make signoff SIGNOFF_FLAGS=--record` also
-writes the runs' figures into `runs/signoff.csv`. Release 1.2's run from a
-clean checkout of `24e3926` (rel-1.2) took 143 min 32 s on this machine with
-`THREADS=8`.
-
-`make prove-lane-mutant8`
-    proves, one lane unit at a time by induction, that no lane output can
-    differ, and three altered proofs must fail (`tb/proofs/README.rst`). How
-    the units join is argued from the lane's wiring, not proved.
-  * Top 5 makes lane 1's packer lose bit 1 of its publish wait count while
-    it counts down, so a tile can be published while up to four of its words
-    wait in the write queue, against the specification's rule that a tile is
-    published after its last word is written (Bit packer and pack RAM). The
-    same edit in the lane's packer fails the write queue run twice over: a
-    send timed to end with the tile reads a stale word, and the assertion
-    that a tile is published only once no word of its slot waits fails. The
-    lane's own mutants check did not draw this edit. In the top the
-    lane's next read of that slot comes at least four free clocks after the
-    publish, so every word is written first and only the AXI writes leave
-    earlier; probes reached seven queued words at a lane 1 tile end (the top
-    benches reach two) with no stale read.
-  * Top 92 makes lane 5's raw word builder take the odd pixels too, so each
-    raw word is queued twice, with the same data to the same address. The
-    assertion that no word is queued while a word of the same address waits
-    fails all four lane runs. A search over coded-word and send-read timing
-    bounded the queue at ten words with the fault (eight without), so it
-    never overflows.
-  * Top 104 makes lane 5 queue a raw tile's final partial coded word, which
-    the specification rules out (no more coded words once a tile is raw). It
-    goes to a word of the slot that a raw tile never sends and that the next
-    tile in the slot writes before it is published; no top output differed
-    in any clock of 4,725 probe runs. The assertion that a raw tile queues
-    no partial coded word fails three of the four lane runs.
-  * With each of the three packer edits in every lane, the top bench's
-    workload and noise runs, read for failed assertions in a scratch run
-    while the rules were still written into the packer's RTL, showed the
-    rules of top 92 (both runs) and top 104 (noise) failing and none for top
-    5. That RTL form fired at time 0 from two of sign-off's random starts in
-    the top's gate simulation, which simulates the lanes from their RTL, so
-    the rules became the bound checker, which starts judging once it has
-    seen the reset. The probes above ran in scratch folders, not kept in the
-    repository.
-  * Top 110 is `FRAME_COUNT` bit 14, a long counter that needs 16,384
-    frames, about 1.9 ms of simulated time.
-
-### Estimates and weaknesses
-
-* The SRAMs have typical timing views only, derated by 10% at every corner,
-  and no GDS in the kit. Every figure that crosses an SRAM, and the lane's
-  timing models through them, is an estimate; the GDS holds the SRAMs as
-  empty cells.
-* Release 1.2's AHB slave refuses with an ERROR every transfer sampled from
-  its third edge in reset up to the second edge after `rst_fabric_n` rises,
-  so a bus that starts at once after its own reset gets an ERROR. The bus
-  must be reset by `rst_fabric_n`: a transfer whose wait state meets the
-  slave's first edge in reset is closed OKAY with no effect. At power-up
-  `rst_core_n` must not rise before `rst_fabric_n` (integration notes).
-* The ECO bench keeps every reset pin change 40 ps clear of the clock edges,
-  so a change that a synchronizer sees one edge late is not simulated, and it
-  issues no back-to-back AHB transfers. No run applies a core reset after a
-  fabric reset alone to check that the commit is not resent.
-* From a random start in the simulator, RTL assertions of the core clock
-  domain (the packer's queue overflow among them) can fire before the reset
-  has acted, in 9 of 12 seeds tried; they do not guard on the reset.
-* The pack RAM rules' checker reads the packer's own queue, publish and
-  coded address signals (only the raw word's address it derives from the
-  pixel index), so a fault that corrupts one of those and the queue alike
-  could pass it. It runs only in the four lane runs of `make lane-assertions`,
-  not in the top bench, and not from random starts.
-* The steady-state throughput sits exactly at the rate of six lanes: one lost
-  clock in the eight-round window fails it. Tiles are dealt again from lane 0
-  at each frame, so a frame whose tile count is not a multiple of six leaves
-  lanes idle at its end (a window across the boundary of two 64-tile test
-  frames would read about 2937).
-* The top's hold at the ports is pessimistic by construction: port budgets
-  count from one register, with the 5% derates on the whole fast-corner
-  tree and no common-path credit, which costs 30 to 40 ps at every port
-  register (trial-5 record).
-* Hold repair on global routes misjudged the top's clock leaves by up to
-  110 ps, so the top repairs hold only after the tree and on the extracted
-  design; the setup repair on global routes still adds its own hold cells
-  (70 in trial-7f).
-* The top is laid out against budget views of the lane, whose arcs model
-  the top's share of each budget. Their error against the share was
-  measured on two tops (trial-7a, trial-7e) and has tails of 14 to 29 ps;
-  guard bands cover the outputs, and `make lane-budgets` decides. The output
-  link's hold share is 3.6 ps at `u_lane_2` and the top's hold at sign-off
-  +3.3 ps, so a later layout of the top can miss (budgets note, Budget views).
-* The lane's setup at sign-off fell from +33.4 ps (trial-6) to +22.5 ps when
-  it was laid out again under the new hold minimums; the top's hold cells
-  rose from 809 to 1,502 with the budget views, 490 of them on the output
-  link's station registers.
-* The scan shift check runs without timing; the credit monitor reads lane
-  internals and runs at RTL only. The pictures are scaled with `convert`.
-
-## Building, checking and signing off
-
-The project needs the sign-off command `signoff`, which judges each level
-from `signoff/fbc_lane.toml`, `signoff/fbc_top.toml` (the frozen top of
-release 1.1) and `signoff/fbc_top_eco.toml` (the ECO'd top of release 1.2);
-only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
-equivalence run on the tools listed in `tools/README.rst`, with their
-versions and the step that each one runs. Python 3 with pytest runs the
-reference model's and the own checks' tests; run them through make, which
-sets the tools that some of them call, or they fail.
-
-The test command, which CI runs from `.ci/run`, is:
-
-    make check
-
-It runs the unit tests (each own check is seen to fail on a bad input there),
-the function checks of both levels (testbenches, coverage and mutants), the
-lane's flow through placement with its equivalence check and scan shift
-simulation, the lane's assertions and pack RAM rules in four lane bench runs, the
-early sign-off runs, the floorplan check, the four-state reset, credit
-round-trip and throughput simulations, and for the ECO the
-configuration's lock, design and bench and the four-state reset of its RTL
-with HREADY tied. A clean clone of `24e3926` passed it with an empty HOME in
-13 min 54 s (14 checks).
-
-`make signoff` rebuilds both levels from a clean checkout to GDS, applies the
-ECO to the frozen top, runs the three whole sign-off runs (lane, frozen top,
-ECO'd top), and then the checks above and those that need routed levels:
-lane utilization at freeze and the top's floorplan, the context loop, the
-summed IR drop, flat timing, the top's scan shift, the lane budgets in all
-placements and the hand-off views (`make views`, into `build/views`). The
-own checks that read the top read the ECO'd top. They stand beside the
-sign-off command for targets that it does not measure and replace none of
-its checks. `make signoff SIGNOFF_FLAGS=--record` also writes the runs'
-figures into `runs/signoff.csv`. The run from a clean checkout of `24e3926`
-(rel-1.2) took 143 min 32 s on this machine with `THREADS=8`.
+writes the runs' figures into `runs/signoff.csv`. On this machine, with
+`THREADS=8`, `make signoff` from a clean checkout of `87fe38b` (rel-2.0)
+took 118 min 59 s, and `make release-1.2` of the same commit, run beside it,
+159 min 58 s; release 1.2's own release run of `24e3926` (rel-1.2) took
+143 min 32 s.
 
 `make prove-lane-mutant8` runs the lane unit proofs of lane mutant 8 with
 SBY, three tasks at a time. It takes about 15 minutes, so neither
