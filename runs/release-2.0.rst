@@ -108,7 +108,9 @@ picture side by side; the two files differ in bytes.
 
 CI (``.ci/run``) passed from a clean clone of ``7e41cbb`` with an empty HOME:
 16 checks in 20 min 15 s. ``7e41cbb`` differs from ``87fe38b`` only in the
-sim checks' unit tests, which ``make check`` runs.
+sim checks' unit tests, which ``make check`` runs. CI passed from a clean
+clone of ``4370fca``, the commit that tags the release, too: 16 checks in
+20 min 4 s.
 
 Not checked in these runs: the DRC windows that sign-off did not draw (it
 drew 297 of 1,484 at the derivative's top), the lane mutant 8 proofs of

@@ -27,7 +27,8 @@ clean clone of the same commit rebuilt it and gave SIGNOFF PASS for its
 three runs again (run rel-2.0: 28, 29 and 30 checks passed, the figures
 unchanged, and its 23 own and CI checks passed). The release commit differs
 from `87fe38b` in the sim checks' unit tests and in documents; CI passed on
-`7e41cbb`, which holds those tests.
+`7e41cbb`, which holds those tests, and on the release commit `4370fca`
+(16 checks, 20 min 4 s, clean clone, empty HOME).
 
 ## Release 2.0 targets and results
 
@@ -69,8 +70,8 @@ verdicts (`runs/release-2.0.rst`).
 * Sign-off's DRC deck draws windows: at the derivative's top it ran on 297
   of the die's 1,484 windows in every run, the release run included, and on
   36 of 144 at the lane. The other windows were not checked.
-* CI from a clean clone of `7e41cbb` with an empty HOME passed all 16
-  checks in 20 min 15 s (`e0d7f5c` before it: 19 min 56 s). An earlier one of
+* CI from a clean clone of `4370fca` with an empty HOME passed all 16
+  checks in 20 min 4 s (`7e41cbb` before it: 20 min 15 s). An earlier one of
   `ebb4f08` failed only its release 1.2 lane lock check, which judged nothing
   without the lock folder; it now runs the lock with the design (`a67bbcf`).
 * The write-response limit of 190 clocks leaves 5 clocks of margin: the
