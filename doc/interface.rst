@@ -256,8 +256,9 @@ holding register and sends them to the core as one set; the core applies the
 set at the next ``pix_sof``. A commit made while an earlier one is still
 crossing is kept and sent when that crossing ends, with the settings as they
 are when it leaves; several such commits send one set. The set that the fabric
-side sends again after a core reset (specification, Control) crosses in the same way, so
-``COMMIT`` reads 1 while it crosses, with no write of ``COMMIT`` before it.
+side sends again after a core reset (specification, Control) crosses in the
+same way, so ``COMMIT`` reads 1 while it crosses, with no write of ``COMMIT``
+before it.
 
 ``CORE_READY`` is high once the core holds a set of settings from a commit,
 and low while the core is in reset or has had no set since its reset.

@@ -22,13 +22,11 @@ both levels, gave SIGNOFF PASS for `fbc8_lane` (28 checks passed) and
 (`runs/release-2.0.rst`). Its databases are the same bytes as those of
 runs d8-lane-5 and d8-top-5, and the figures it recorded equal those in
 `runs/signoff.csv` to the last digit. **Release 1.2**, six lanes and 8K at
-90 Hz, stays signed off in its own section below: `make release-1.2` from a
-clean clone of the same commit rebuilt it and gave SIGNOFF PASS for its
-three runs again (run rel-2.0: 28, 29 and 30 checks passed, the figures
-unchanged, and its 23 own and CI checks passed). The release commit differs
-from `87fe38b` in the sim checks' unit tests and in documents; CI passed on
-`7e41cbb`, which holds those tests, and on the release commit `4370fca`
-(16 checks, 20 min 4 s, clean clone, empty HOME).
+90 Hz, stays signed off in its own section below, which gives its rebuild
+by `make release-1.2` from the same commit in run rel-2.0. The release
+commit differs from `87fe38b` in the sim checks' unit tests and in
+documents; CI passed on `7e41cbb`, which holds those tests, and on the
+release commit `4370fca` (16 checks, 20 min 4 s, clean clone, empty HOME).
 
 ## Release 2.0 targets and results
 
