@@ -9,7 +9,9 @@ integrator would read it, and R21 to R28 from the review of the release 1.2
 change to the AHB slave's reset, which worked the reset cases through the
 changed sections of the specification. D1 to D5 come from the review of the
 eight-lane derivative (release 2.0), which recomputed its area, pins, buffer
-depths and budgets from the plan's derivative section. Each row gives the failing case, its severity, the
+depths and budgets from the plan's derivative section. G1 to G3 come from the
+review of the clock-gated eight-lane block (release 2.1), which worked its
+power goal from release 2.0's sign-off power report. Each row gives the failing case, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Test names are the ``+test=`` runs of the lane testbench (``lane:``) and the
 top testbench (``top:``).
@@ -293,3 +295,32 @@ top testbench (``top:``).
        not counted.
      - sign-off's size check of ``fbc8_top``; the first synthesis reports
        its logic cells against that bound
+   * - G1
+     - Banks chosen by how often their bits toggle miss the lane's goal. The
+       word builders take data in nearly every coding clock, so as whole
+       banks they save nothing, and gating the low-enable banks alone lands
+       the lane at about 33.3 mW against 33.0.
+     - serious
+     - Banks are chosen by the enable duty that the locked workload gives.
+       The coded word builder is cut into 32-bit segments enabled from the
+       registered fill and code length, the raw builder into its three
+       held pixels, and the specification lists each bank's flops, enable,
+       duty and estimated saving before freeze.
+     - ``make enable-table`` on the frozen RTL, against sign-off's
+       ``power_mw`` of the routed ``fbc8lp_lane``
+   * - G2
+     - The lane's 38.5 mW holds the SRAMs' Liberty power (15.3 mW) and the
+       8 mW a lane (4 mW for the pack RAM, 2 mW for each tile RAM) that the
+       locked limits add, so gating acts only on about 15.2 mW of logic and
+       clock power.
+     - minor
+     - The macro power stays counted as release 2.0 counts it, so the
+       releases compare. The goal is stated as a cut of 5.5 mW of logic and
+       clock power, and the specification says which figures are estimates.
+     - none
+   * - G3
+     - Removing some 4,400 feedback multiplexers shrinks the lane's cell
+       count, so the same SLVT cells make a larger share.
+     - none
+     - No fault: about 7.8% is expected against the 28% limit.
+     - SLVT share of the routed ``fbc8lp_lane`` (``make check-floorplan-freeze``)

@@ -692,3 +692,198 @@ tiles with ``r`` between 1 and 7 leaves lanes ``r`` to 7 idle in its last
 round. Lane 0 then codes ``m + 1`` tiles, which sets the frame's rate at
 ``500 n / (m + 1)`` pixels per 1000 clocks (3,750 for a 30-tile frame). An
 8K frame has 518,400 tiles, a multiple of eight, and loses nothing.
+
+Clock-gated eight-lane block
+----------------------------
+
+Release 2.1 is release 2.0 with the lanes' register banks on clocks gated by
+their load enables. Its levels are ``fbc8lp_lane`` and ``fbc8lp_top``. The
+function, clocks, modes, resets, ports, instance names and targets are release
+2.0's, and everything in the sections above holds unless this section says
+otherwise. The top RTL is release 2.0's, unchanged. Releases 2.0 and 1.2 stay
+buildable from the same checkout (``make release-2.0``, ``make release-1.2``).
+
+Why the banks are gated
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report of release 2.0's lane (run rel-2.0) splits its
+38.5 mW as follows:
+
+=================================== ========== ===========================
+part                                power      instances
+=================================== ========== ===========================
+three SRAMs                         23.3 mW    Liberty 15.3 mW, and 8 mW
+                                               that the locked limits add
+flip-flops                          8.5 mW     6,377
+clock buffers                       4.0 mW     416
+other cells                         2.7 mW
+=================================== ========== ===========================
+
+Only the 15.2 mW of logic and clock power can move, so the lane's goal of
+33.0 mW is a cut of 5.5 mW, 36% of it. Nearly all of the flops' power is clock
+power, since their data change in few clocks. In release 2.0 synthesis builds
+4,463 of them as enable flops, clocked every cycle with a feedback
+multiplexer, and the 1,056 context state flops take their own value in every
+clock without a hit. The one clock gate, the coder's, is open in 97.1% of the
+workload's clocks. A gate saves power only in the clocks when its enable is
+low, so banks are chosen by the enable duty that the workload gives them, not
+by how often their bits toggle.
+
+Gated banks
+~~~~~~~~~~~
+
+Each bank below has its gates behind ``fbc_clock_gate`` with the test enable
+on ``scan_en``, and its flops are plain flops on the gated clock. The duty is
+the share of the lane testbench's workload run (3,183 clocks, the run that
+sign-off's power check takes) in which the bank's gates open, measured on the
+RTL by ``make enable-table`` (run g8-enable). The saving is estimated from
+release 2.0's power report: the bank's flop power and its share of the clock
+buffers (0.631 uW a flop, the buffers' power spread over all flops) times the
+share of clocks that the gate is closed, less 2 uW for each gate's own clock
+pin.
+
+===================== ====== ======= ================================= ====== ========= =========
+bank                  gates  flops   enable                            duty   rel. 2.0  saving
+===================== ====== ======= ================================= ====== ========= =========
+input FIFO entry      6      6 x 128 push to this entry                3.7%   0.979 mW  1.398 mW
+pixel and history     1      604     pixel load                        48.3%  0.922 mW  0.671 mW
+context state         32     32 x 33 hit, last pair of a tile or reset 5.8%   1.385 mW  1.869 mW
+coded word segment    8      8 x 32  clear, word complete, or code     27.9%  0.348 mW  0.351 mW
+                                     bits that land in the segment
+raw word segment      3      3 x 64  raw take at this position         12.1%  0.245 mW  0.316 mW
+write queue entry     10     10 x 262 write to this entry              2.2%   3.184 mW  4.711 mW
+output word           1      256     pack RAM read one clock earlier   9.4%   0.349 mW  0.460 mW
+total                 61     5,752                                            7.412 mW  9.78 mW
+===================== ====== ======= ================================= ====== ========= =========
+
+The context duty ranges from 1.0% to 50.5% over the 32 contexts, and the coded
+segments from 21.3% (segments 0 and 7) to 30.8%. The estimate takes the lane
+to about 28.7 mW against the goal of 33.0 mW. The whole banks alone (input
+FIFO, history, contexts, write queue, output word) give 9.11 mW of it and the
+segmented word builders 0.67 mW. ``doc/fbc8lp_enable_table.csv`` is the
+table as the script writes it.
+
+Left on the free or the coder clock are the registers that load in nearly
+every coding clock (the pipeline stages from the read to the pair merge, and
+the input port register, whose enable would be the ``in_valid`` pin), and
+banks under 32 flops. The smallest bank is 32 flops because a gate costs about
+as much clock power as two flops and about the area of one, and a gated branch
+of its own adds skew to balance; a bank of 32 flops open in a quarter of the
+clocks still saves about 24 flop clocks a cycle, which pays for both.
+
+Rules for the gates
+~~~~~~~~~~~~~~~~~~~
+
+* Every enable is a flop or a short decode of flops, since a gate's clock
+  pin sits earlier in the tree than its bank by the branch's delay. The
+  deepest is the write queue entry's, which includes the coded word's
+  completion (an 8-bit sum of the registered fill and code length).
+* A bank with a synchronous reset opens its gate while the reset is
+  asserted, so that the reset reaches every gated flop. Of the gated banks
+  only the context state has one.
+* The coded word builder is split into eight segments of 32 bits. A segment
+  is enabled when the tile's first pair clears the word, when the word
+  completes and its remainder moves down, or when the pair's code lands in
+  it: the code's bits run from the registered fill to the fill plus the
+  registered code length. No enable uses the Rice parameters of the same
+  clock, which come out of the context loop. The segments rest on two facts
+  that the packer asserts in every clock: a code has no bit at or above its
+  length, and the word is zero at and above its fill.
+* The raw word builder takes one 64-bit pixel in every second coding clock,
+  so its three held pixels are the segments, each enabled by the pixel
+  index.
+* A context's state changes only on a hit of either sample, the last pair of
+  a tile or reset. The one-hot hits and the last flag come from the residual
+  stage's registers, so the context gates' enables lie outside the loop
+  through the state, the parameter read and the sum, and the loop still
+  closes in one cycle with no stall, bypass or replay.
+* Every bank gate takes the free clock, also for banks whose flops were on
+  the coder clock. Each bank loads only on a condition that holds the coder
+  gate open in the same clock (a hit, the last pair, a pixel load or take, a
+  code, a completion or the final push), so its clock is the one that a gate
+  nested under the coder gate would give, and the coded word's clear is taken
+  with the coder enable. The lane asserts the condition in every clock. Gates
+  nested under the coder gate put a second gate level in every branch and
+  took the lane's clock insertion delay from 235 to 239 ps in release 2.0 to
+  286 to 296 ps (run g8-lane-3), which the top's tree had to match.
+* Scan chains are ordered by clock gate, so that the flops of a bank follow
+  each other in a chain. A scan path between two gated branches shares
+  little of the tree, and with the chains ordered by place alone 3,788 such
+  paths took 1,921 of the lane's 2,985 hold buffers (run g8-lane-2).
+
+Gating changes no cycle of the lane: every output of release 2.1 equals
+release 2.0's in every clock. The lockstep testbench compares the two.
+
+Sources and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gated lane is hand-written in ``rtl/lane_lp``, one module per file, for
+the five modules that hold gated banks and the lane module itself. The other
+lane files are release 2.0's, and ``designs/fbc8lp_lane.json`` names the
+set. Release 2.1's top sources are release 2.0's, written with the same
+patches, with the gated lane files in place of those of the same name
+(``make gated-sources``). Synthesis keeps every gate of the RTL.
+
+Two changes came before the freeze, each from a report. The gates moved from
+the coder clock to the free clock (run g8-lane-3, above). Each bank's flops
+became registers of their own generate block, because sign-off's RTL reader
+took the entries of an array written under several gated clocks for a
+memory that no library holds. The RTL is frozen with this section, and a
+later change needs a reason from a report, a review or a failing test, given
+here and in its commit.
+
+Outline
+~~~~~~~
+
+Without the feedback multiplexers the lane synthesized to 22,499 cells
+against 28,579 (run g8-lane-1, gates under the coder gate). Placed on
+release 2.0's outline it used 6,328 um2 with its taps and SRAMs (49.8% of
+12,706 um2), so 56% asks for a core of about 11,300 um2. The frozen RTL
+synthesizes to 22,285 cells. With release 2.0's ring, ``w = h + 5.5`` um as in
+release 2.0 and the lane grid, the lane is 257 by 49 steps:
+
+================================ ============================================
+item                             figure
+================================ ============================================
+lane outline                     111.024 x 105.84 um (11,751 um2)
+lane core                        108.864 x 103.68 um (11,287 um2)
+lane utilization                 55.7% placed (runs g8-lane-2, g8-lane-4)
+channels between lanes           7.344 um in a row, 4.05 um between rows
+west column, east column         18.144 um each
+south strip, north strip         21.6 um each
+die                              502.416 x 258.93 um (130,091 um2), 1.94 to 1
+================================ ============================================
+
+A third of the narrower lane is 37.0 um, where the output link's 266 pins
+would fall to a pitch of two tracks. The output link therefore takes the
+east 40.5 um of the north edge, which keeps release 2.0's pitch of three
+tracks, and clock, reset and scan move with it into the 13.5 um left in the
+middle. The input link keeps the west third at five tracks. The pin table is
+``doc/fbc8lp_lane_pins.csv``.
+
+Budgets, strips and mesh
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes' columns move 6.5 um closer each, so the longest one-cycle wires
+shorten by about 20 um. Lane 7's input link starts 374 um from the die's west
+edge (394 um in release 2.0), and the output links of lanes 0 and 1 end
+356 um from the east column (376 um). The top's shares of the period that
+release 2.0's budgets give (70 to 75% on these links) were set from wires
+20 um longer, so every lane port budget stays as the budgets note gives it,
+and ``make lane-budgets`` measures the top's share again in all eight
+placements. The strips keep 80 rows, since their east-west runs shorten by
+26 um. The power density falls from 2.34 to about 1.98 mW per 1,000 um2 at
+the top, so the mesh keeps its pitch, and the lane keeps its grid.
+
+Power figures
+~~~~~~~~~~~~~
+
+The macros' power stays counted as release 2.0 counts it, their Liberty
+power at the typical corner plus 4 mW for each pack RAM and 2 mW for each
+tile RAM, which the locked limits add so that static IR drop takes the
+requirements' figures. Those 8 mW a lane and the SRAM views' typical-only
+Liberty are estimates, and so are the enable table's savings. Sign-off's
+``power_mw`` on the routed netlists, with the workload's activity on every
+pin, clock pins included, is the figure that the goals judge: at most
+33.0 mW for ``fbc8lp_lane`` and 295 mW for ``fbc8lp_top``. The lane's idle
+power, with its clock running and no tile, is measured beside it.
