@@ -4,20 +4,28 @@ THREADS ?= 8
 BUILD := build/flow
 
 # RELEASES
-# Release 2.0 is the eight-lane derivative, which make builds by default.
-# Release 1.2 (six lanes, the frozen top and its ECO) builds with
-# RELEASE=1.2 into folders of its own, by make release-1.2.
-RELEASE ?= 2.0
+# Release 2.1 is the clock-gated eight-lane block, which make builds by
+# default. Release 2.0 (the eight-lane derivative) and release 1.2 (six lanes,
+# the frozen top and its ECO) build with RELEASE=2.0 and RELEASE=1.2 into
+# folders of their own, by make release-2.0 and make release-1.2.
+RELEASE ?= 2.1
 ifeq ($(RELEASE),1.2)
 export LANE_LEVEL := fbc_lane
 export TOP_LEVEL := fbc_top
 FLOORPLAN_VARIANT := fbc
+LANE_DESIGN := designs/fbc_lane.json
 else ifeq ($(RELEASE),2.0)
 export LANE_LEVEL := fbc8_lane
 export TOP_LEVEL := fbc8_top
 FLOORPLAN_VARIANT := fbc8
+LANE_DESIGN := designs/fbc_lane.json
+else ifeq ($(RELEASE),2.1)
+export LANE_LEVEL := fbc8lp_lane
+export TOP_LEVEL := fbc8lp_top
+FLOORPLAN_VARIANT := fbc8lp
+LANE_DESIGN := designs/fbc8lp_lane.json
 else
-$(error RELEASE must be 1.2 or 2.0)
+$(error RELEASE must be 1.2, 2.0 or 2.1)
 endif
 LANE := $(BUILD)/$(LANE_LEVEL)
 TOP := $(BUILD)/$(TOP_LEVEL)
@@ -29,12 +37,18 @@ else
 FINAL_TOP_LEVEL := $(TOP_LEVEL)
 endif
 FINAL_TOP := $(BUILD)/$(FINAL_TOP_LEVEL)
-LANE_SDC := constraints/$(LANE_LEVEL).func.sdc
+# Release 2.1's lane keeps release 2.0's pins, budgets and constraints.
+ifeq ($(RELEASE),2.1)
+export LANE_CONSTRAINTS := fbc8_lane
+else
+export LANE_CONSTRAINTS := $(LANE_LEVEL)
+endif
+LANE_SDC := constraints/$(LANE_CONSTRAINTS).func.sdc
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-LANE_RTL ?= $(call design_files,designs/fbc_lane.json)
+LANE_RTL ?= $(call design_files,$(LANE_DESIGN))
 
 # DERIVATIVE SOURCES
 # The derivative's top is the frozen top RTL at NUM_LANES = 8 with release
@@ -56,13 +70,32 @@ $(DERIVATIVE_DESIGN): build/fbc8/patches.hash
 .PHONY: derivative-sources
 derivative-sources: $(DERIVATIVE_DESIGN)
 
+# RELEASE 2.1 SOURCES
+# Release 2.1's top is release 2.0's with the gated lane files of
+# designs/fbc8lp_lane.json in place of the lane files of the same name.
+GATED_SRC := build/fbc8lp/src
+GATED_DESIGN := $(GATED_SRC)/design.json
+
+build/fbc8lp/patches.hash: FORCE
+	@$(call stamp,$@,$(DERIVATIVE_PATCHES) scripts/eco_sources.py design.json designs/fbc8lp_lane.json rtl/top/fbc_top.sv \
+	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
+
+$(GATED_DESIGN): build/fbc8lp/patches.hash
+	python3 scripts/eco_sources.py --out $(GATED_SRC) --lane-design designs/fbc8lp_lane.json $(DERIVATIVE_PATCHES)
+
+.PHONY: gated-sources
+gated-sources: $(GATED_DESIGN)
+
 # The derivative carries release 1.2's slave, so its reset check also ties
 # HREADY to HREADYOUT.
 ifeq ($(RELEASE),1.2)
 TOP_DESIGN := design.json
 RESET_CHECKS := --check reset
-else
+else ifeq ($(RELEASE),2.0)
 TOP_DESIGN := $(DERIVATIVE_DESIGN)
+RESET_CHECKS := --check reset --check eco-reset
+else
+TOP_DESIGN := $(GATED_DESIGN)
 RESET_CHECKS := --check reset --check eco-reset
 endif
 TOP_RTL = $(call design_files,$(TOP_DESIGN))
@@ -130,7 +163,14 @@ $(LANE)/1_synth.done: $(LANE)/1_synth.hash
 	@touch $@
 
 # LANE LAYOUT
-LANE_ENV = RESULTS_DIR=$(LANE) EXTRA_LEFS= EXTRA_LIBS= SDC_FILE=$(LANE_SDC) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)
+# Release 2.1's lane orders its scan chains by clock gate (flow/common/scan.tcl).
+ifeq ($(RELEASE),2.1)
+LANE_SCAN_ORDER := gate
+else
+LANE_SCAN_ORDER :=
+endif
+LANE_ENV = RESULTS_DIR=$(LANE) EXTRA_LEFS= EXTRA_LIBS= SDC_FILE=$(LANE_SDC) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT) \
+    SCAN_ORDER=$(LANE_SCAN_ORDER)
 
 $(LANE)/2_1_floorplan.hash: $(LANE)/1_synth.done FORCE
 	@$(call stamp,$@,$(LANE)/1_synth.v flow/lane/floorplan.tcl scripts/floorplan.py $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION))
@@ -140,7 +180,7 @@ $(LANE)/2_1_floorplan.done: $(LANE)/2_1_floorplan.hash
 	@touch $@
 
 $(LANE)/2_2_scan.hash: $(LANE)/2_1_floorplan.done FORCE
-	@$(call stamp,$@,$(LANE)/2_1_floorplan.def flow/lane/scan.tcl $(SCAN_FILES) $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION))
+	@$(call stamp,$@,$(LANE)/2_1_floorplan.def flow/lane/scan.tcl $(SCAN_FILES) $(COMMON_TCL) $(LANE_SDC),$(PNR_VERSION) $(LANE_SCAN_ORDER))
 
 $(LANE)/2_2_scan.done: $(LANE)/2_2_scan.hash
 	$(call logged,$(LANE)/2_2_scan.log,env $(LANE_ENV) $(PNR) flow/lane/scan.tcl)
@@ -154,7 +194,7 @@ $(LANE)/2_3_pdn.done: $(LANE)/2_3_pdn.hash
 	@touch $@
 
 $(LANE)/3_place.hash: $(LANE)/2_3_pdn.done FORCE
-	@$(call stamp,$@,$(LANE)/2_3_pdn.def flow/lane/place.tcl $(SCAN_FILES) $(COMMON_TCL) $(LANE_SDC) $(LANE_RTL),$(PNR_VERSION))
+	@$(call stamp,$@,$(LANE)/2_3_pdn.def flow/lane/place.tcl $(SCAN_FILES) $(COMMON_TCL) $(LANE_SDC) $(LANE_RTL),$(PNR_VERSION) $(LANE_SCAN_ORDER))
 
 $(LANE)/3_place.done: $(LANE)/3_place.hash
 	$(call logged,$(LANE)/3_place.log,env $(LANE_ENV) RTL_FILES="$(LANE_RTL)" $(PNR) flow/lane/place.tcl)
@@ -324,7 +364,14 @@ $(LANE)/7_budget.done: $(LANE)/7_budget.hash
 # TOP LAYOUT
 TOP_ENV = RESULTS_DIR=$(TOP) EXTRA_LEFS=$(LANE_VIEWS)/fbc_lane.lef EXTRA_LIBS=$(LANE_VIEWS)/fbc_lane_CORNER.lib \
     LANE_CHAINS=$(LANE)/3_chains.txt FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)
-TOP_LAYOUT_ENV = $(TOP_ENV) EXTRA_LIBS=$(LANE_BUDGET_VIEWS)/fbc_lane_CORNER.lib
+# Release 2.1's top fences the frame descriptor's copy registers beside the
+# pix_sof pin (flow/top/place.tcl).
+ifeq ($(RELEASE),2.1)
+FRAME_DESC_FENCE := west
+else
+FRAME_DESC_FENCE :=
+endif
+TOP_LAYOUT_ENV = $(TOP_ENV) EXTRA_LIBS=$(LANE_BUDGET_VIEWS)/fbc_lane_CORNER.lib FRAME_DESC_FENCE=$(FRAME_DESC_FENCE)
 TOP_SDC := constraints/fbc_top.func.sdc
 TOP_VIEWS = $(LANE_VIEWS)/fbc_lane.lef $(LANE_BUDGET_VIEWS)/fbc_lane_SS.lib $(LANE_BUDGET_VIEWS)/fbc_lane_FF.lib \
     $(LANE)/3_chains.txt
@@ -352,7 +399,7 @@ $(TOP)/2_3_pdn.done: $(TOP)/2_3_pdn.hash
 	@touch $@
 
 $(TOP)/3_place.hash: $(TOP)/2_3_pdn.done FORCE
-	@$(call stamp,$@,$(TOP)/2_3_pdn.def $(TOP_VIEWS) flow/top/place.tcl $(SCAN_FILES) $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION))
+	@$(call stamp,$@,$(TOP)/2_3_pdn.def $(TOP_VIEWS) flow/top/place.tcl $(SCAN_FILES) $(COMMON_TCL) $(TOP_SDC),$(PNR_VERSION) $(FRAME_DESC_FENCE))
 
 $(TOP)/3_place.done: $(TOP)/3_place.hash
 	$(call logged,$(TOP)/3_place.log,env $(TOP_LAYOUT_ENV) $(PNR) flow/top/place.tcl)
@@ -392,7 +439,7 @@ TOP_ECO_HOLD ?= $(TOP_HOLD_MARGIN)
 
 # The derivative's flat timing read its core inputs' hold 7.3 ps below the
 # top's own at FF (run d8-top-4), so its ECO repairs them with that guard.
-ifeq ($(RELEASE),2.0)
+ifneq ($(RELEASE),1.2)
 ECO_INPUT_HOLD_GUARD := 10
 ECO_INPUT_HOLD_PORTS := pix_* axi_*
 TOP_ECO_GUARD = ECO_INPUT_HOLD_GUARD=$(ECO_INPUT_HOLD_GUARD) ECO_INPUT_HOLD_PORTS="$(ECO_INPUT_HOLD_PORTS)"
@@ -519,8 +566,26 @@ signoff: signoff-top
 	bash tests/run_checks.sh --routed
 endif
 
-# Release 1.2 rebuilt and signed off as it was released, in its own folders.
-.PHONY: release-1.2
+# IDLE POWER
+# The routed lane with its clock running and no tile, by sign-off's power
+# check on the idle testbench (releases 2.0 and 2.1).
+ifeq ($(RELEASE),2.1)
+LANE_IDLE_DESIGN := designs/fbc8lp_lane_idle.json
+else
+LANE_IDLE_DESIGN := designs/fbc_lane_idle.json
+endif
+
+.PHONY: idle-power
+idle-power: $(LANE)/6_final.done
+	signoff run signoff/$(LANE_LEVEL)_idle.toml --only power -j $(SIGNOFF_JOBS) -D lane_design=$(LANE_IDLE_DESIGN) \
+	    --out $(SIGNOFF_OUT)/$(LANE_LEVEL)_idle
+
+# Releases 2.0 and 1.2 rebuilt and signed off as they were released, in their
+# own folders.
+.PHONY: release-2.0 release-1.2
+release-2.0:
+	$(MAKE) RELEASE=2.0 signoff
+
 release-1.2:
 	$(MAKE) RELEASE=1.2 signoff
 
@@ -545,21 +610,24 @@ flat-timing: $(LANE)/6_final.done $(FINAL_TOP)/6_final.done $(LANE)/7_abstract.d
 # Four-state reset of both levels, and the credit round trip of every lane
 # under the top testbench's traffic.
 reset-xcheck: $(TOP_DESIGN)
-	python3 scripts/sim_checks.py $(RESET_CHECKS) --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
+	python3 scripts/sim_checks.py $(RESET_CHECKS) --design $(TOP_DESIGN) --lane-design $(LANE_DESIGN) \
+	    --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 credit-round-trip: $(TOP_DESIGN)
-	python3 scripts/sim_checks.py --check credit --design $(TOP_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)
+	python3 scripts/sim_checks.py --check credit --design $(TOP_DESIGN) --lane-design $(LANE_DESIGN) \
+	    --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 # The derivative's raw tiles long past the fill, with the NoC at its write
 # response limit.
 .PHONY: raw-fill
-raw-fill: $(DERIVATIVE_DESIGN)
-	python3 scripts/sim_checks.py --check raw-fill --design $(DERIVATIVE_DESIGN) --work $(BUILD)/sim_checks/fbc8_top
+raw-fill: $(TOP_DESIGN)
+	python3 scripts/sim_checks.py --check raw-fill --design $(TOP_DESIGN) --lane-design $(LANE_DESIGN) \
+	    --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 # The lane RTL's assertions, which sign-off's mutants check leaves out, and the
 # pack RAM rules' checker bound into the packer (tb), in lane testbench runs.
 lane-assertions:
-	python3 scripts/sim_checks.py --check lane-assertions --work $(BUILD)/sim_checks
+	python3 scripts/sim_checks.py --check lane-assertions --lane-design $(LANE_DESIGN) --work $(BUILD)/sim_checks/$(LANE_LEVEL)
 
 # Lane mutant 8 proved to change no lane output, unit by unit (tb/proofs).
 # It takes about 15 minutes on three cores, so CI leaves it out.
@@ -604,6 +672,25 @@ scan-shift-top: $(FINAL_TOP)/6_final.done $(LANE)/6_final.done
 check-floorplan-freeze: $(LANE)/6_final.done
 	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(LANE)/5_route.def --freeze \
 	    --database $(LANE)/6_final.odb
+
+# LOCKSTEP
+# Release 2.0's and release 2.1's RTL side by side, every lane and top output
+# compared in every clock, and release 2.1's top under AXI stalls against the
+# model.
+.PHONY: lockstep
+lockstep: $(DERIVATIVE_DESIGN) $(GATED_DESIGN)
+	python3 scripts/lockstep.py --work $(BUILD)/lockstep
+
+# ENABLE TABLE
+# Release 2.1's gate duty in the lane testbench's workload, and each bank's
+# estimated saving from release 2.0's lane power as its sign-off run reports
+# it (make RELEASE=2.0 signoff-lane). The table is committed.
+ENABLE_BASELINE ?= $(SIGNOFF_OUT)/fbc8_lane/power/instances.tsv
+
+.PHONY: enable-table
+enable-table:
+	python3 scripts/enable_table.py --design designs/fbc8lp_lane.json --config signoff/fbc8lp_lane.toml \
+	    --baseline $(ENABLE_BASELINE) --work $(BUILD)/enable_table --out doc/fbc8lp_enable_table.csv
 
 # PIN TABLES
 # The committed pin tables of both levels come from the floorplan script on

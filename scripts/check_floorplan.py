@@ -316,9 +316,11 @@ def edge_of(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_pins(report, level, design):
+def check_pins(report, level, design, variant):
     die = design["die"]
     width = die[2] - die[0]
+    # Release 2.1's narrower lane gives the output link more than a third
+    output_start = width - plan.OUTLINES[variant].get("output_link", width / 3)
     faults = []
     signals = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     for name, pin in signals.items():
@@ -327,10 +329,11 @@ def check_pins(report, level, design):
         if level == "lane":
             third = ("west" if group.startswith("in_") else
                      "east" if group.startswith("out_") else "middle")
-            span = {"west": (0, width / 3), "middle": (width / 3, 2 * width / 3),
-                    "east": (2 * width / 3, width)}[third]
+            span = {"west": (0, width / 3), "middle": (width / 3, output_start),
+                    "east": (output_start, width)}[third]
             if edge != "north" or not span[0] <= pin["x"] - die[0] <= span[1]:
-                faults.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not in the {third} third of the north edge")
+                faults.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) is not in the {third} part of the north edge "
+                              f"({span[0]:.2f} to {span[1]:.2f} um)")
         else:
             wanted = ("west" if group.startswith("pix_") else "east" if group.startswith("axi_") else
                       "north" if group.startswith("ahb_") else "south")
@@ -417,7 +420,7 @@ def read_flop_table(path):
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.split()
-            if len(fields) != 5:
+            if len(fields) not in (5, 6):
                 fail(f"{path}:{number}: unreadable line")
             flops[fields[0]] = (fields[3], fields[4] == "1")
     return flops
@@ -627,7 +630,7 @@ def main():
         check_utilization(report, args.level, design, sizes, macros, args.freeze)
         check_thresholds(report, cells)
         check_keepouts(report, design, sizes, macros)
-        check_pins(report, args.level, design)
+        check_pins(report, args.level, design, args.variant)
         check_macros(report, args.level, design, macros, args.variant)
         if args.level == "top":
             check_channels(report, design, macros, args.variant)

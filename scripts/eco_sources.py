@@ -48,7 +48,7 @@ def apply_patches(patches, out):
 # DESIGN FILE
 # The ECO's design file is the project's, or its patched copy, with every
 # patched source named by its copy.
-def write_design(names, out):
+def write_design(names, out, lane_design=None):
     base = out / "design.json" if "design.json" in names else ROOT / "design.json"
     design = json.loads(base.read_text())
     prefix = out.relative_to(ROOT) if out.is_relative_to(ROOT) else out
@@ -57,6 +57,14 @@ def write_design(names, out):
         return str(prefix / path) if path in names else path
 
     design["files"] = [moved(path) for path in design["files"]]
+    # A lane design's files take the place of the lane files of the same name
+    if lane_design:
+        lane_files = json.loads((ROOT / lane_design).read_text())["files"]
+        by_name = {Path(path).name: path for path in lane_files}
+        design["files"] = [by_name.get(Path(path).name, path) for path in design["files"]]
+        missing = [path for path in lane_files if path not in design["files"]]
+        if missing:
+            raise ValueError(f"{lane_design} has files that the top's design does not name: {', '.join(missing)}")
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     (out / "design.json").write_text(json.dumps(design, indent=1) + "\n")
 
@@ -65,6 +73,7 @@ def main():
     parser = argparse.ArgumentParser(description="Applies the ECO's patches to copies of the files they change and "
                                                  "writes the design file that names the copies.")
     parser.add_argument("--out", required=True, help="folder for the patched copies and design.json")
+    parser.add_argument("--lane-design", help="a lane design file whose files replace the lane files of the same name")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -73,7 +82,7 @@ def main():
         out = ROOT / out
     try:
         names = apply_patches(args.patches, out)
-        write_design(names, out)
+        write_design(names, out, args.lane_design)
     except (OSError, ValueError) as error:
         print(f"eco_sources: {error}")
         return 1

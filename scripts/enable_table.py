@@ -54,10 +54,21 @@ class NotRun(Exception):
     pass
 
 
-def sources(design, config):
-    files = json.loads((ROOT / design).read_text())
+def config_models(config):
+    """Macro models of a sign-off configuration and of the files it includes."""
     data = tomllib.loads((ROOT / config).read_text())
     models = [path for macro in data.get("macro", []) for path in macro.get("model", [])]
+    included = data.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        models += config_models(path)
+    return models
+
+
+def sources(design, config):
+    files = json.loads((ROOT / design).read_text())
+    models = config_models(config)
+    if not models:
+        raise NotRun(f"{config} names no macro models")
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                               "platforms", "asap7")
     cells = Path(platform) / CELL_MODELS
@@ -161,7 +172,7 @@ def main():
         gates, clocks = measure(args.design, args.config, ROOT / args.work)
         flops, buffers = baseline(args.baseline)
         rows, tree_uw, coder_duty = table(gates, clocks, flops, buffers)
-    except (NotRun, OSError, KeyError, ValueError) as error:
+    except (NotRun, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"enable_table: {error}")
         return 2
     total_flops = sum(row["flops"] for row in rows)

@@ -410,7 +410,7 @@ def main(argv=None):
         inputs = [args.top_netlist, args.lane_netlist, args.top_spef, args.lane_spef,
                   ROOT / SESSION_TCL, args.lane_views / "fbc_lane.lef"]
         inputs += [args.lane_views / f"fbc_lane_{corner}.lib" for corner in args.corners]
-        lane_level = os.environ.get("LANE_LEVEL", "fbc_lane")
+        lane_level = os.environ.get("LANE_CONSTRAINTS") or os.environ.get("LANE_LEVEL", "fbc_lane")
         inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", lane_level)
                    for mode in args.modes]
         for path in inputs:

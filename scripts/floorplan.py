@@ -53,13 +53,24 @@ STRIP_HEIGHT = 18.0
 # (run d8-top-1), so both strips take the die area that the limit leaves:
 # 80 rows each make the die 528.336 x 271.89 um (143,649 um2 of 143,801).
 EIGHT_LANE_STRIP_HEIGHT = 21.6
+
+# GATED EIGHT-LANE OUTLINE
+# Release 2.1's lane used 6,328 um2 placed at release 2.0's outline (run
+# g8-lane-1), so 56% asks for a core of 11,300 um2. Release 2.0's rule
+# w = h + 5.5 um and the lane grid give 257 x 49 steps, a core of 11,287 um2
+# (56.1%). A third of the new width holds the output link's 266 pins at two
+# tracks, so the link takes the east 40.5 um to keep three.
+GATED_OUTPUT_LINK = 40.5
 OUTLINES = {
     "fbc": {"lane": (LANE_WIDTH, LANE_HEIGHT), "gap": (LANE_GAP_X, LANE_GAP_Y),
             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
     "fbc8": {"lane": (117.504, 112.32), "gap": (LANE_GAP_X, LANE_GAP_Y),
              "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": EIGHT_LANE_STRIP_HEIGHT},
+    "fbc8lp": {"lane": (111.024, 105.84), "gap": (LANE_GAP_X, LANE_GAP_Y),
+               "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": EIGHT_LANE_STRIP_HEIGHT,
+               "output_link": GATED_OUTPUT_LINK},
 }
-LANE_COUNTS = {"fbc": 6, "fbc8": 8}
+LANE_COUNTS = {"fbc": 6, "fbc8": 8, "fbc8lp": 8}
 
 # PINS
 PIN_DEPTH = 0.288
@@ -191,9 +202,10 @@ def lane_pins(ports, variant="fbc"):
     stray = [name for name, _ in ports if name not in placed]
     if stray:
         sys.exit(f"floorplan.py: lane ports without a planned place: {stray[:8]}")
+    output_start = width - OUTLINES[variant].get("output_link", third)
     pins = edge_pins(input_link, "north", CORE_MARGIN, third, width, height)
-    pins += edge_pins(middle, "north", third + 10, 2 * third - 10, width, height)
-    pins += edge_pins(output_link, "north", 2 * third, width - CORE_MARGIN, width, height)
+    pins += edge_pins(middle, "north", third + 10, output_start - 10, width, height)
+    pins += edge_pins(output_link, "north", output_start, width - CORE_MARGIN, width, height)
     return pins
 
 

@@ -437,7 +437,7 @@ def main(argv=None):
             raise Unchecked("PLATFORM_DIR is not set")
         inputs = [args.top_netlist, args.top_spef, args.top_def, args.lane_netlist, args.lane_spef,
                   ROOT / SESSION_TCL]
-        lane_level = os.environ.get("LANE_LEVEL", "fbc_lane")
+        lane_level = os.environ.get("LANE_CONSTRAINTS") or os.environ.get("LANE_LEVEL", "fbc_lane")
         inputs += [ROOT / f"constraints/{design}.{mode}.sdc" for design in ("fbc_top", lane_level)
                    for mode in args.modes]
         for path in inputs:

@@ -20,7 +20,9 @@ import floorplan  # noqa: E402
 TABLES = [("lane_pins.csv", "lane", "fbc", "designs/fbc_lane.json", []),
           ("top_pins.csv", "top", "fbc", "design.json", []),
           ("fbc8_lane_pins.csv", "lane", "fbc8", "designs/fbc_lane.json", []),
-          ("fbc8_top_pins.csv", "top", "fbc8", "design.json", ["derivative/num_lanes.patch"])]
+          ("fbc8_top_pins.csv", "top", "fbc8", "design.json", ["derivative/num_lanes.patch"]),
+          ("fbc8lp_lane_pins.csv", "lane", "fbc8lp", "designs/fbc8lp_lane.json", []),
+          ("fbc8lp_top_pins.csv", "top", "fbc8lp", "design.json", ["derivative/num_lanes.patch"])]
 READER_LIMIT = 120                # seconds for the RTL reader and the floorplan script
 
 

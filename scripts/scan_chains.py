@@ -14,10 +14,11 @@ def read_flops(path):
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 5 or fields[4] not in ("0", "1"):
+            if len(fields) not in (5, 6) or fields[4] not in ("0", "1"):
                 sys.exit(f"scan_chains.py: {path}:{number}: unreadable line: {line.strip()}")
-            name, x, y, clock, first = fields
-            flops.append((name, float(x), float(y), clock, first == "1"))
+            name, x, y, clock, first = fields[:5]
+            branch = fields[5] if len(fields) == 6 else ""
+            flops.append((name, float(x), float(y), clock, first == "1", branch))
     return flops
 
 
@@ -32,7 +33,7 @@ def serpentine(flops, downward):
     return order
 
 
-def columns(flops, count, pins_north):
+def columns(flops, count, pins_north, by_gate=False):
     """Splits by x into equal slices; each chain runs away from the pins and back."""
     flops = sorted(flops, key=lambda flop: (flop[1], flop[2], flop[0]))
     chains = []
@@ -41,8 +42,22 @@ def columns(flops, count, pins_north):
         half = len(part) // 2
         outward = serpentine(part[:half], downward=pins_north)
         inward = serpentine(part[half:], downward=not pins_north)
-        chains.append(outward + inward)
+        chain = outward + inward
+        if by_gate:
+            chain = gate_runs(chain)
+        chains.append(chain)
     return chains
+
+
+def gate_runs(chain):
+    """The chain's flops of each clock gate as one run, runs in the order in
+    which the chain first meets their gate, each in chain order."""
+    runs = {}
+    for flop in chain:
+        if not flop[5]:
+            sys.exit(f"scan_chains.py: {flop[0]} has no clock gate in the flop table")
+        runs.setdefault(flop[5], []).append(flop)
+    return [flop for run in runs.values() for flop in run]
 
 
 def ring(flops, count, centre):
@@ -164,6 +179,8 @@ def main():
     parser.add_argument("--style", choices=["columns", "ring"], required=True)
     parser.add_argument("--pins", choices=["north", "south"], required=True)
     parser.add_argument("--centre", nargs=2, type=float, default=(0.0, 0.0))
+    parser.add_argument("--group-by-gate", action="store_true",
+                        help="keep the flops of each clock gate together in a chain (columns style)")
     parser.add_argument("--lane-chain", nargs=5, action="append", default=[],
                         metavar=("LANE_PIN", "SCAN_OUT", "X", "Y", "LENGTH"),
                         help="a lane chain of the first clock given, extended by top flops")
@@ -185,7 +202,7 @@ def main():
         if len(flops) < count:
             sys.exit(f"scan_chains.py: {len(flops)} flops of {clock} for {count} chains")
         if args.style == "columns":
-            chains = columns(flops, count, args.pins == "north")
+            chains = columns(flops, count, args.pins == "north", args.group_by_gate)
         else:
             chains = ring(flops, count, args.centre)
         for (scan_in, scan_out), chain in zip(ports[clock], chains):

@@ -354,9 +354,9 @@ def run_raw_fill(command, rtl, work, threads, design, lanes):
     return [("raw-fill", RAW_FILL_TEST, verdict, seconds, notes, summary)]
 
 
-def run_lane_assertions(command, rtl, work, threads):
-    rules = bench_source(LANE_DESIGN, PACK_RAM_RULES)
-    ends = run_bench_tests("lane_assertions", command, rtl + [rules], work, threads, LANE_DESIGN,
+def run_lane_assertions(command, rtl, work, threads, lane_design):
+    rules = bench_source(lane_design, PACK_RAM_RULES)
+    ends = run_bench_tests("lane_assertions", command, rtl + [rules], work, threads, lane_design,
                            LANE_ASSERTION_TESTS, r"^BENCH FAIL|(?i:assertion failed)")
     return [("lane-assertions", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 
@@ -381,6 +381,8 @@ def main():
     parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this fault")
     parser.add_argument("--design", default="design.json",
                         help="the top's design file, such as the ECO's or the derivative's")
+    parser.add_argument("--lane-design", default=LANE_DESIGN,
+                        help="the lane's design file, such as release 2.1's gated lane")
     parser.add_argument("--work", default="build/sim_checks", help="folder for file lists, copies and logs")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
@@ -410,7 +412,7 @@ def main():
         models = macro_models("signoff/fbc_top.toml") + [cell_models()]
         top_rtl = read_json(args.design)["files"]
         lanes = design_lanes(args.design)
-        lane_rtl = read_json(LANE_DESIGN)["files"]
+        lane_rtl = read_json(args.lane_design)["files"]
         if args.mutant:
             if MUTANTS[args.mutant]["file"] not in top_rtl + lane_rtl:
                 raise NotRun(f"mutant {args.mutant}: {MUTANTS[args.mutant]['file']} is in neither design's files")
@@ -427,9 +429,9 @@ def main():
             elif check == "raw-fill":
                 results += run_raw_fill(command, top_rtl + models, work, args.threads, args.design, lanes)
             elif check == "lane-assertions":
-                results += run_lane_assertions(command, lane_rtl + models, work, args.threads)
+                results += run_lane_assertions(command, lane_rtl + models, work, args.threads, args.lane_design)
             elif check == "lane-reset":
-                results += run_reset(check, command, lane_rtl + models, work, args.threads, LANE_DESIGN, None)
+                results += run_reset(check, command, lane_rtl + models, work, args.threads, args.lane_design, None)
             else:
                 results += run_reset(check, command, top_rtl + models, work, args.threads, args.design, lanes)
     except NotRun as error:

@@ -43,9 +43,24 @@ run_check top_function 3600 make top-function
 run_check top_early 1800 make early-top
 run_check reset_xcheck 600 make reset-xcheck
 run_check credit_round_trip 600 make credit-round-trip
-if [ "${RELEASE:-2.0}" = "2.0" ]; then
+if [ "${RELEASE:-2.1}" != "1.2" ]; then
   run_check raw_fill 600 make raw-fill
 fi
+
+# RELEASE 2.1 AGAINST RELEASE 2.0
+# Both releases' RTL side by side in the lockstep benches, and release 2.1's
+# top under AXI stalls against the model.
+if [ "${RELEASE:-2.1}" = "2.1" ]; then
+  run_check lockstep 900 make lockstep
+fi
+
+# RELEASE 2.0
+# Its two levels' lock and design, on release 2.0's sources.
+run_check release_2.0_sources 300 make derivative-sources
+run_check release_2.0_lane_lock 300 signoff run signoff/fbc8_lane.toml --only lock,design \
+  --out build/checks/signoff_release_2.0_lane_lock
+run_check release_2.0_top_lock 300 signoff run signoff/fbc8_top.toml --only lock,design \
+  --out build/checks/signoff_release_2.0_top_lock
 
 # RELEASE 1.2
 # Its lane's lock and design, and the ECO configuration's lock, design and
@@ -66,6 +81,9 @@ if [ "${1:-}" = "--routed" ]; then
   run_check scan_shift_top 1200 make scan-shift-top
   run_check lane_budgets 900 make lane-budgets
   run_check views 1800 make views
+  if [ "${RELEASE:-2.1}" != "1.2" ]; then
+    run_check idle_power 900 make idle-power
+  fi
 fi
 
 echo "$passed passed, $failed failed"

@@ -241,7 +241,8 @@ def derate_session(folder, sdc_text, mode="func", lane_level="fbc_lane"):
     constraints = folder / "constraints"
     constraints.mkdir()
     (constraints / f"{lane_level}.{mode}.sdc").write_text(sdc_text)
-    env = dict(os.environ, LEVEL="flat", CORNER="SS", MODE=mode, FLAT_DIR=str(folder / "out"), LANE_LEVEL=lane_level)
+    env = dict(os.environ, LEVEL="flat", CORNER="SS", MODE=mode, FLAT_DIR=str(folder / "out"), LANE_LEVEL=lane_level,
+               LANE_CONSTRAINTS=lane_level)
     result = subprocess.run(shlex.split(pnr) + [flat_timing.SESSION_TCL], cwd=folder, env=env,
                             capture_output=True, text=True, timeout=120)
     return result, result.stdout + result.stderr

@@ -237,8 +237,12 @@ proc write_constraints_without_drivers {source_path copy_path} {
 }
 
 # The constraints of a level by module and mode. The derivative's lane has
-# its own, which LANE_LEVEL names; both releases' tops share fbc_top's.
+# its own, which LANE_CONSTRAINTS names (release 2.1's lane takes release
+# 2.0's), else LANE_LEVEL; every release's top shares fbc_top's.
 proc level_constraints {design mode} {
+    if {$design eq "fbc_lane" && [info exists ::env(LANE_CONSTRAINTS)]} {
+        return constraints/$::env(LANE_CONSTRAINTS).$mode.sdc
+    }
     if {$design eq "fbc_lane" && [info exists ::env(LANE_LEVEL)]} {
         return constraints/$::env(LANE_LEVEL).$mode.sdc
     }

@@ -40,9 +40,9 @@ proc insert_scan_flops {enable_port} {
 }
 
 # FLOP TABLE
-# One line a scan flop: name, centre, clock, and whether its data comes
-# straight from a port or from a flop of another clock, as the first stage of
-# a synchronizer does.
+# One line a scan flop: name, centre, clock, whether its data comes straight
+# from a port or from a flop of another clock, as the first stage of a
+# synchronizer does, and the clock gate or port that drives its clock pin.
 proc write_scan_table {path} {
     set block [ord::get_db_block]
     set table [open $path w]
@@ -59,11 +59,15 @@ proc write_scan_table {path} {
         } elseif {$source ne "" && [string match SDFH* [[$source getMaster] getName]]} {
             set first [expr {[scan_clock $source] ne $clock}]
         }
+        set branch [net_source [[$inst findITerm CLK] getNet]]
+        if {![string match port:* $branch]} {
+            set branch [$branch getName]
+        }
         lassign [$inst getLocation] x y
         set master [$inst getMaster]
         set x [ord::dbu_to_microns [expr {$x + [$master getWidth] / 2}]]
         set y [ord::dbu_to_microns [expr {$y + [$master getHeight] / 2}]]
-        puts $table "$name $x $y $clock $first"
+        puts $table "$name $x $y $clock $first $branch"
     }
     close $table
 }
@@ -184,11 +188,17 @@ proc remove_dead_drivers {net} {
     }
 }
 
-# The chain options of scan_chains.py for the lane's four chains.
+# The chain options of scan_chains.py for the lane's four chains. With
+# SCAN_ORDER=gate the flops of each clock gate follow each other in a chain,
+# since a scan path between two gated branches shares little of the tree and
+# took most of the lane's hold buffers (run g8-lane-2).
 proc lane_chain_options {} {
     set options {}
     foreach chain {0 1 2 3} {
         lappend options --chain clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    if {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"} {
+        lappend options --group-by-gate
     }
     return $options
 }

@@ -66,6 +66,35 @@ if {!$fenced} {
 }
 puts "fence aw_skid: $fenced cells in [join $fence_box { }]"
 
+# FRAME START COPY FENCE
+# The frame descriptor's copy registers load on an accepted pix_sof beat,
+# whose enable comes from the pix_valid and pix_sof pins at the south end of
+# the west edge with 40% of the period spent outside. The placer pulls them
+# towards the descriptor's readers in the east: 440 um from the pins the
+# enable missed by 82 ps (run g8-top-2), and fenced with the whole
+# descriptor at 60 to 80% of the width by 96 ps, which also crowded the south
+# strip there (g8-top-3). FRAME_DESC_FENCE=west fences the copy registers
+# alone into the south strip's west end beside those pins, since their data
+# and their readers have the whole period.
+if {[info exists ::env(FRAME_DESC_FENCE)] && $::env(FRAME_DESC_FENCE) eq "west"} {
+    lassign $ring_south south_x0 south_y0 south_x1 south_y1
+    set copy_box [list $south_x0 $south_y0 [expr {$south_x0 + 60}] $south_y1]
+    set copy_fence [odb::dbRegion_create $block frame_copies]
+    $copy_fence setRegionType INCLUSIVE
+    odb::dbBox_create $copy_fence {*}[lmap value $copy_box {ord::microns_to_dbu $value}]
+    set fenced 0
+    foreach inst [$block getInsts] {
+        if {[string match u_frame_desc.copy_* [$inst getName]]} {
+            $copy_fence addInst $inst
+            incr fenced
+        }
+    }
+    if {!$fenced} {
+        error "no copy registers of the frame descriptor to fence"
+    }
+    puts "fence frame_copies: $fenced cells in [join $copy_box { }]"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.7
 
