@@ -832,6 +832,13 @@ memory that no library holds. The RTL is frozen with this section, and a
 later change needs a reason from a report, a review or a failing test, given
 here and in its commit.
 
+After the freeze every bank gate gained an assertion of its own gating rule,
+like the coder gate's: the gated clock pulses only in a clock with the bank's
+load condition, reset or shift. Sign-off's mutants check of run g8-lane-4
+left a context gate held open alive, a fault that costs only power and that
+no output shows. The assertions change no logic: the lane synthesizes to the
+same netlist, byte for byte, and ``make lane-assertions`` runs them.
+
 Outline
 ~~~~~~~
 

@@ -64,6 +64,26 @@ MUTANTS = {
         "breaks": "lane-assertions",
         "what": "the coder clock gate's test pin held high (lane mutant 10)",
     },
+    "gated_gate_enable": {
+        "file": "rtl/lane_lp/fbc_lane.sv",
+        "edits": [("assign pipeline_busy = fetch_busy | sample_valid | pair_valid | code_valid | rice_busy | packer_busy;",
+                   "assign pipeline_busy = 1'b1 | rice_busy | packer_busy;")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's coder clock gate held open (its lane mutant 6; run with --lane-design)",
+    },
+    "gated_test_pin": {
+        "file": "rtl/lane_lp/fbc_lane.sv",
+        "edits": [(".test_enable (scan_en),", ".test_enable (1'b1),")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's coder clock gate's test pin held high (run with --lane-design)",
+    },
+    "context_gate_open": {
+        "file": "rtl/lane_lp/fbc_lane_context.sv",
+        "edits": [(".enable      (reset | pair_last | hit_first[index] | hit_second[index]),",
+                   ".enable      (1'b1),")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's context clock gates held open (its lane mutant 102 holds one; run with --lane-design)",
+    },
     "publish_early": {
         "file": "rtl/lane/fbc_lane_packer.sv",
         "edits": [("""      publish_pending <= 1'b0;

@@ -123,6 +123,28 @@ def test_lane_assertions_find_open_gate(tmp_path, mutant):
     assert "fbc_lane.sv:370: [ProcAssertFail] immediate assertion failed" in result.stdout
 
 
+# Release 2.1's lane keeps the coder gate's assertion, and each bank gate has
+# one of its own.
+GATED_LANE = ("--lane-design", "designs/fbc8lp_lane.json")
+
+
+def test_gated_lane_assertions_pass(tmp_path):
+    result = run_checks(tmp_path, "--check", "lane-assertions", *GATED_LANE)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.count("PASS    lane-assertions") == 4
+
+
+@pytest.mark.parametrize("mutant, label", [("gated_gate_enable", "coder_clock_gated"),
+                                           ("gated_test_pin", "coder_clock_gated"),
+                                           ("context_gate_open", "context_clock_gated")])
+def test_gated_lane_assertions_find_open_gate(tmp_path, mutant, label):
+    result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant, *GATED_LANE)
+    assert result.returncode == 1, result.stdout
+    assert result.stdout.count("FAIL    lane-assertions") == 4
+    logs = "".join(path.read_text() for path in (tmp_path / mutant).glob("lane_assertions_*.log"))
+    assert label in logs
+
+
 # Top mutants 5, 92 and 104 are these edits in lane 1's or lane 5's packer. The
 # first also fails the write queue run's data check; the log shows the bound
 # checker's assertion.

@@ -100,6 +100,12 @@ module fbc_lane_packer (
     always_ff @(posedge segment_clk) begin
       coded_word[SEGMENT_BITS * segment +: SEGMENT_BITS] <= coded_next[SEGMENT_BITS * segment +: SEGMENT_BITS];
     end
+
+    // The gate opens only on its load condition, written again here so that a
+    // fault in the enable shows. Reset is unknown before the first edge.
+    always @(posedge segment_clk)
+      coded_clock_gated : assert (reset !== 1'b0 || test_enable || (coded_clear && coder_enable) || word_complete
+        || (pack_valid && 9'(base_fill) < 9'(SEGMENT_BITS * (segment + 1)) && fill_total > 9'(SEGMENT_BITS * segment)));
   end
 
   always_ff @(posedge clk) begin
@@ -173,6 +179,11 @@ module fbc_lane_packer (
     always_ff @(posedge segment_clk) begin
       raw_held[64 * segment +: 64] <= pixel;
     end
+
+    // The gate opens only on its load condition, written again here so that a
+    // fault in the enable shows. Reset is unknown before the first edge.
+    always @(posedge segment_clk)
+      raw_clock_gated : assert (reset !== 1'b0 || test_enable || (raw_take && raw_position == 2'(segment)));
   end
 
   // WRITE QUEUE
@@ -234,6 +245,12 @@ module fbc_lane_packer (
 
     assign queue_data[entry] = data;
     assign queue_address[entry] = address;
+
+    // The gate opens only on its load condition, written again here so that a
+    // fault in the enable shows. Reset is unknown before the first edge.
+    always @(posedge entry_clk)
+      entry_clock_gated : assert (reset !== 1'b0 || test_enable || (raw_push && queue_tail == 4'(entry))
+        || (coded_in && coded_slot == 4'(entry)));
   end
 
   always_ff @(posedge clk) begin
