@@ -669,8 +669,16 @@ scan-shift-top: $(FINAL_TOP)/6_final.done $(LANE)/6_final.done
 	    --out $(SCAN_OUT)/$(FINAL_TOP_LEVEL)
 
 # The SLVT share is taken from the final database, fill and taps aside.
+# Release 2.1 states its lane's utilization on the placed database
+# (specification, Outline), the earlier releases on the routed one.
+ifeq ($(RELEASE),2.1)
+FREEZE_DEF := $(LANE)/3_place.def
+else
+FREEZE_DEF := $(LANE)/5_route.def
+endif
+
 check-floorplan-freeze: $(LANE)/6_final.done
-	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(LANE)/5_route.def --freeze \
+	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(FREEZE_DEF) --freeze \
 	    --database $(LANE)/6_final.odb
 
 # LOCKSTEP

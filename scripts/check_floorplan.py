@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import floorplan as plan  # noqa: E402
 
 LANE_UTILIZATION = (54.0, 58.0)   # percent, placed, before the tree and hold buffers
-FREEZE_UTILIZATION = (55.0, 57.0) # percent, routed, the specification's 56% at RTL freeze
+FREEZE_UTILIZATION = (55.0, 57.0) # percent, the specification's 56% at RTL freeze
 DIE_RATIO = (1.9, 2.1)            # width over height
 SLVT_LIMIT = 28.0                 # percent of the standard cells, fill and taps aside
 CHANNEL_LIMIT = 10.0              # um, widest channel between lanes
@@ -588,7 +588,7 @@ def main():
     parser.add_argument("results", help="the level's build folder")
     parser.add_argument("--def", dest="def_path", help="placed DEF, by default 3_place.def there")
     parser.add_argument("--freeze", action="store_true",
-                        help="the DEF is the routed lane at RTL freeze, with its tree and hold buffers")
+                        help="the DEF is the lane at RTL freeze: routed, with its tree and hold buffers, or placed for release 2.1")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--database", help="database (.odb) or DEF whose cells make the SLVT share, "
                         "by default the DEF that is checked")
