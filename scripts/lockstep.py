@@ -47,6 +47,9 @@ RUNS = (
     ("lane", "seed 3 write queue", "+seed=3 +rounds=2 +more=write_queue +resets=8"),
     ("lane", "seed 4 raw threshold", "+seed=4 +rounds=2 +more=raw_threshold +resets=6"),
     ("lane", "seed 5 halving", "+seed=5 +rounds=2 +more=halving +resets=6"),
+    ("lane", "seed 6 random tiles", "+seed=6 +rounds=0 +random=160 +resets=20 +coding"),
+    ("lane", "seed 7 random tiles", "+seed=7 +rounds=0 +random=160 +resets=20 +coding"),
+    ("lane", "seed 8 cases, random", "+seed=8 +rounds=1 +random=96 +resets=18 +coding"),
     ("top", "seed 1", "+seed=1 +rounds=24"),
     ("top", "seed 2", "+seed=2 +rounds=24"),
     ("top", "seed 3 hready tied", "+seed=3 +rounds=24 +hready_tied"),
@@ -59,6 +62,7 @@ FAIL_PATTERN = BENCH_FAILURE + r"|(?i:assertion failed)"
 
 # MUTANTS
 # Each one edits a copy of one file of release 2.1's lane, and each edit must match exactly once.
+# A text edit in a generate loop reaches every instance, so the context mutants test the genvar.
 MUTANTS = {
     "queue_entry": {
         "file": "rtl/lane_lp/fbc_lane_packer.sv",
@@ -76,6 +80,22 @@ MUTANTS = {
         "edits": [(".enable      (fifo_push & (fifo_tail == 3'(entry))),",
                    ".enable      (fifo_push & (fifo_tail == 3'(entry)) & (entry != 3)),")],
         "what": "the clock gate of input FIFO entry 3 never opens",
+    },
+    "context_reset": {
+        "file": "rtl/lane_lp/fbc_lane_context.sv",
+        "edits": [("        count_state <= 6'd1;",
+                   "        count_state <= (index == 11 && !pair_last) ? (halve ? count_total[6:1] : count_total[5:0])"
+                   " : 6'd1;")],
+        "what": "reset stuck at 0 in the sample count of context 11, which only a tile's last pair re-initializes "
+                "(the edit tests index == 11, so it holds for g_context[11] alone)",
+    },
+    "context_halve": {
+        "file": "rtl/lane_lp/fbc_lane_context.sv",
+        "edits": [("        mantissa_state <= mantissa_total[16:1];",
+                   "        mantissa_state <= index == 26 ? {mantissa_total[16:10], 1'b1, mantissa_total[8:1]}"
+                   " : mantissa_total[16:1];")],
+        "what": "bit 8 of the halved mantissa state of context 26 stuck at 1 "
+                "(the edit tests index == 26, so it holds for g_context[26] alone)",
     },
 }
 
@@ -247,7 +267,7 @@ def run_length(check, output):
 
 
 SUMMARY = {
-    "lane": r"^compared ",
+    "lane": r"^compared |^generated ",
     "top": r"^compared |^\d+ beats in |^\d+ AHB transfers",
     "stall": r"^FIGURE |^note: pix_ready|^\d+ frames checked",
 }
@@ -273,6 +293,7 @@ def run_check(check, name, arguments, command, filelists):
 def main():
     parser = argparse.ArgumentParser(
         description="Runs release 2.0 and release 2.1 side by side: the lane lockstep bench on the lane workloads "
+                    "and on generated tiles that halve every context and are reset in the middle of coding, "
                     "and the top lockstep bench with stalls, gaps and resets in mid-traffic, each comparing every "
                     "output in every clock, and the derivative's top bench with a run of the full-rate workload "
                     "under random AWREADY and WREADY stalls on release 2.1, checked against the model. Exit 0 if "

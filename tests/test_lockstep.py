@@ -8,6 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
+import lockstep  # noqa: E402
 import lockstep_sources  # noqa: E402
 
 LEAF = """// Leaf with a parameter.
@@ -225,3 +226,111 @@ def test_unterminated_comment(tmp_path):
     lane, top = project(tmp_path, top_text=TOP + "/* open")
     with pytest.raises(lockstep_sources.SourceError, match="unterminated block comment"):
         write(tmp_path, lane, top)
+
+
+# LOCKSTEP RUNS AND MUTANTS
+
+LANE_OUTPUT = """tiles 0 to 159 generated, contexts in the order '{'h6, 'h3}
+tile 4: cover of context 6, mantissa spread 1
+generated 160 tiles: 35 covers, 11 coding targets, 10 reuse tiles, 104 others; 97 coded and 12 raw out
+generated tiles out: 32 of 32 contexts halved within a tile, 32 hit after 10 coding resets
+compared 18693 clocks; 101 tiles and 865 words out, 4731 flits in, 870 credits given, 407 credit stalls, 20 resets
+LOCKSTEP PASS
+"""
+
+
+def lane_runs():
+    return [(name, arguments.split()) for check, name, arguments in lockstep.RUNS if check == "lane"]
+
+
+def test_locked_lane_runs_kept():
+    assert [run for run in lockstep.RUNS if "+random=" not in run[2]][:5] == [
+        ("lane", "seed 1", "+seed=1 +rounds=6 +resets=8"),
+        ("lane", "seed 2", "+seed=2 +rounds=6 +resets=8"),
+        ("lane", "seed 3 write queue", "+seed=3 +rounds=2 +more=write_queue +resets=8"),
+        ("lane", "seed 4 raw threshold", "+seed=4 +rounds=2 +more=raw_threshold +resets=6"),
+        ("lane", "seed 5 halving", "+seed=5 +rounds=2 +more=halving +resets=6"),
+    ]
+
+
+def test_generated_runs():
+    generated = [(name, words) for name, words in lane_runs() if any(word.startswith("+random=") for word in words)]
+    assert len(generated) >= 2
+    assert any("+rounds=0" in words for _, words in generated)
+    for name, words in generated:
+        settings = dict(word.lstrip("+").split("=") for word in words if "=" in word)
+        assert "+coding" in words, name
+        # every other reset is a coding reset, and the eight groups of four contexts need one each
+        assert int(settings["resets"]) // 2 >= 8, name
+
+
+def test_coding_resets_need_generated_tiles():
+    for name, words in lane_runs():
+        if "+coding" in words:
+            assert any(word.startswith("+random=") for word in words), name
+
+
+def test_lane_seeds_and_names_unique():
+    runs = lane_runs()
+    seeds = [next(word for word in words if word.startswith("+seed=")) for _, words in runs]
+    assert len(set(seeds)) == len(seeds)
+    assert len({name for name, _ in runs}) == len(runs)
+
+
+def test_lane_summary_keeps_generated_lines():
+    summary = [line for line in LANE_OUTPUT.splitlines() if re.search(lockstep.SUMMARY["lane"], line)]
+    assert summary == LANE_OUTPUT.splitlines()[2:5]
+    assert lockstep.run_length("lane", LANE_OUTPUT) == "18693 clocks"
+    assert lockstep.judge(0, LANE_OUTPUT, "LOCKSTEP PASS") == (lockstep.PASSED, [])
+
+
+def test_coverage_miss_fails():
+    output = ("BENCH FAIL test=random seed=9 edge=14443: contexts 4 11 never took 64 hits in a tile that came out\n"
+              "ERROR: tb/lp/fbc_lane_lockstep_tb.sv:480: [ProcAssertFail] immediate assertion failed\n")
+    verdict, notes = lockstep.judge(1, output, "LOCKSTEP PASS")
+    assert verdict == lockstep.FAILED
+    assert notes[0].startswith("BENCH FAIL")
+
+
+@pytest.mark.parametrize("name", sorted(lockstep.MUTANTS))
+def test_mutant_edits_one_place(tmp_path, name):
+    original, copy = lockstep.make_mutant(name, tmp_path)
+    before = (ROOT / original).read_text().splitlines()
+    after = Path(copy).read_text().splitlines()
+    changed = [index for index, (old, new) in enumerate(zip(before, after)) if old != new]
+    assert len(before) == len(after)
+    assert len(changed) == len(lockstep.MUTANTS[name]["edits"])
+
+
+@pytest.mark.parametrize("name, index", [("context_reset", 11), ("context_halve", 26)])
+def test_context_mutants_name_their_instance(tmp_path, name, index):
+    mutant = lockstep.MUTANTS[name]
+    _, copy = lockstep.make_mutant(name, tmp_path)
+    text = Path(copy).read_text()
+    assert text.count(f"index == {index}") == 1
+    assert f"g_context[{index}]" in mutant["what"]
+    # the edit sits inside the generate loop over the contexts
+    loop = text.index("for (genvar index = 0; index < CONTEXTS; index++) begin : g_context")
+    assert loop < text.index(f"index == {index}") < text.index("// STATE READ")
+
+
+def test_halve_mutant_keeps_the_width():
+    _, new = lockstep.MUTANTS["context_halve"]["edits"][0]
+    fields = re.search(r"\{([^}]*)\}", new)[1].split(", ")
+    widths = []
+    for field in fields:
+        if field == "1'b1":
+            widths.append(1)
+        else:
+            high, low = re.fullmatch(r"mantissa_total\[(\d+):(\d+)\]", field).groups()
+            widths.append(int(high) - int(low) + 1)
+    assert sum(widths) == 16
+    # the forced bit is bit 8 of the state, between total bits 16:10 and 8:1
+    assert fields == ["mantissa_total[16:10]", "1'b1", "mantissa_total[8:1]"]
+
+
+def test_mutant_edit_missing(tmp_path, monkeypatch):
+    monkeypatch.setitem(lockstep.MUTANTS, "gone", {"file": "rtl/lane_lp/fbc_lane_context.sv",
+                                                   "edits": [("no such line", "x")], "what": "nothing"})
+    with pytest.raises(lockstep.NotRun, match="found 0 times"):
+        lockstep.make_mutant("gone", tmp_path)

@@ -221,6 +221,289 @@ module fbc_lane_lockstep_tb;
   longint clocks_compared;
   int differences;
 
+  // GENERATED TILES
+
+  localparam int CONTEXTS = 32;
+  localparam int GROUPS = CONTEXTS / 4;
+  localparam int HALVING_HITS = 64;      // the 63rd hit halves and the 64th reads the halved state
+  localparam int CODING_RESET = 3;
+  localparam int COVER = 0, TARGET = 1, REUSE = 2, SINGLE = 3, PAIR = 4, QUAD = 5, BANDS = 6, NOISE = 7;
+
+  int          random_tiles;
+  bit          coding_resets;
+  int          first_generated;
+  bit          generated [0:MAX_TILES-1];
+  logic [31:0] tile_halving [0:MAX_TILES-1];   // contexts with 64 hits or more
+  logic [31:0] tile_reuse [0:MAX_TILES-1];     // contexts live at the reset before and hit by the first two pixels
+  logic [31:0] halving_seen;
+  logic [31:0] reuse_seen;
+  int          context_order [CONTEXTS];
+  int          cover_tile [CONTEXTS];
+  int          plans_made [8];
+  int          generated_coded;
+  int          generated_raw;
+
+  // coding resets
+  int          coding_target;
+  int          coding_group;
+  int          coding_group_next;
+  int          coding_threshold;
+  int          coding_resets_done;
+  bit          reset_was_coding;
+  bit          reuse_pending;
+  int          reuse_tile;
+  logic [31:0] reuse_contexts;
+
+  function automatic int median_of(input int a, input int b, input int d);
+    if (d >= (a > b ? a : b))
+      return a < b ? a : b;
+    if (d <= (a < b ? a : b))
+      return a > b ? a : b;
+    return a + b - d;
+  endfunction
+
+  function automatic logic [31:0] group_mask(input int group);
+    group_mask = '0;
+    for (int k = 0; k < 4; k++)
+      group_mask[context_order[4 * group + k]] = 1'b1;
+  endfunction
+
+  // Release 2.0's context registers tell when a tile is being coded and
+  // which contexts hold state that a reset must clear.
+  function automatic logic [31:0] live_contexts();
+    for (int index = 0; index < CONTEXTS; index++)
+      live_contexts[index] = u_release_20.u_context.sample_count[index] != 6'd1
+                             || u_release_20.u_context.exponent_accumulator[index] != 11'd2
+                             || u_release_20.u_context.mantissa_accumulator[index] != 16'd16;
+  endfunction
+
+  function automatic bit group_reached(input int threshold);
+    for (int k = 0; k < 4; k++)
+      if (int'(u_release_20.u_context.sample_count[context_order[4 * coding_group + k]]) < threshold)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string context_list(input logic [31:0] mask);
+    string text;
+    text = "";
+    for (int index = 0; index < CONTEXTS; index++)
+      if (mask[index])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", index)};
+    return text == "" ? "none" : text;
+  endfunction
+
+  function automatic int count_ones(input logic [31:0] mask);
+    count_ones = 0;
+    for (int index = 0; index < CONTEXTS; index++)
+      count_ones += mask[index];
+  endfunction
+
+  task automatic setup_generated();
+    int swap;
+    int other;
+    first_generated = tile_count;
+    if (tile_count + random_tiles > MAX_TILES)
+      fail($sformatf("%0d generated tiles take the tiles past %0d", random_tiles, MAX_TILES));
+    for (int tile = 0; tile < MAX_TILES; tile++) begin
+      generated[tile] = tile >= first_generated && tile < first_generated + random_tiles;
+      tile_halving[tile] = '0;
+      tile_reuse[tile] = '0;
+    end
+    for (int index = 0; index < CONTEXTS; index++) begin
+      context_order[index] = index;
+      cover_tile[index] = -1;
+    end
+    if (random_tiles == 0)
+      return;
+
+    for (int index = CONTEXTS - 1; index > 0; index--) begin
+      other = pick(0, index);
+      swap = context_order[index];
+      context_order[index] = context_order[other];
+      context_order[other] = swap;
+    end
+    $display("tiles %0d to %0d generated, contexts in the order %p", first_generated,
+             first_generated + random_tiles - 1, context_order);
+    tile_count += random_tiles;
+  endtask
+
+  // A tile is made when its first flit is sent, so that it can take the
+  // contexts that a coding reset left live. Covers, coding targets and reuse
+  // tiles keep the mantissa spread small, so they code well below the raw
+  // limit and a wrong parameter changes the stream.
+  task automatic make_tile(input int tile);
+    int chosen [$];
+    int exponent [64][4];
+    int band_exponent [4];
+    int base [4];
+    int plan;
+    int spread;
+    int exponent_percent;
+    int sign_percent;
+    int bands;
+    int cover_context;
+    int value;
+    int row;
+    int column;
+    int prediction;
+    int hits [CONTEXTS];
+    int magnitude [4][64];
+    logic [15:0] sample;
+    logic [31:0] early;
+
+    spread = pick(0, 3);
+    exponent_percent = 0;
+    sign_percent = chance(50) ? 0 : 50;
+    for (int c = 0; c < 4; c++)
+      base[c] = pick(0, 1023);
+    bands = 1;
+
+    if (reuse_pending) begin
+      plan = REUSE;
+      for (int index = 1; index < CONTEXTS; index++)
+        if (reuse_contexts[index] && !reuse_seen[index])
+          chosen.push_back(index);
+      while (chosen.size() > 4)
+        chosen.delete(pick(0, chosen.size() - 1));
+      for (int index = 1; index < CONTEXTS && chosen.size() < 4; index++)
+        if (reuse_contexts[index] && reuse_seen[index])
+          chosen.push_back(index);
+      if (chosen.size() == 0)
+        chosen.push_back(0);
+      reuse_pending = 1'b0;
+      reuse_tile = tile;
+    end
+    else if (tile == coding_target) begin
+      plan = TARGET;
+      for (int k = 0; k < 4; k++)
+        chosen.push_back(context_order[4 * coding_group + k]);
+    end
+    else begin
+      cover_context = -1;
+      for (int index = 0; index < CONTEXTS && cover_context < 0; index++)
+        if (!halving_seen[context_order[index]] && cover_tile[context_order[index]] < segment_start + published)
+          cover_context = context_order[index];
+      if (cover_context >= 0 && chance(80)) begin
+        plan = COVER;
+        chosen.push_back(cover_context);
+        cover_tile[cover_context] = tile;
+      end
+      else begin
+        plan = pick(SINGLE, NOISE);
+        case (pick(0, 5))
+          0: spread = 0;
+          1: spread = 1;
+          2: spread = 3;
+          3: spread = 12;
+          4: spread = 100;
+          default: spread = 1023;
+        endcase
+        exponent_percent = chance(50) ? 0 : pick(1, 10);
+        case (plan)
+          SINGLE:
+            chosen.push_back(pick(0, 31));
+          PAIR: begin
+            value = pick(0, 31);
+            chosen = '{value, value};
+            value = pick(0, 31);
+            chosen.push_back(value);
+            chosen.push_back(value);
+          end
+          QUAD:
+            repeat (4)
+              chosen.push_back(pick(0, 31));
+          BANDS: begin
+            bands = pick(2, 4);
+            for (int band = 0; band < bands; band++)
+              band_exponent[band] = pick(0, 31);
+          end
+          default: ;
+        endcase
+      end
+    end
+
+    for (int p = 0; p < 64; p++)
+      for (int c = 0; c < 4; c++)
+        if (plan == BANDS)
+          exponent[p][c] = band_exponent[(p / 8) * bands / 8];
+        else if (plan != NOISE)
+          exponent[p][c] = chosen[c % chosen.size()];
+
+    for (int p = 0; p < 64; p++)
+      for (int c = 0; c < 4; c++) begin
+        if (plan == NOISE)
+          sample = 16'(next_random());
+        else begin
+          value = exponent[p][c];
+          if (exponent_percent > 0 && chance(exponent_percent))
+            value = (value + (chance(50) ? 1 : 31)) % 32;
+          sample[15] = chance(sign_percent);
+          sample[14:10] = 5'(value);
+          sample[9:0] = 10'(spread == 0 ? base[c] : base[c] + pick(-spread, spread));
+        end
+        flit_table[tile * FLITS_PER_TILE + p / 2][64 * (p % 2) + 16 * c +: 16] = sample;
+        magnitude[c][p] = int'(sample[14:0]);
+      end
+
+    // contexts hit, by the median predictor
+    for (int index = 0; index < CONTEXTS; index++)
+      hits[index] = 0;
+    early = '0;
+    for (int c = 0; c < 4; c++)
+      for (int p = 0; p < 64; p++) begin
+        row = p / 8;
+        column = p % 8;
+        if (p == 0)
+          prediction = 0;
+        else if (row == 0)
+          prediction = magnitude[c][p - 1];
+        else if (column == 0)
+          prediction = magnitude[c][p - 8];
+        else
+          prediction = median_of(magnitude[c][p - 1], magnitude[c][p - 8], magnitude[c][p - 9]);
+        hits[prediction >> 10]++;
+        if (p < 2)
+          early[prediction >> 10] = 1'b1;
+      end
+    for (int index = 0; index < CONTEXTS; index++)
+      tile_halving[tile][index] = hits[index] >= HALVING_HITS;
+    tile_reuse[tile] = plan == REUSE ? early & reuse_contexts : '0;
+    plans_made[plan]++;
+
+    if (plan == COVER)
+      $display("tile %0d: cover of context %0d, mantissa spread %0d", tile, chosen[0], spread);
+    if (plan == TARGET)
+      $display("tile %0d: target of reset %0d, contexts %0d %0d %0d %0d, reset at count %0d", tile, reset_number,
+               chosen[0], chosen[1], chosen[2], chosen[3], coding_threshold);
+    if (plan == REUSE)
+      $display("tile %0d: first after reset %0d, hits the live contexts %s in its first two pixels", tile,
+               reset_number - 1, context_list(tile_reuse[tile]));
+  endtask
+
+  // A coding reset waits for its target tile, which takes the next group of
+  // four contexts that no reuse tile has hit yet, and comes once all four
+  // counts reach a random value. The threshold stays below 50 because
+  // context 0 takes four more hits from pixel 0 and halves near pixel 59.
+  task automatic plan_coding_reset();
+    logic [31:0] mask;
+    if (reset_due_tile < send_tile + 2)
+      reset_due_tile = send_tile + 2;
+    if (reset_due_tile < first_generated)
+      reset_due_tile = first_generated;
+    coding_target = reset_due_tile;
+    coding_group = coding_group_next % GROUPS;
+    for (int k = 0; k < GROUPS; k++) begin
+      mask = group_mask((coding_group_next + k) % GROUPS);
+      if ((reuse_seen & mask) != mask) begin
+        coding_group = (coding_group_next + k) % GROUPS;
+        break;
+      end
+    end
+    coding_group_next = coding_group + 1;
+    coding_threshold = pick(2, 48);
+  endtask
+
   // VERDICT
 
   task automatic fail(input string text);
@@ -294,9 +577,9 @@ module fbc_lane_lockstep_tb;
     if (old_out_valid === 1'b1) begin
       if (!stage_valid[CREDIT_TO_SAMPLE])
         fail("out_valid with no credit three clocks before");
-      if (old_out_data !== word_table[tile * WORDS_PER_TILE + word])
+      if ((!generated[tile] || tile_raw(tile)) && old_out_data !== expected_word(tile, word))
         fail($sformatf("release 2.0 tile %0d word %0d: expected %h got %h", tile, word,
-                       word_table[tile * WORDS_PER_TILE + word], old_out_data));
+                       expected_word(tile, word), old_out_data));
       if (old_out_last !== (word == tile_size(tile) - 1))
         fail($sformatf("release 2.0 tile %0d word %0d of %0d: out_last is %b", tile, word, tile_size(tile),
                        old_out_last));
@@ -318,7 +601,9 @@ module fbc_lane_lockstep_tb;
       tile = segment_start + published;
       if (tile >= send_tile)
         fail($sformatf("out_ready for tile %0d, whose flits are not all sent", tile));
-      if (old_out_size !== 5'(tile_size(tile)) || old_out_raw !== tile_raw(tile))
+      if (generated[tile])
+        take_generated_size(tile);
+      else if (old_out_size !== 5'(tile_size(tile)) || old_out_raw !== tile_raw(tile))
         fail($sformatf("release 2.0 tile %0d: expected out_size %0d out_raw %0d, got %0d and %b", tile,
                        tile_size(tile), tile_raw(tile), old_out_size, old_out_raw));
       publish_tile[published] = tile;
@@ -337,10 +622,40 @@ module fbc_lane_lockstep_tb;
     end
   endtask
 
+  // Nothing predicts a generated tile's size, so release 2.0's is taken after
+  // a range check, and a raw tile's words are checked against its flits.
+  task automatic take_generated_size(input int tile);
+    if ($isunknown({old_out_size, old_out_raw}) || old_out_size < 5'd3 || old_out_size > 5'd16
+        || (old_out_raw && old_out_size != 5'd16))
+      fail($sformatf("release 2.0 generated tile %0d: out_size %0d out_raw %b", tile, old_out_size, old_out_raw));
+    tile_table[tile] = {16'd0, 10'd0, old_out_raw, old_out_size};
+    halving_seen |= tile_halving[tile];
+    reuse_seen |= tile_reuse[tile];
+    if (tile == reuse_tile)
+      reuse_tile = -1;
+    if (old_out_raw)
+      generated_raw++;
+    else
+      generated_coded++;
+  endtask
+
+  function automatic logic [255:0] expected_word(input int tile, input int word);
+    if (!generated[tile])
+      return word_table[tile * WORDS_PER_TILE + word];
+    return {flit_table[tile * FLITS_PER_TILE + 2 * word + 1], flit_table[tile * FLITS_PER_TILE + 2 * word]};
+  endfunction
+
   // RESET
 
   // Resets are spread over the run and come in turn in the middle of an
-  // input tile, in the middle of a tile's words and at a random clock.
+  // input tile, in the middle of a tile's words and at a random clock. With
+  // coding resets every other reset comes in the middle of a tile's coding.
+  function automatic int reset_kind(input int number);
+    if (!coding_resets)
+      return number % 3;
+    return number % 2 == 1 ? CODING_RESET : (number / 2) % 3;
+  endfunction
+
   task automatic plan_reset();
     int spacing;
     spacing = tile_count / (resets_wanted + 1);
@@ -349,12 +664,17 @@ module fbc_lane_lockstep_tb;
       reset_due_tile = send_tile + 1;
     reset_due_flit = pick(1, FLITS_PER_TILE - 1);
     reset_due_edge = -1;
+    if (reset_kind(reset_number) == CODING_RESET)
+      plan_coding_reset();
   endtask
 
+  // No reset comes before the tile after a coding reset is out, because a
+  // fault that it shows is visible only in its words.
   function automatic bit reset_due();
-    if (reset_number > resets_wanted || send_tile < reset_due_tile)
+    if (reset_number > resets_wanted || send_tile < reset_due_tile || reuse_tile >= 0)
       return 1'b0;
-    case (reset_number % 3)
+    case (reset_kind(reset_number))
+      CODING_RESET: return send_tile > coding_target && group_reached(coding_threshold);
       1: return send_flit == reset_due_flit;
       2: return grant_index < published && tile_size(publish_tile[grant_index]) >= 8
                 && grant_word == tile_size(publish_tile[grant_index]) / 2;
@@ -374,6 +694,13 @@ module fbc_lane_lockstep_tb;
     $display("reset %0d at edge %0d: tile %0d flit %0d in, %0d of %0d published tiles out, credit %0d of tile %0d",
              reset_number, edge_count, send_tile, send_flit, received_tiles, published, grant_word,
              segment_start + grant_index);
+    reset_was_coding = reset_kind(reset_number) == CODING_RESET;
+    if (reset_was_coding) begin
+      reuse_contexts = live_contexts();
+      coding_resets_done++;
+      $display("reset %0d in the coding of tile %0d, contexts live: %s", reset_number, segment_start + published,
+               context_list(reuse_contexts));
+    end
   endtask
 
   // The lane drops its flits, published tiles and words in flight, so the
@@ -392,6 +719,8 @@ module fbc_lane_lockstep_tb;
     received_tiles = 0;
     for (int k = 0; k <= CREDIT_TO_SAMPLE; k++)
       stage_valid[k] = 1'b0;
+    reuse_pending = reset_was_coding;
+    reset_was_coding = 1'b0;
   endtask
 
   // INPUT
@@ -419,6 +748,8 @@ module fbc_lane_lockstep_tb;
                          reset_number - 1, edge_count, release_edge));
         first_flit_pending = 1'b0;
       end
+      if (send_flit == 0 && generated[send_tile])
+        make_tile(send_tile);
       credits--;
       flits_out++;
       flits_sent++;
@@ -481,6 +812,20 @@ module fbc_lane_lockstep_tb;
       fail($sformatf("only %0d tiles of %0d came out, too few to compare", tiles_out, tile_count));
     if (modes_seen[0] == 0 || modes_seen[2] == 0)
       fail("the run never had full-rate or gapped traffic");
+    if (random_tiles > 0) begin
+      $display("generated %0d tiles: %0d covers, %0d coding targets, %0d reuse tiles, %0d others; %0d coded and %0d raw out",
+               plans_made.sum(), plans_made[COVER], plans_made[TARGET], plans_made[REUSE],
+               plans_made[SINGLE] + plans_made[PAIR] + plans_made[QUAD] + plans_made[BANDS] + plans_made[NOISE],
+               generated_coded, generated_raw);
+      $display("generated tiles out: %0d of %0d contexts halved within a tile, %0d hit after %0d coding resets",
+               count_ones(halving_seen), CONTEXTS, count_ones(reuse_seen), coding_resets_done);
+      if (~halving_seen != '0)
+        fail($sformatf("contexts %s never took %0d hits in a tile that came out", context_list(~halving_seen),
+                       HALVING_HITS));
+      if (coding_resets && ~reuse_seen != '0)
+        fail($sformatf("contexts %s were never live at a coding reset and hit by the next tile that came out",
+                       context_list(~reuse_seen)));
+    end
     $display("compared %0d clocks; %0d tiles and %0d words out, %0d flits in, %0d credits given, %0d credit stalls, %0d resets",
              clocks_compared, tiles_out, words_out, flits_sent, credits_given, credit_stalls, reset_number - 1);
     $display("LOCKSTEP PASS");
@@ -523,6 +868,31 @@ module fbc_lane_lockstep_tb;
     repeat (rounds)
       foreach (case_names[index])
         load_case(case_names[index]);
+
+    random_tiles = 0;
+    void'($value$plusargs("random=%d", random_tiles));
+    coding_resets = $test$plusargs("coding");
+    if (coding_resets && random_tiles == 0)
+      fail("coding resets need generated tiles");
+    if (random_tiles > 0)
+      test_name = rounds == 0 ? "random" : {test_name, "+random"};
+    setup_generated();
+    if (tile_count == 0)
+      fail("no tiles to send");
+    halving_seen = '0;
+    reuse_seen = '0;
+    plans_made = '{default: 0};
+    generated_coded = 0;
+    generated_raw = 0;
+    coding_target = -1;
+    coding_group = 0;
+    coding_group_next = 0;
+    coding_threshold = 0;
+    coding_resets_done = 0;
+    reset_was_coding = 1'b0;
+    reuse_pending = 1'b0;
+    reuse_tile = -1;
+    reuse_contexts = '0;
     $display("lockstep %s seed %0d: %0d tiles, %0d resets, clock period %0.3f ns", test_name, seed, tile_count,
              resets_wanted, period_ns);
 
