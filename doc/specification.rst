@@ -832,12 +832,19 @@ memory that no library holds. The RTL is frozen with this section, and a
 later change needs a reason from a report, a review or a failing test, given
 here and in its commit.
 
-After the freeze every bank gate gained an assertion of its own gating rule,
-like the coder gate's: the gated clock pulses only in a clock with the bank's
-load condition, reset or shift. Sign-off's mutants check of run g8-lane-4
+After the freeze every bank gate gained a rule of its own, like the coder
+gate's: the gated clock pulses only in a clock with the bank's load
+condition, reset or shift, and every load condition of a gate on the free
+clock holds the coder gate open. Sign-off's mutants check of run g8-lane-4
 left a context gate held open alive, a fault that costs only power and that
-no output shows. The assertions change no logic: the lane synthesizes to the
-same netlist, byte for byte, and ``make lane-assertions`` runs them.
+no output shows. The rules first stood in the RTL as assertions, which
+failed sign-off's gate-level runs of the top from random starts, where the
+lane's reset is not unknown before the first edge (run g8-top-4). They now
+stand in a checker that ``make lane-assertions`` binds into every lane and
+judges from the first clock that the reset was seen high
+(``tb/lp/fbc_gated_lane_rules.sv``), and the RTL keeps release 2.0's coder
+gate assertion alone. Neither change touches logic: the lane synthesizes to
+the frozen netlist, byte for byte.
 
 Outline
 ~~~~~~~

@@ -84,6 +84,12 @@ MUTANTS = {
         "breaks": "lane-assertions",
         "what": "release 2.1's context clock gates held open (its lane mutant 102 holds one; run with --lane-design)",
     },
+    "queue_gate_open": {
+        "file": "rtl/lane_lp/fbc_lane_packer.sv",
+        "edits": [(".enable      (raw_here | coded_here),", ".enable      (1'b1),")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's write queue entry gates held open (run with --lane-design)",
+    },
     "publish_early": {
         "file": "rtl/lane/fbc_lane_packer.sv",
         "edits": [("""      publish_pending <= 1'b0;
@@ -148,6 +154,9 @@ RAW_FILL_FIGURE = "FIGURE raw_fill_pixels_per_kcycle "
 # under backpressure, with the write queue at its longest and with raw tiles.
 LANE_ASSERTION_TESTS = ("+test=workload", "+test=backpressure +seed=1", "+test=write_queue", "+test=raw_threshold")
 PACK_RAM_RULES = "tb/fbc_packer_rules.sv"
+# Release 2.1's gated lane also takes the checker of its clock gate rules.
+GATED_LANE_RTL = "rtl/lane_lp/"
+GATED_LANE_RULES = "tb/lp/fbc_gated_lane_rules.sv"
 
 
 class NotRun(Exception):
@@ -375,8 +384,10 @@ def run_raw_fill(command, rtl, work, threads, design, lanes):
 
 
 def run_lane_assertions(command, rtl, work, threads, lane_design):
-    rules = bench_source(lane_design, PACK_RAM_RULES)
-    ends = run_bench_tests("lane_assertions", command, rtl + [rules], work, threads, lane_design,
+    rules = [bench_source(lane_design, PACK_RAM_RULES)]
+    if any(path.startswith(GATED_LANE_RTL) for path in rtl):
+        rules.append(bench_source(lane_design, GATED_LANE_RULES))
+    ends = run_bench_tests("lane_assertions", command, rtl + rules, work, threads, lane_design,
                            LANE_ASSERTION_TESTS, r"^BENCH FAIL|(?i:assertion failed)")
     return [("lane-assertions", run, verdict, seconds, notes, []) for run, verdict, seconds, notes, output in ends]
 

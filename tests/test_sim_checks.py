@@ -123,8 +123,8 @@ def test_lane_assertions_find_open_gate(tmp_path, mutant):
     assert "fbc_lane.sv:370: [ProcAssertFail] immediate assertion failed" in result.stdout
 
 
-# Release 2.1's lane keeps the coder gate's assertion, and each bank gate has
-# one of its own.
+# Release 2.1's lane keeps the coder gate's assertion, and a checker bound
+# into the lane holds each bank gate's rule.
 GATED_LANE = ("--lane-design", "designs/fbc8lp_lane.json")
 
 
@@ -136,7 +136,8 @@ def test_gated_lane_assertions_pass(tmp_path):
 
 @pytest.mark.parametrize("mutant, label", [("gated_gate_enable", "coder_clock_gated"),
                                            ("gated_test_pin", "coder_clock_gated"),
-                                           ("context_gate_open", "context_clock_gated")])
+                                           ("context_gate_open", "context_gated"),
+                                           ("queue_gate_open", "queue_entry_gated")])
 def test_gated_lane_assertions_find_open_gate(tmp_path, mutant, label):
     result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant, *GATED_LANE)
     assert result.returncode == 1, result.stdout

@@ -380,10 +380,4 @@ module fbc_lane (
     coder_clock_gated : assert (reset !== 1'b0 || scan_en || coding || fetch_busy || sample_valid || pair_valid
       || code_valid || rice_busy || packer_busy);
 
-  // The bank gates of the coder's registers take the free clock, which is
-  // their nested gating only while each load condition holds the coder on.
-  always @(posedge clk_core)
-    bank_loads_with_coder : assert (reset !== 1'b0 || coder_enable || !(u_fetch.load_pixel || pair_last
-      || (|hit_first) || (|hit_second) || u_packer.raw_take || pack_valid || u_packer.final_push));
-
 endmodule

@@ -96,12 +96,6 @@ module fbc_lane_context (
     assign exponent_accumulator[index] = exponent_state;
     assign mantissa_accumulator[index] = mantissa_state;
     assign sample_count[index] = count_state;
-
-    // The gate opens only on its load condition, written again here so that a
-    // fault in the enable shows. Reset is unknown before the first edge.
-    always @(posedge context_clk)
-      context_clock_gated : assert (reset !== 1'b0 || test_enable || pair_last || hit_first[index]
-        || hit_second[index]);
   end
 
   // STATE READ

@@ -91,11 +91,6 @@ module fbc_lane_fetch (
     end
   end
 
-  // The gate opens only on a pixel load, written again here so that a fault
-  // in the enable shows. Reset is unknown before the first edge.
-  always @(posedge history_clk)
-    history_clock_gated : assert (reset !== 1'b0 || test_enable || (read_valid && !read_index[0]));
-
   assign left_magnitude = history[0];
   assign up_magnitude = history[7];
   assign up_left_magnitude = history[8];

@@ -100,12 +100,6 @@ module fbc_lane_packer (
     always_ff @(posedge segment_clk) begin
       coded_word[SEGMENT_BITS * segment +: SEGMENT_BITS] <= coded_next[SEGMENT_BITS * segment +: SEGMENT_BITS];
     end
-
-    // The gate opens only on its load condition, written again here so that a
-    // fault in the enable shows. Reset is unknown before the first edge.
-    always @(posedge segment_clk)
-      coded_clock_gated : assert (reset !== 1'b0 || test_enable || (coded_clear && coder_enable) || word_complete
-        || (pack_valid && 9'(base_fill) < 9'(SEGMENT_BITS * (segment + 1)) && fill_total > 9'(SEGMENT_BITS * segment)));
   end
 
   always_ff @(posedge clk) begin
@@ -179,11 +173,6 @@ module fbc_lane_packer (
     always_ff @(posedge segment_clk) begin
       raw_held[64 * segment +: 64] <= pixel;
     end
-
-    // The gate opens only on its load condition, written again here so that a
-    // fault in the enable shows. Reset is unknown before the first edge.
-    always @(posedge segment_clk)
-      raw_clock_gated : assert (reset !== 1'b0 || test_enable || (raw_take && raw_position == 2'(segment)));
   end
 
   // WRITE QUEUE
@@ -245,12 +234,6 @@ module fbc_lane_packer (
 
     assign queue_data[entry] = data;
     assign queue_address[entry] = address;
-
-    // The gate opens only on its load condition, written again here so that a
-    // fault in the enable shows. Reset is unknown before the first edge.
-    always @(posedge entry_clk)
-      entry_clock_gated : assert (reset !== 1'b0 || test_enable || (raw_push && queue_tail == 4'(entry))
-        || (coded_in && coded_slot == 4'(entry)));
   end
 
   always_ff @(posedge clk) begin
@@ -301,14 +284,6 @@ module fbc_lane_packer (
   assign busy = final_done | publish_pending | (queue_count != 4'd0);
 
   // CHECKS
-  // The segment enables rest on a code having no bit at or above its length
-  always @(posedge clk)
-    code_within_length : assert (reset !== 1'b0 || !pack_valid || (pack_code >> pack_length) == 64'd0);
-
-  // and on the coded word being zero at and above its fill
-  always @(posedge clk)
-    word_zero_above_fill : assert (reset !== 1'b0 || coded_clear || (coded_word >> coded_fill) == 256'd0);
-
   // A count above the depth only exists before the first reset has acted
   queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || queue_count > 4'(QUEUE_DEPTH)) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
 

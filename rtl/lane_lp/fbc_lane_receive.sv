@@ -75,11 +75,6 @@ module fbc_lane_receive (
     end
 
     assign fifo_data[entry] = data;
-
-    // The gate opens only on its load condition, written again here so that a
-    // fault in the enable shows. Reset is unknown before the first edge.
-    always @(posedge entry_clk)
-      entry_clock_gated : assert (reset !== 1'b0 || test_enable || (fifo_push && fifo_tail == 3'(entry)));
   end
 
   always_ff @(posedge clk) begin

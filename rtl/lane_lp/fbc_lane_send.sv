@@ -130,9 +130,4 @@ module fbc_lane_send (
     out_data <= read_data;
   end
 
-  // The gate opens only after a read, written again here so that a fault in
-  // the enable shows. Reset is unknown before the first edge.
-  always @(posedge data_clk)
-    data_clock_gated : assert (reset !== 1'b0 || test_enable || read_pending);
-
 endmodule
