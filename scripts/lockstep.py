@@ -97,6 +97,13 @@ MUTANTS = {
         "what": "bit 8 of the halved mantissa state of context 26 stuck at 1 "
                 "(the edit tests index == 26, so it holds for g_context[26] alone)",
     },
+    "context_read": {
+        "file": "rtl/lane_lp/fbc_lane_context.sv",
+        "edits": [("      count_read_second = count_read_second | (sample_count[index] & {6{hit_second[index]}});",
+                   "      count_read_second = count_read_second | (sample_count[index] & {6{hit_second[index] ^ (index == 8)}});")],
+        "what": "the second sample's hit of context 8 inverted in the count read (top mutant 29; the edit tests "
+                "index == 8, so it holds for context 8 alone)",
+    },
 }
 
 

@@ -90,6 +90,27 @@ MUTANTS = {
         "breaks": "lane-assertions",
         "what": "release 2.1's write queue entry gates held open (run with --lane-design)",
     },
+    "raw_gate_inverted": {
+        "file": "rtl/lane_lp/fbc_lane_packer.sv",
+        "edits": [(".enable      (raw_take & (raw_position == 2'(segment))),",
+                   ".enable      (~raw_take & (raw_position == 2'(segment))),")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's raw segment gates open in the odd clocks, which load the same pixel (top mutant 93; "
+                "run with --lane-design)",
+    },
+    "gated_raw_twice": {
+        "file": "rtl/lane_lp/fbc_lane_packer.sv",
+        "edits": [("assign raw_take = pixel_valid & ~pixel_index[0];", "assign raw_take = pixel_valid;")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's raw word builder also takes the odd pixels (top mutant 95; run with --lane-design)",
+    },
+    "gated_raw_final_word": {
+        "file": "rtl/lane_lp/fbc_lane_packer.sv",
+        "edits": [("final_push <= tile_end & ~tile_raw & (fill_after != 8'd0);",
+                   "final_push <= tile_end & (fill_after != 8'd0);")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's lane queues a raw tile's partial coded word (top mutant 108; run with --lane-design)",
+    },
     "publish_early": {
         "file": "rtl/lane/fbc_lane_packer.sv",
         "edits": [("""      publish_pending <= 1'b0;

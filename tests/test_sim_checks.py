@@ -137,13 +137,23 @@ def test_gated_lane_assertions_pass(tmp_path):
 @pytest.mark.parametrize("mutant, label", [("gated_gate_enable", "coder_clock_gated"),
                                            ("gated_test_pin", "coder_clock_gated"),
                                            ("context_gate_open", "context_gated"),
-                                           ("queue_gate_open", "queue_entry_gated")])
+                                           ("queue_gate_open", "queue_entry_gated"),
+                                           ("raw_gate_inverted", "raw_segment_gated")])
 def test_gated_lane_assertions_find_open_gate(tmp_path, mutant, label):
     result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant, *GATED_LANE)
     assert result.returncode == 1, result.stdout
     assert result.stdout.count("FAIL    lane-assertions") == 4
     logs = "".join(path.read_text() for path in (tmp_path / mutant).glob("lane_assertions_*.log"))
     assert label in logs
+
+
+# Release 2.1's top mutants 95 and 108 are the raw builder's faults of release
+# 2.0's top mutants 92 and 104, in the gated packer.
+@pytest.mark.parametrize("mutant", ["gated_raw_twice", "gated_raw_final_word"])
+def test_gated_lane_assertions_find_pack_ram_faults(tmp_path, mutant):
+    result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant, *GATED_LANE)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL    lane-assertions" in result.stdout
 
 
 # Top mutants 5, 92 and 104 are these edits in lane 1's or lane 5's packer. The
