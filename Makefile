@@ -447,12 +447,25 @@ else
 TOP_ECO_GUARD :=
 endif
 
+# Release 2.1's top also repairs setup under 5 ps and slew within 5% of its
+# limit: its first full pass met setup by 0.2 ps in the flow and missed it by
+# 2.9 ps at sign-off, which also read one pin's slew over the limit (run
+# g8-top-4).
+ifeq ($(RELEASE),2.1)
+TOP_ECO_SETUP := 5
+TOP_ECO_SLEW := 5
+else
+TOP_ECO_SETUP :=
+TOP_ECO_SLEW :=
+endif
+
 $(TOP)/5_eco.hash: $(TOP)/5_route.done FORCE
-	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(TOP_REPAIR_TEXT) $(TOP_ECO_HOLD) $(ECO_INPUT_HOLD_GUARD) $(ECO_INPUT_HOLD_PORTS))
+	@$(call stamp,$@,$(TOP)/5_route.def $(TOP_VIEWS) flow/common/eco.tcl $(REPAIR_TCL) $(TOP_SDC),$(TOP_REPAIR_TEXT) $(TOP_ECO_HOLD) $(ECO_INPUT_HOLD_GUARD) $(ECO_INPUT_HOLD_PORTS) $(TOP_ECO_SETUP) $(TOP_ECO_SLEW))
 
 $(TOP)/5_eco.done: $(TOP)/5_eco.hash
 	$(call logged,$(TOP)/5_eco.log,env $(TOP_REPAIR_ENV) SDC_FILE=$(TOP_SDC) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) $(TOP_ECO_GUARD) $(PNR) flow/common/eco.tcl)
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) ECO_SETUP_FLOOR=$(TOP_ECO_SETUP) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW) $(TOP_ECO_GUARD) \
+	    $(PNR) flow/common/eco.tcl)
 	@grep -h "^worst slack\|^tns\|^eco:" $(TOP)/5_eco.log
 	@touch $@
 

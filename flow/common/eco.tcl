@@ -33,7 +33,71 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/5_eco_paths_before.txt
 
-if {$setup >= 0 && $hold >= $::env(ECO_HOLD_FLOOR)} {
+# SETUP FLOOR
+# The flow's extraction can read a path a few picoseconds better than
+# sign-off's: the gated block's axi_wready path into a clock gate read +0.2 ps
+# here and -2.9 ps at sign-off (run g8-top-4). Where ECO_SETUP_FLOOR is given,
+# setup under it is repaired too.
+set setup_floor 0
+if {[info exists ::env(ECO_SETUP_FLOOR)] && $::env(ECO_SETUP_FLOOR) ne ""} {
+    set setup_floor $::env(ECO_SETUP_FLOOR)
+}
+
+# SLEW MARGIN
+# Sign-off read one input pin of the gated block's top at 342 ps against the
+# cells' limit of 320 ps (run g8-top-4), and no stage of the top repairs
+# slew after the global route; repair_design here buffered 3,488 nets for
+# its own wire and edge rules and lost 90 ps of setup. Where ECO_SLEW_MARGIN
+# is given, every input whose extracted slew comes within that many percent
+# of 320 ps gets a repeater halfway along the wire from its driver.
+set slew_margin ""
+if {[info exists ::env(ECO_SLEW_MARGIN)] && $::env(ECO_SLEW_MARGIN) ne ""} {
+    set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+
+proc pin_place {pin} {
+    set block [ord::get_db_block]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [[$block findITerm $name] getAvgXY] found x y
+    if {!$found} {
+        error "no place for pin $name"
+    }
+    return [list $x $y]
+}
+
+proc repair_slew_ends {margin} {
+    set threshold [expr {320.0 * (100 - $margin) / 100.0}]
+    set ends {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $threshold} {
+            lappend ends $pin $slew
+        }
+    }
+    foreach {pin slew} $ends {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            set driver [get_ports -of_objects $net]
+        }
+        lassign [pin_place $driver] x0 y0
+        lassign [pin_place $pin] x1 y1
+        set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+        set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pin -location [list $x $y] -buffer_name slew_repeater
+        puts [format "eco: repeater for %s (%.1f ps) at %.2f %.2f" [get_full_name $pin] $slew $x $y]
+    }
+    puts "eco: [expr {[llength $ends] / 2}] inputs within $margin% of the slew limit"
+}
+
+if {$setup >= $setup_floor && $hold >= $::env(ECO_HOLD_FLOOR) && $slew_margin eq ""} {
     puts "eco: setup $setup ps and hold $hold ps, nothing to repair"
 } else {
     # REPAIR
@@ -44,7 +108,10 @@ if {$setup >= 0 && $hold >= $::env(ECO_HOLD_FLOOR)} {
     # Setup repair runs only where setup misses, and then aims 10 ps past
     # zero, as the hold repair keeps 10 ps of setup.
     global_route -start_incremental
-    if {$setup < 0} {
+    if {$slew_margin ne ""} {
+        repair_slew_ends $slew_margin
+    }
+    if {$setup < $setup_floor} {
         repair_timing -setup -skip_cell_moves -setup_margin 10
     }
     # Hold repair moves no cell and keeps 10 ps of setup: resizing for hold
