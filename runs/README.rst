@@ -39,6 +39,15 @@ rel-2.0  87fe38b  lane    GDS, sign-off +10.8    0       +4.8    0        0    1
 rel-2.0  87fe38b  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
 rel-2.0  87fe38b  lane    GDS, sign-off +22.5    0       +9.6    0        0    139.104 x 95.04 um
 rel-2.0  87fe38b  top (6) ECO, sign-off +46.0    0       +3.3    0        0    468.288 x 230.31 um
+g8-lane1 238b658* lane    placement     +36.2    0       not run not run  none 117.504 x 112.32 um
+g8-lane2 238b658* lane    GDS, flow     +5.9     0       +0.8    0        0    111.024 x 105.84 um
+g8-lane3 238b658* lane    GDS, sign-off +10.8    0       +7.3    0        0    111.024 x 105.84 um
+g8-lane4 146f985  lane    GDS, sign-off +11.4    0       +2.6    0        0    111.024 x 105.84 um
+g8-top1  238b658* top (8) global route  -49.0    -289.5  -62.1   0        none 502.416 x 258.93 um
+g8-top2  146f985* top (8) global route  -67.2    -8896.3 -28.6   0        none 502.416 x 258.93 um
+g8-top3  146f985* top (8) global route  -96.1    -9769.5 +3.0    1,608    none 502.416 x 258.93 um
+g8-top4  146f985  top (8) GDS, sign-off -2.9     -2.9    +1.6    0        0    502.416 x 258.93 um
+g8-top5  f838c94  top (8) ECO, slack    +15.5    0       +1.6    0        0    502.416 x 258.93 um
 ======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
 
 Trial-3 setup slacks are sign-off's at the slow corner, for the lane and for
@@ -97,3 +106,14 @@ functional ECO of the AHB slave) and ``release-1.2.rst`` (the release run);
 (the derivative's top) and ``release-2.0.rst`` (the release run of release
 2.0, with release 1.2 rebuilt beside it: its last two rows are release
 1.2's lane and ECO'd top). Pictures are in ``pictures/``.
+
+The g8 runs are release 2.1, the clock-gated eight-lane block
+(``g8-lane.rst``, ``g8-top.rst``). A star marks a run made from the working
+tree before the commit named. G8-lane1 placed the gated RTL on release 2.0's
+outline to measure it (setup at placement). G8-lane3's sign-off failed its
+RTL check; its slacks are sign-off's. G8-top1 to g8-top3 stopped at the
+global route's gate, with slacks of the last global route (g8-top3's TNS
+and setup are the tree stage's, and its overflow the edges of a global
+route that did not finish). G8-top4 failed sign-off on setup, slew, gate
+simulation and levels; g8-top5 is the ECO on its routed top, signed off
+for slack and electrical only.
