@@ -410,3 +410,34 @@ d8-lane-5        long outputs 70%, station link   sign-off: every slack item met
 
 Whether the top meets its share in all eight placements is measured on the
 routed top, as for release 1.2 (``make lane-budgets``).
+
+Clock-gated eight-lane block
+----------------------------
+
+Release 2.1's lane (``fbc8lp_lane``) has release 2.0's ports, pin order and
+port registers on a smaller outline, so its budgets were derived again from
+the new coordinates. The lanes' columns stand 6.5 um closer, the longest
+one-cycle wires shorten by about 20 um (lane 7's input link starts 374 um
+from the die's west edge, the output links of lanes 0 and 1 end 356 um from
+the east column), and the top's shares of release 2.0 were set for the
+longer wires. Every group therefore keeps release 2.0's budget, and release
+2.1's lane and its sign-off configuration take release 2.0's constraints
+and budget file. The output link moved into the east 40.5 um of the north
+edge, which keeps its pins at three tracks.
+
+The measured shares of the routed levels (run rel-2.1, ``make
+lane-budgets``) meet every budget in all eight placements, in func and
+shift. The thinnest, in ps of slack against the budget:
+
+================ ===== ================================ ========================
+port group       check thinnest top share               lane's own share
+================ ===== ================================ ========================
+input link       setup 58.1 at ``lanes_6_7.u_lane_6`` 8.3
+output size      hold  6.9 at ``u_lane_4``              13.8
+station link     hold  14.4 at ``u_lane_2``             5.8
+scan out         hold  10.9 at ``lanes_6_7.u_lane_7``   14.8
+================ ===== ================================ ========================
+
+The lane's own input link setup share fell from 11.2 ps in release 2.0 to
+8.3 ps. The station link's thinnest hold at the top rose from 5.2 ps at
+``u_lane_4`` to 14.4 ps.

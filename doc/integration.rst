@@ -11,11 +11,13 @@ provide.
 Configuration and rate
 ----------------------
 
-Two configurations are kept. Release 2.0 (``fbc8_lane``, ``fbc8_top``) has
+Three configurations are kept. Release 2.0 (``fbc8_lane``, ``fbc8_top``) has
 eight lanes and sustains four pixels a clock, 8K at 120 Hz, on a die of
-528.336 x 271.89 um. Release 1.2 (``fbc_lane``, ``fbc_top`` and its ECO)
-has six lanes. The rest of this section describes release 1.2; the section
-on the eight-lane derivative below says what differs.
+528.336 x 271.89 um. Release 2.1 (``fbc8lp_lane``, ``fbc8lp_top``) is release
+2.0 with clock-gated lanes on a die of 502.416 x 258.93 um. Release 1.2
+(``fbc_lane``, ``fbc_top`` and its ECO) has six lanes. The rest of this
+section describes release 1.2; the sections on the eight-lane derivative and
+on the clock-gated block below say what differs.
 
 The block is built with six lanes (``NUM_LANES = 6``). Each lane codes one
 tile every 128 clocks, so the block sustains three pixels a clock at 1.1 GHz,
@@ -213,6 +215,29 @@ beyond them:
   their instance names in the netlists are ``lanes_6_7.u_lane_6`` and
   ``lanes_6_7.u_lane_7``.
 
+Clock-gated eight-lane block
+----------------------------
+
+Release 2.1 (``fbc8lp_lane``, ``fbc8lp_top``) is release 2.0 with the lanes'
+register banks on gated clocks. Its ports, registers, clocks, resets, scan
+chains, rate and NoC rules are release 2.0's, and the testbenches see the
+same outputs in every clock. What changes for the chip:
+
+* The die is 502.416 x 258.93 um (130,091 um2), 25.92 um narrower and
+  12.96 um lower than release 2.0's. The pins keep their edges and order; the
+  west and east rows are spread over the shorter edges, so every offset
+  moves (``doc/fbc8lp_top_pins.csv``).
+* The lane is 111.024 x 105.84 um. Its output link takes the east 40.5 um of
+  the north edge (``doc/fbc8lp_lane_pins.csv``).
+* Power falls from 335.6 mW to 261.2 mW: 8 x 29.1 mW for the lanes and
+  28.3 mW for the rest (sign-off's figures, run rel-2.1). A lane with its
+  clock running and no tile takes 24.3 mW against 25.7 mW. The 8 mW a lane
+  that the locked limits add for the SRAMs are in every figure.
+* The static IR drop of the top and a lane added is 1.557% on VDD and
+  1.556% on VSS (release 2.0: 2.200% and 2.031%).
+* ``scan_en`` is also the test enable of every clock gate in the lanes, so it
+  must be high through every shift, as before.
+
 Releases
 --------
 
@@ -230,10 +255,19 @@ release      handed off
 2.0          the eight-lane derivative: the frozen lane RTL on its own
              outline (``build/flow/fbc8_lane``) and the frozen top RTL at
              ``NUM_LANES = 8`` with release 1.2's slave synthesized in
-             (``build/flow/fbc8_top``). ``make signoff`` builds and signs
-             it off; the release run rel-2.0 did so from a clean clone of
-             ``87fe38b`` with SIGNOFF PASS at both levels.
+             (``build/flow/fbc8_top``). ``make release-2.0`` builds and
+             signs it off; the release run rel-2.0 did so from a clean clone
+             of ``87fe38b`` with SIGNOFF PASS at both levels.
+2.1          the clock-gated eight-lane block: the gated lane RTL on its
+             own outline (``build/flow/fbc8lp_lane``) and release 2.0's top
+             RTL with it (``build/flow/fbc8lp_top``). ``make signoff``
+             builds and signs it off; the release run rel-2.1 did so from a
+             clean clone of ``f838c94`` with SIGNOFF PASS at both levels.
 ============ ================================================================
+
+``make views`` writes the views of the release that make builds, release 2.1
+unless ``RELEASE`` names another; ``RELEASE=2.0 make views`` writes release
+2.0's from its own folders.
 
 The ECO of release 1.2 adds 13 gates in front of the ten data-phase registers
 of the slave, in free sites, and routes only the nets that it changes. No

@@ -861,7 +861,9 @@ item                             figure
 ================================ ============================================
 lane outline                     111.024 x 105.84 um (11,751 um2)
 lane core                        108.864 x 103.68 um (11,287 um2)
-lane utilization                 55.7% placed (runs g8-lane-2, g8-lane-4)
+lane utilization                 55.7% placed (runs g8-lane-2, g8-lane-4),
+                                 58.1% routed with the tree and 1,621 hold
+                                 buffers (run g8-lane-4)
 channels between lanes           7.344 um in a row, 4.05 um between rows
 west column, east column         18.144 um each
 south strip, north strip         21.6 um each
@@ -886,7 +888,10 @@ release 2.0's budgets give (70 to 75% on these links) were set from wires
 20 um longer, so every lane port budget stays as the budgets note gives it,
 and ``make lane-budgets`` measures the top's share again in all eight
 placements. The strips keep 80 rows, since their east-west runs shorten by
-26 um. The power density falls from 2.34 to about 1.98 mW per 1,000 um2 at
+26 um. The frame descriptor's 174 copy registers load from ``pix_sof``,
+which arrives with 40% of the period spent outside, so they are fenced into
+the south strip's west end beside that pin; placed where their readers pull
+them, 440 um away, they missed by 82 ps (runs g8-top-2 and g8-top-4). The power density falls from 2.34 to about 1.98 mW per 1,000 um2 at
 the top, so the mesh keeps its pitch, and the lane keeps its grid.
 
 Power figures

@@ -27,6 +27,34 @@ fbc8_top,setup_slack_ns,0.012624
 fbc8_top,synth_cells,28947
 fbc8_top,timed_endpoints,51643
 fbc8_top,wire_length_um,823473
+fbc8lp_lane,bench_cycles_per_tile,128
+fbc8lp_lane,cell_area_um2,4500.74
+fbc8lp_lane,core_area_um2,11287
+fbc8lp_lane,die_area_um2,11750.8
+fbc8lp_lane,excepted_endpoints,0
+fbc8lp_lane,exceptions,2
+fbc8lp_lane,hold_slack_ns,0.002566
+fbc8lp_lane,period_ns,0.909
+fbc8lp_lane,power_mw,29.1152
+fbc8lp_lane,setup_slack_ns,0.01144
+fbc8lp_lane,synth_cells,22282
+fbc8lp_lane,timed_endpoints,27012
+fbc8lp_lane,wire_length_um,195586
+fbc8lp_top,bench_noise_pixels_per_kcycle,3969
+fbc8lp_top,bench_pixels_per_kcycle,4000
+fbc8lp_top,cell_area_um2,7710.97
+fbc8lp_top,core_area_um2,128451
+fbc8lp_top,die_area_um2,130091
+fbc8lp_top,excepted_endpoints,688
+fbc8lp_top,exceptions,24
+fbc8lp_top,hold_slack_ns,0.001637
+fbc8lp_top,max_delays_ns,4.209
+fbc8lp_top,period_ns,0.909
+fbc8lp_top,power_mw,261.181
+fbc8lp_top,setup_slack_ns,0.015534
+fbc8lp_top,synth_cells,29215
+fbc8lp_top,timed_endpoints,51643
+fbc8lp_top,wire_length_um,868727
 fbc_lane,bench_cycles_per_tile,128
 fbc_lane,cell_area_um2,5027.42
 fbc_lane,core_area_um2,12719.4
