@@ -50,6 +50,8 @@ g8-top4  146f985  top (8) GDS, sign-off -2.9     -2.9    +1.6    0        0    5
 g8-top5  f838c94  top (8) ECO, slack    +15.5    0       +1.6    0        0    502.416 x 258.93 um
 rel-2.0b e1749cb  lane    GDS, sign-off +10.8    0       +4.8    0        0    117.504 x 112.32 um
 rel-2.0b e1749cb  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
+rel-2.0c f838c94  lane    GDS, sign-off +10.8    0       +4.8    0        0    117.504 x 112.32 um
+rel-2.0c f838c94  top (8) GDS, sign-off +12.6    0       +2.4    0        0    528.336 x 271.89 um
 rel-2.1  f838c94  lane    GDS, sign-off +11.4    0       +2.6    0        0    111.024 x 105.84 um
 rel-2.1  f838c94  top (8) ECO, sign-off +15.5    0       +1.6    0        0    502.416 x 258.93 um
 ======== ======== ======= ============= ======== ======= ======= ======== ==== ===================
@@ -120,6 +122,6 @@ global route's gate, with slacks of the last global route (g8-top3's TNS
 and setup are the tree stage's, and its overflow the edges of a global
 route that did not finish). G8-top4 failed sign-off on setup, slew, gate
 simulation and levels; g8-top5 is the ECO on its routed top, signed off
-for slack and electrical only. Rel-2.1 is release 2.1's release run and rel-2.0b the
-rebuild of release 2.0 by ``make release-2.0`` for it
+for slack and electrical only. Rel-2.1 is release 2.1's release run, and rel-2.0b
+and rel-2.0c the rebuilds of release 2.0 by ``make release-2.0`` for it
 (``release-2.1.rst``).

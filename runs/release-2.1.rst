@@ -59,8 +59,18 @@ in 110 min 59 s. Its databases are the same bytes as those of runs d8-lane-5
 and d8-top-5 (release 2.0's), and ``runs/signoff.csv`` did not change under
 ``--record``, so its sign-off figures equal release 2.0's to the last digit.
 Its idle power run gave 25.696 mW, the figure of the before-and-after table.
-Commits after ``e1749cb`` change the top's ECO script, whose new settings
-only release 2.1 takes.
+The commits after ``e1749cb`` change the top's ECO script, whose new settings
+only release 2.1 takes, so the same target ran again from a clean clone of
+the release run's commit ``f838c94`` (run rel-2.0c): the same databases byte
+for byte, SIGNOFF PASS at both levels with ``runs/signoff.csv`` unchanged,
+and 28 checks passed, in 107 min 25 s.
+
+CI
+--
+
+CI from a clean clone of the tagging commit ``10a7b8c`` with an empty HOME
+passed all 20 checks in 16 min 43 s (``e61b93b`` before it: 20 in
+17 min 52 s).
 
 Not checked
 -----------

@@ -28,8 +28,10 @@ with both power goals met, and passed all 29 own and CI checks in 99 min
 44 s (`runs/release-2.1.rst`). The lane takes 29.1 mW against 38.5 mW and
 the block 261.2 mW against 335.6 mW, on a die 9.4% smaller. **Release 2.0**
 and **release 1.2** stay signed off in sections of their own below; `make
-release-2.0` from a clean clone of `e1749cb` rebuilt release 2.0 byte for
-byte for this release, with the same sign-off figures (run rel-2.0b).
+release-2.0` from clean clones of `e1749cb` and of `f838c94` rebuilt
+release 2.0 byte for byte for this release, with the same sign-off figures
+(runs rel-2.0b and rel-2.0c). CI from a clean clone of `10a7b8c`, which
+tags this release, passed its 20 checks in 16 min 43 s with an empty HOME.
 
 ## Release 2.1 targets and results
 
@@ -46,7 +48,7 @@ g8-lane-4 and g8-top-5 (`runs/g8-lane.rst`, `runs/g8-top.rst`).
 | lane power | `power_mw` at most 33.0 (project goal) | 29.115 mW | rel-2.1 (sign-off goal) |
 | top power | `power_mw` at most 295 (project goal) | 261.18 mW, of which the eight lanes 232.92 mW | rel-2.1 (sign-off goal) |
 | block throughput, sustained workload | at least 4000 pixels per 1000 clocks | 4000 (`bench_pixels_per_kcycle`) | rel-2.1 (sign-off's bench) |
-| all-raw content | 3,969 after the fill | 3969 on W (noise run); 3969 at the input after the fill at clock 25,340 (`make raw-fill`) | rel-2.1 |
+| all-raw content | 3,969 after the fill | 3969 on W (noise run); 3969 at the input after the fill, 25,340 clocks after the first beat (`make raw-fill`) | rel-2.1 |
 | lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | rel-2.1 |
 | die | lane at most 13,221 um2, top at most 143,801 um2, about two to one | lane 111.024 x 105.84 um (11,751 um2), top 502.416 x 258.93 um (130,091 um2), 1.94 to 1 | rel-2.1 |
 | lane utilization | 55 to 57% on the placed database | 55.7% placed; 58.1% routed with the tree and hold buffers | rel-2.1 (`make check-floorplan-freeze`) |
@@ -65,8 +67,9 @@ g8-lane-4 and g8-top-5 (`runs/g8-lane.rst`, `runs/g8-top.rst`).
 
 ## Release 2.1 before and after
 
-Release 2.0's figures are those of its release run rel-2.0 (rebuilt byte for
-byte for this release, below), release 2.1's those of rel-2.1. Power is
+Release 2.0's figures are those of its release run rel-2.0, which run
+rel-2.0b rebuilt byte for byte for this release and whose idle power run
+gave the idle figure; release 2.1's are those of rel-2.1. Power is
 sign-off's at the typical corner on the workload's activity, clock pins
 included; both releases count the SRAMs' Liberty power and the 8 mW a lane
 that the locked limits add, so the figures compare (specification, Power
@@ -162,10 +165,10 @@ commit differs from `87fe38b` in the sim checks' unit tests and in
 documents; CI passed on `7e41cbb`, which holds those tests, and on the
 release commit `4370fca` (16 checks, 20 min 4 s, clean clone, empty HOME).
 Since release 2.1, `make` builds release 2.1 and release 2.0 is built by
-`make release-2.0`. From a clean clone of `e1749cb` that target rebuilt the
-same databases byte for byte, gave SIGNOFF PASS at both levels with the same
-figures, and passed its 28 own and CI checks in 110 min 59 s (run rel-2.0b,
-`runs/release-2.1.rst`).
+`make release-2.0`. From clean clones of `e1749cb` and `f838c94` that target
+rebuilt the same databases byte for byte, gave SIGNOFF PASS at both levels
+with the same figures, and passed its 28 own and CI checks in 110 min 59 s
+and 107 min 25 s (runs rel-2.0b and rel-2.0c, `runs/release-2.1.rst`).
 
 ### Targets and results
 
