@@ -143,6 +143,11 @@ figures).
   table's estimate was 9.78 mW against 9.34 mW measured.
 * The gated lane modules repeat release 2.0's lane modules line for line
   outside their gated banks, since release 2.0 keeps its own files.
+* `make release-1.2` was not run for this release. Release 1.2's files did
+  not change, but the flow scripts that it shares did (the scan table's
+  gate column, the constraints lookup, the top ECO's settings that default
+  off, the top placement's fence that release 2.1 alone sets); CI ran its
+  lock, its ECO configuration's function checks and its four-state reset.
 
 ## Release 2.0
 
