@@ -582,11 +582,7 @@ endif
 # IDLE POWER
 # The routed lane with its clock running and no tile, by sign-off's power
 # check on the idle testbench (releases 2.0 and 2.1).
-ifeq ($(RELEASE),2.1)
-LANE_IDLE_DESIGN := designs/fbc8lp_lane_idle.json
-else
-LANE_IDLE_DESIGN := designs/fbc_lane_idle.json
-endif
+LANE_IDLE_DESIGN := $(LANE_DESIGN:.json=_idle.json)
 
 .PHONY: idle-power
 idle-power: $(LANE)/6_final.done

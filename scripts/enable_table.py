@@ -7,11 +7,12 @@ import re
 import shlex
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sim_checks  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
-CELL_MODELS = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"   # the clock gate cell
 DUTY_BENCH = "tb/lp/fbc_gate_duty.sv"
 WORKLOAD = "+test=workload"
 RUN_TIMEOUT = 600
@@ -54,26 +55,15 @@ class NotRun(Exception):
     pass
 
 
-def config_models(config):
-    """Macro models of a sign-off configuration and of the files it includes."""
-    data = tomllib.loads((ROOT / config).read_text())
-    models = [path for macro in data.get("macro", []) for path in macro.get("model", [])]
-    included = data.get("include", [])
-    for path in [included] if isinstance(included, str) else included:
-        models += config_models(path)
-    return models
-
-
 def sources(design, config):
     files = json.loads((ROOT / design).read_text())
-    models = config_models(config)
+    try:
+        models = sim_checks.macro_models(config)
+        cells = sim_checks.cell_models()
+    except sim_checks.NotRun as error:
+        raise NotRun(str(error))
     if not models:
         raise NotRun(f"{config} names no macro models")
-    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                              "platforms", "asap7")
-    cells = Path(platform) / CELL_MODELS
-    if not cells.is_file():
-        raise NotRun(f"missing cell models {cells}")
     bench = files["bench"]
     if WORKLOAD not in bench["plusargs"]:
         raise NotRun(f"{design} has no run {WORKLOAD}")
@@ -172,7 +162,7 @@ def main():
         gates, clocks = measure(args.design, args.config, ROOT / args.work)
         flops, buffers = baseline(args.baseline)
         rows, tree_uw, coder_duty = table(gates, clocks, flops, buffers)
-    except (NotRun, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+    except (NotRun, OSError, KeyError, ValueError) as error:
         print(f"enable_table: {error}")
         return 2
     total_flops = sum(row["flops"] for row in rows)

@@ -8,12 +8,12 @@ import shutil
 import subprocess
 import sys
 import time
-import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import lockstep_sources  # noqa: E402
+import sim_checks  # noqa: E402
 
 PASSED, FAILED, NOT_RUN = 0, 1, 2
 RUN_TIMEOUT = 300                     # seconds a simulation
@@ -25,7 +25,6 @@ OLD_TOP_DESIGN = "build/fbc8/src/design.json"
 NEW_LANE_DESIGN = "designs/fbc8lp_lane.json"
 NEW_TOP_DESIGN = "build/fbc8lp/src/design.json"
 SIGNOFF_CONFIG = "signoff/fbc8lp_top.toml"
-CELL_MODELS = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"   # the clock gate cell
 LANE_BENCH = "tb/lp/fbc_lane_lockstep_tb.sv"
 TOP_BENCH = "tb/lp/fbc_top_lockstep_tb.sv"
 STALL_PATCH = "tb/lp/top_bench_stalls.patch"
@@ -119,38 +118,6 @@ def read_json(path):
     except (OSError, ValueError) as error:
         hint = SOURCES_HINT.get(path)
         raise NotRun(f"cannot read {path}: {error}" + (f"; write it with {hint}" if hint else ""))
-
-
-def macro_models(config):
-    """Macro models of a sign-off configuration and of the files it includes."""
-    try:
-        data = tomllib.loads((ROOT / config).read_text())
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise NotRun(f"cannot read {config}: {error}")
-    models = []
-    for macro in data.get("macro", []):
-        models += macro.get("model", [])
-    included = data.get("include", [])
-    for path in [included] if isinstance(included, str) else included:
-        try:
-            models += macro_models(path)
-        except NotRun as error:
-            if "names no macro models" not in str(error):
-                raise
-    if not models:
-        raise NotRun(f"{config} names no macro models")
-    return models
-
-
-def cell_models():
-    platform = os.environ.get("PLATFORM_DIR")
-    if not platform:
-        flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-        platform = os.path.join(flow_home, "platforms", "asap7")
-    path = Path(platform) / CELL_MODELS
-    if not path.is_file():
-        raise NotRun(f"missing cell models {path}")
-    return str(path)
 
 
 def old_sources(work):
@@ -328,7 +295,14 @@ def main():
 
     results = []
     try:
-        models = macro_models(SIGNOFF_CONFIG) + [cell_models()]
+        try:
+            models = sim_checks.macro_models(SIGNOFF_CONFIG)
+            cells = sim_checks.cell_models()
+        except sim_checks.NotRun as error:
+            raise NotRun(str(error))
+        if not models:
+            raise NotRun(f"{SIGNOFF_CONFIG} names no macro models")
+        models.append(cells)
         old = old_sources(work)
         new_top = read_json(NEW_TOP_DESIGN)
         new_lane = read_json(NEW_LANE_DESIGN)

@@ -245,6 +245,7 @@ def expect_bench_lanes(files, lanes):
 
 
 def macro_models(config):
+    """Macro models of a sign-off configuration and of the files it includes."""
     try:
         data = tomllib.loads((ROOT / config).read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
@@ -252,6 +253,9 @@ def macro_models(config):
     models = []
     for macro in data.get("macro", []):
         models += macro.get("model", [])
+    included = data.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        models += macro_models(path)
     return models
 
 
