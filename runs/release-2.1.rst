@@ -70,7 +70,9 @@ CI
 
 CI from a clean clone of the tagging commit ``10a7b8c`` with an empty HOME
 passed all 20 checks in 16 min 43 s (``e61b93b`` before it: 20 in
-17 min 52 s).
+17 min 52 s). ``5306b13`` after it shares the own checks' macro and cell
+model readers between three scripts, and CI from a clean clone of it passed
+its 20 checks in 14 min 56 s.
 
 Not checked
 -----------
