@@ -75,7 +75,10 @@ between two buffers while the block runs.
 * A frame of ``n`` tiles occupies ``512 * n`` bytes of slots and
   ``32 * ceil(n / 8)`` bytes of headers.
 * ``FRAME_DONE`` is raised when the last burst of a frame has its B response.
-  A frame's buffers can be read from then on.
+  A frame's buffers can be read from then on. A frame ended early after its
+  last burst was answered is counted, and its descriptor freed, once the
+  issuer reaches its end. For a cut tile, that is after the tile has been
+  coded and dropped.
 
 AXI port
 --------
@@ -202,8 +205,11 @@ beyond them:
 * The input rate is four pixels a clock. The workload that shows it feeds
   ``pix_valid`` in every clock, in frames of a multiple of eight tiles
   (specification, Eight-lane derivative). A frame of ``n = 8m + r`` tiles
-  with ``r`` from 1 to 7 runs at ``500 n / (m + 1)`` pixels per 1000 clocks,
-  so the compositor should send multiples of eight. An 8K frame is one.
+  with ``r`` from 1 to 7 runs at ``500 n / (m + 1)`` pixels per 1000 clocks
+  when ``n`` is at least 17, so the compositor should send multiples of
+  eight. A shorter frame runs slower, because its ``pix_sof`` waits for the
+  last write response of the frame two before it. An 8K frame is a multiple
+  of eight.
 * All-raw content runs at 128/129 of four pixels a clock (3,969 pixels per
   1000 clocks), above the 3,819 that 8K at 120 Hz needs at 1.1 GHz.
 * The NoC must return each write response within 190 core clocks of the last

@@ -266,7 +266,13 @@ and low while the core is in reset or has had no set since its reset.
 counts written frames modulo 65536; neither is cleared by ``rst_fabric_n``
 but both restart at zero with ``rst_core_n``. ``AXI_ERROR`` is set whenever
 ``ERROR_COUNT`` changes and ``FRAME_DONE`` whenever ``FRAME_COUNT`` changes.
-``ahb_irq`` is the OR of the set status bits whose enable is set.
+A count, its interrupt bit and ``ahb_irq`` follow the B handshake that
+changes them within 4 ``clk_core`` and 5 ``clk_fabric`` cycles. With no
+crossing in progress, a commit is applied within 1 ``clk_fabric`` and 4
+``clk_core`` cycles of the write, and ``COMMIT`` reads 0 within 10
+``clk_fabric`` and 8 ``clk_core`` cycles. ``ahb_irq`` is registered: it is
+the OR of the set status bits whose enable is set, one ``clk_fabric`` cycle
+later.
 
 Colliding requests
 ------------------
@@ -305,6 +311,8 @@ a read of ``STATUS`` while a count changes  the old or the new count, never
                                             another value
 ``rst_core_n`` and an AHB access together   the access completes; ``STATUS``
                                             shows ``CORE_READY`` low
+a write of 1 to an ``IRQ_STATUS`` bit in    the bit stays set
+the clock that sets it
 =========================================== =====================================
 
 Memory image

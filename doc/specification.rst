@@ -313,7 +313,10 @@ W beats leave the write FIFO in order, with ``axi_wlast`` on each burst's last
 beat. At most 16 bursts are outstanding; the issuer waits for a B response
 before it issues the seventeenth. An error response increments the error count.
 When the B response of a frame's last burst (its last header beat) returns, the
-frame count increments and that frame's descriptor is free.
+frame count increments and that frame's descriptor is free. A frame ended
+early after its last burst was answered is counted, and its descriptor freed,
+once the issuer reaches its end. For a cut tile, that is after the tile has
+been coded and dropped.
 
 Control
 -------
@@ -364,7 +367,8 @@ reset                what it does alone, in mid-traffic
                      ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are
                      gated by the synchronized reset, so they are low from the
                      second ``clk_core`` edge after the pin falls and none
-                     rises before the third edge after it rises. Bursts in flight are
+                     rises before the third edge after it rises.
+                     ``axi_bready`` rises at that edge. Bursts in flight are
                      abandoned, so the NoC port must be reset with
                      ``rst_core_n`` (integration notes). ``CORE_READY`` falls,
                      the fabric side sends the last commit again if it has
@@ -391,14 +395,15 @@ both                 Each side as above. The core comes out with no settings
                      and waits for a commit.
 ==================== ============================================================
 
-After any reset every control output is known: ``axi_wlast`` is cleared
-with ``axi_wvalid``. The data outputs (the AW fields, ``axi_wdata``,
+After any reset every control output is known. ``axi_wlast`` is cleared by
+the synchronized reset, so it is low from the third ``clk_core`` edge after the
+pin falls. The data outputs (the AW fields, ``axi_wdata``,
 ``axi_wstrb`` and ``ahb_hrdata``) have no defined value until their valid
 or ready rises.
 
-Each reset must be held low for at least 4 cycles of its own clock, and in a
-transfer between the clocks also for 2 cycles of the other clock, so that the
-other side's synchronizers see every level change. Both pins may rise in any
+Each reset must be held low for at least 4 cycles of its own clock and 2
+cycles of the other clock, so that the other side's synchronizers see every
+level change. Both pins may rise in any
 order, except at power-up: while both pins are low from power-up,
 ``rst_core_n`` must not rise before ``rst_fabric_n``. The fabric side starts
 in a random state, and its request level can be high until its third edge in
@@ -690,8 +695,10 @@ measures there.
 Tiles are dealt from lane 0 at each frame, so a frame of ``n = 8m + r``
 tiles with ``r`` between 1 and 7 leaves lanes ``r`` to 7 idle in its last
 round. Lane 0 then codes ``m + 1`` tiles, which sets the frame's rate at
-``500 n / (m + 1)`` pixels per 1000 clocks (3,750 for a 30-tile frame). An
-8K frame has 518,400 tiles, a multiple of eight, and loses nothing.
+``500 n / (m + 1)`` pixels per 1000 clocks (3,750 for a 30-tile frame) when
+``n`` is at least 17. A shorter frame runs slower, because its ``pix_sof``
+waits for the last write response of the frame two before it. An 8K frame
+has 518,400 tiles, a multiple of eight, and loses nothing.
 
 Clock-gated eight-lane block
 ----------------------------
