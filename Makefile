@@ -677,17 +677,10 @@ scan-shift-top: $(FINAL_TOP)/6_final.done $(LANE)/6_final.done
 	    --chains $(TOP)/4_chains.txt --lane-chains $(LANE)/3_chains.txt --threads $(THREADS) \
 	    --out $(SCAN_OUT)/$(FINAL_TOP_LEVEL)
 
-# The SLVT share is taken from the final database, fill and taps aside.
-# Release 2.1 states its lane's utilization on the placed database
-# (specification, Outline), the earlier releases on the routed one.
-ifeq ($(RELEASE),2.1)
-FREEZE_DEF := $(LANE)/3_place.def
-else
-FREEZE_DEF := $(LANE)/5_route.def
-endif
-
+# The lane's utilization is judged on the routed lane, with its tree and
+# hold buffers, and the SLVT share on the final database, fill and taps aside.
 check-floorplan-freeze: $(LANE)/6_final.done
-	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(FREEZE_DEF) --freeze \
+	python3 scripts/check_floorplan.py lane $(LANE) --variant $(FLOORPLAN_VARIANT) --def $(LANE)/5_route.def --freeze \
 	    --database $(LANE)/6_final.odb
 
 # LOCKSTEP

@@ -588,7 +588,7 @@ def main():
     parser.add_argument("results", help="the level's build folder")
     parser.add_argument("--def", dest="def_path", help="placed DEF, by default 3_place.def there")
     parser.add_argument("--freeze", action="store_true",
-                        help="the DEF is the lane at RTL freeze: routed, with its tree and hold buffers, or placed for release 2.1")
+                        help="the DEF is the routed lane at RTL freeze, with its tree and hold buffers")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--database", help="database (.odb) or DEF whose cells make the SLVT share, "
                         "by default the DEF that is checked")

@@ -55,10 +55,11 @@ STRIP_HEIGHT = 18.0
 EIGHT_LANE_STRIP_HEIGHT = 21.6
 
 # GATED EIGHT-LANE OUTLINE
-# Release 2.1's lane used 6,328 um2 placed at release 2.0's outline (run
-# g8-lane-1), so 56% asks for a core of 11,300 um2. Release 2.0's rule
-# w = h + 5.5 um and the lane grid give 257 x 49 steps, a core of 11,287 um2
-# (56.1%). A third of the new width holds the output link's 266 pins at two
+# Release 2.1's frozen lane, routed with its tree and hold buffers, used
+# 6,556 um2 with its taps and SRAMs on a core of 11,287 um2 (58.1%, run
+# g8-lane-4), so 56% asks for a core of 11,706 um2. Release 2.0's rule
+# w = h + 5.5 um and the lane grid give 262 x 50 steps, a core of 11,751 um2
+# (55.8%). A third of the width holds the output link's 266 pins at two
 # tracks, so the link takes the east 40.5 um to keep three.
 GATED_OUTPUT_LINK = 40.5
 OUTLINES = {
@@ -66,7 +67,7 @@ OUTLINES = {
             "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": STRIP_HEIGHT},
     "fbc8": {"lane": (117.504, 112.32), "gap": (LANE_GAP_X, LANE_GAP_Y),
              "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": EIGHT_LANE_STRIP_HEIGHT},
-    "fbc8lp": {"lane": (111.024, 105.84), "gap": (LANE_GAP_X, LANE_GAP_Y),
+    "fbc8lp": {"lane": (113.184, 108.0), "gap": (LANE_GAP_X, LANE_GAP_Y),
                "columns": (WEST_COLUMN_WIDTH, EAST_COLUMN_WIDTH), "strip": EIGHT_LANE_STRIP_HEIGHT,
                "output_link": GATED_OUTPUT_LINK},
 }

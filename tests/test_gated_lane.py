@@ -51,15 +51,15 @@ def test_flop_table_takes_five_or_six_fields(tmp_path):
 
 
 # PIN SIDES OF THE GATED LANE
-# Release 2.1's output link takes the east 40.5 um of a 111.024 um lane, more
+# Release 2.1's output link takes the east 40.5 um of a 113.184 um lane, more
 # than its east third.
 def pin_design(x):
-    return {"die": (0.0, 0.0, 111.024, 105.84),
-            "pins": {"out_data[0]": {"x": x, "y": 105.7, "special": False}}}
+    return {"die": (0.0, 0.0, 113.184, 108.0),
+            "pins": {"out_data[0]": {"x": x, "y": 107.86, "special": False}}}
 
 
-@pytest.mark.parametrize("variant, x, good", [("fbc8lp", 72.0, True), ("fbc8", 72.0, False),
-                                              ("fbc8lp", 69.0, False), ("fbc8lp", 110.0, True)])
+@pytest.mark.parametrize("variant, x, good", [("fbc8lp", 74.0, True), ("fbc8", 74.0, False),
+                                              ("fbc8lp", 71.0, False), ("fbc8lp", 112.0, True)])
 def test_output_link_part_of_the_north_edge(capsys, variant, x, good):
     report = check_floorplan.Report()
     check_floorplan.check_pins(report, "lane", pin_design(x), variant)
