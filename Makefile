@@ -29,12 +29,13 @@ $(error RELEASE must be 1.2, 2.0 or 2.1)
 endif
 LANE := $(BUILD)/$(LANE_LEVEL)
 TOP := $(BUILD)/$(TOP_LEVEL)
-TOP_ECO := $(BUILD)/fbc_top_eco
-# The top that the own checks and the views read: release 1.2's after its ECO
-ifeq ($(RELEASE),1.2)
-FINAL_TOP_LEVEL := fbc_top_eco
-else
+TOP_ECO := $(BUILD)/$(TOP_LEVEL)_eco
+# The top that the own checks and the views read: for releases 1.2.1 and
+# 2.0.1 the top after its functional ECO
+ifeq ($(RELEASE),2.1)
 FINAL_TOP_LEVEL := $(TOP_LEVEL)
+else
+FINAL_TOP_LEVEL := $(TOP_LEVEL)_eco
 endif
 FINAL_TOP := $(BUILD)/$(FINAL_TOP_LEVEL)
 # Release 2.1's lane keeps release 2.0's pins, budgets and constraints.
@@ -54,9 +55,11 @@ LANE_RTL ?= $(call design_files,$(LANE_DESIGN))
 # The derivative's top is the frozen top RTL at NUM_LANES = 8 with release
 # 1.2's AHB slave. Its sources are the committed files with the ECO's patches
 # and its own applied to copies, like the ECO's (TOP FUNCTIONAL ECO below).
+# The STATUS mend joins them for release 2.1 and for release 2.0's ECO.
 DERIVATIVE_SRC := build/fbc8/src
 DERIVATIVE_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch derivative/num_lanes.patch \
     derivative/top_bench.patch derivative/sim_checks_tb.patch
+STATUS_PATCHES := $(DERIVATIVE_PATCHES) eco/status_ready.patch
 DERIVATIVE_DESIGN := $(DERIVATIVE_SRC)/design.json
 
 # The stamp stands beside the folder, which the script empties.
@@ -71,17 +74,18 @@ $(DERIVATIVE_DESIGN): build/fbc8/patches.hash
 derivative-sources: $(DERIVATIVE_DESIGN)
 
 # RELEASE 2.1 SOURCES
-# Release 2.1's top is release 2.0's with the gated lane files of
-# designs/fbc8lp_lane.json in place of the lane files of the same name.
+# Release 2.1's top is release 2.0's with the STATUS mend and the gated lane
+# files of designs/fbc8lp_lane.json in place of the lane files of the same
+# name.
 GATED_SRC := build/fbc8lp/src
 GATED_DESIGN := $(GATED_SRC)/design.json
 
 build/fbc8lp/patches.hash: FORCE
-	@$(call stamp,$@,$(DERIVATIVE_PATCHES) scripts/eco_sources.py design.json designs/fbc8lp_lane.json rtl/top/fbc_top.sv \
+	@$(call stamp,$@,$(STATUS_PATCHES) scripts/eco_sources.py design.json designs/fbc8lp_lane.json rtl/top/fbc_top.sv \
 	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
 
 $(GATED_DESIGN): build/fbc8lp/patches.hash
-	python3 scripts/eco_sources.py --out $(GATED_SRC) --lane-design designs/fbc8lp_lane.json $(DERIVATIVE_PATCHES)
+	python3 scripts/eco_sources.py --out $(GATED_SRC) --lane-design designs/fbc8lp_lane.json $(STATUS_PATCHES)
 
 .PHONY: gated-sources
 gated-sources: $(GATED_DESIGN)
@@ -482,26 +486,39 @@ $(TOP)/6_final.done: $(TOP)/6_final.hash
 	@touch $@
 
 # TOP FUNCTIONAL ECO
-# Release 1.2 changes the AHB slave's data phase without touching the frozen
-# RTL or flow: the patches in eco/ are applied to copies of the files they
-# change, the patched RTL is synthesized for the equivalence check, and the
-# ECO stage edits the frozen top's final database at the changed registers.
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/ahb_slave_reset.patch eco/top_bench.patch
+# Releases 1.2.1 and 2.0.1 change the top's RTL without touching the frozen
+# RTL or the flow of the top that they start from: the patches in eco/ are
+# applied to copies of the files they change, the patched RTL is synthesized
+# for the equivalence check, and the ECO stage edits the signed-off top's
+# final database at the changed registers. Release 1.2.1 makes both edits
+# on release 1.1's top, the AHB slave's data phase and STATUS, and release
+# 2.0.1 the STATUS edit on release 2.0's top, whose slave has the first.
+ifeq ($(RELEASE),2.0)
+ECO_BASE := build/fbc8_eco
+ECO_PATCHES := $(STATUS_PATCHES)
+ECO_EDITS := status
+else
+ECO_BASE := build/eco
+ECO_PATCHES := eco/ahb_slave_reset.patch eco/status_ready.patch eco/top_bench.patch
+ECO_EDITS := ahb_slave status
+endif
+ECO_SRC := $(ECO_BASE)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_TOP_RTL = $(call design_files,$(ECO_DESIGN))
+ECO_SCRIPTS := flow/top/eco_functional.tcl $(foreach edit,$(ECO_EDITS),flow/top/eco_$(edit).tcl)
 
 # The stamp stands beside the folder, which the script empties.
-build/eco/patches.hash: FORCE
-	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(call design_files,design.json) tb/fbc_tb.sv,)
+$(ECO_BASE)/patches.hash: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(call design_files,design.json) tb/fbc_tb.sv \
+	    tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
 
-$(ECO_DESIGN): build/eco/patches.hash
+$(ECO_DESIGN): $(ECO_BASE)/patches.hash
 	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
 
 .PHONY: eco-sources synth-top-eco eco-top
 eco-sources: $(ECO_DESIGN)
 
-ifeq ($(RELEASE),1.2)
+ifneq ($(RELEASE),2.1)
 $(TOP_ECO)/1_synth.hash: $(ECO_DESIGN) $(LANE)/4_abstract.done FORCE
 	@$(call stamp,$@,tools/synth.tcl flow/common/cells.tcl constraints/fbc_top.func.sdc $(ECO_TOP_RTL) $(LANE)/fbc_lane_SS.lib $(LANE)/fbc_lane.lef,$(SYNTH_VERSION) $(ECO_TOP_RTL))
 
@@ -515,11 +532,12 @@ synth-top-eco: $(TOP_ECO)/1_synth.done
 
 # The ECO repairs hold only where it misses, back to the top's own margin.
 $(TOP_ECO)/6_final.hash: $(TOP)/6_final.done $(LANE)/6_final.done FORCE
-	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP_FINAL_VIEWS) $(LANE)/6_final.gds flow/top/eco_ahb_slave.tcl $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION) $(TOP_ECO_HOLD))
+	@$(call stamp,$@,$(TOP)/6_final.odb $(TOP_FINAL_VIEWS) $(LANE)/6_final.gds $(ECO_SCRIPTS) $(REPAIR_TCL) $(TOP_SDC) scripts/stream_gds.py,$(PNR_VERSION) $(TOP_ECO_HOLD) $(ECO_EDITS))
 
 $(TOP_ECO)/6_final.done: $(TOP_ECO)/6_final.hash
 	$(call logged,$(TOP_ECO)/6_final.log,env $(TOP_ENV) RESULTS_DIR=$(TOP_ECO) ECO_START=$(TOP) SDC_FILE=$(TOP_SDC) \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) HOLD_CELLS="$(HOLD_CELLS)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" $(PNR) flow/top/eco_ahb_slave.tcl)
+	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD) HOLD_CELLS="$(HOLD_CELLS)" HOLD_OPTIONS="$(TOP_HOLD_OPTIONS)" ECO_EDITS="$(ECO_EDITS)" \
+	    $(PNR) flow/top/eco_functional.tcl)
 	$(call logged,$(TOP_ECO)/6_gds.log,python3 scripts/stream_gds.py --def $(TOP_ECO)/6_final.def --out $(TOP_ECO)/6_final.gds \
 	    --lef $(LANE_VIEWS)/fbc_lane.lef --block-gds $(LANE)/6_final.gds --allow-empty 'fake.*')
 	@grep -h "^worst slack\|^tns\|^eco:" $(TOP_ECO)/6_final.log
@@ -564,14 +582,21 @@ signoff-top: $(TOP)/6_final.done $(TOP_DESIGN) signoff-lane
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL) \
 	    -D lane_run=$(SIGNOFF_OUT)/$(LANE_LEVEL)
 
-# The ECO'd top of release 1.2, after the frozen top of release 1.1.
+# The ECO'd tops. Release 1.2.1's follows the frozen top of release 1.1,
+# which is signed off again as it was released. Release 2.0.1's starts from
+# release 2.0's top, which the releases' runs rebuilt byte for byte and
+# signed off.
 ifeq ($(RELEASE),1.2)
-signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) signoff-top
-	signoff run signoff/fbc_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fbc_top_eco \
-	    -D lane_run=$(SIGNOFF_OUT)/fbc_lane
+ECO_SIGNOFF_AFTER := signoff-top
+else
+ECO_SIGNOFF_AFTER := signoff-lane
 endif
 
-ifeq ($(RELEASE),1.2)
+ifneq ($(RELEASE),2.1)
+signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) $(ECO_SIGNOFF_AFTER)
+	signoff run signoff/$(TOP_LEVEL)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)_eco \
+	    -D lane_run=$(SIGNOFF_OUT)/$(LANE_LEVEL)
+
 signoff: signoff-top-eco
 	bash tests/run_checks.sh --routed
 else
@@ -653,13 +678,27 @@ top-function: $(TOP_DESIGN)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/checks/signoff_top_function
 
-# The ECO's design, bench and lock, as CI runs them.
+# The ECO's design, bench and lock, as CI runs them (RELEASE=1.2 or 2.0).
 eco-function: $(ECO_DESIGN)
-	signoff run signoff/fbc_top_eco.toml --only lock,design,bench -j $(THREADS) --out build/checks/signoff_top_eco_function
+	signoff run signoff/$(TOP_LEVEL)_eco.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/checks/signoff_$(TOP_LEVEL)_eco_function
 
 # The same four-state reset of the top on the ECO's RTL, with HREADY tied too.
 reset-xcheck-eco: $(ECO_DESIGN)
-	python3 scripts/sim_checks.py --check eco-reset --design $(ECO_DESIGN) --work $(BUILD)/sim_checks/eco
+	python3 scripts/sim_checks.py --check eco-reset --design $(ECO_DESIGN) --work $(BUILD)/sim_checks/$(TOP_LEVEL)_eco
+
+# STATUS read back to back across core resets at varied phases, on the RTL
+# of the release's final top.
+ifeq ($(RELEASE),2.1)
+STATUS_DESIGN := $(TOP_DESIGN)
+else
+STATUS_DESIGN := $(ECO_DESIGN)
+endif
+
+.PHONY: status-reads
+status-reads: $(STATUS_DESIGN)
+	python3 scripts/sim_checks.py --check status-reads --design $(STATUS_DESIGN) --lane-design $(LANE_DESIGN) \
+	    --work $(BUILD)/sim_checks/$(TOP_LEVEL)
 
 # A random pattern goes through every chain of a netlist in shift mode. The
 # placed lane is checked in CI, together with the cases that must fail.
@@ -729,7 +768,7 @@ $(TOP)/fbc_top_route.png: $(TOP)/6_final.done
 	    PICTURE_PNG=$(TOP)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))
 	$(SHRINK) $(TOP)/picture_route_full.png $@
 
-ifeq ($(RELEASE),1.2)
+ifneq ($(RELEASE),2.1)
 $(TOP_ECO)/fbc_top_route.png: $(TOP_ECO)/6_final.done
 	$(call logged,$(TOP_ECO)/picture_route.log,env $(TOP_ENV) PICTURE_DEF=$(TOP_ECO)/6_final.def \
 	    PICTURE_PNG=$(TOP_ECO)/picture_route_full.png PICTURE_RESOLUTION=0.25 $(PICTURE))

@@ -158,7 +158,8 @@ MUTANTS = {
 # With HREADY tied the frozen slave keeps its outputs unknown, a listed miss of
 # release 1.1, so the tied run is only in the group for a top with release
 # 1.2's slave, which the ECO's and the derivative's design files name.
-CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "raw-fill", "lane-assertions")
+CHECKS = ("lane-reset", "top-reset", "top-reset-tied", "credit", "throughput", "raw-fill", "lane-assertions",
+          "status-reads")
 GROUPS = {"reset": ("lane-reset", "top-reset"),
           "all": ("lane-reset", "top-reset", "credit", "throughput", "lane-assertions"),
           "eco-reset": ("top-reset", "top-reset-tied")}
@@ -168,6 +169,16 @@ THROUGHPUT_TESTS = ("+test=workload", "+test=noise")
 # so it is named here, and only the derivative's testbench has it.
 RAW_FILL_TEST = "+test=raw_fill"
 RAW_FILL_FIGURE = "FIGURE raw_fill_pixels_per_kcycle "
+
+# STATUS read back to back across core resets. The bench names no lane count,
+# so one file serves six and eight lanes. A run passes only when its summary
+# line shows enough core resets and reads of CORE_READY 0.
+STATUS_BENCH = "tb/fbc_status_tb.sv"
+STATUS_TOP = "fbc_status_tb"
+STATUS_SEEDS = ("+seed=1", "+seed=2", "+seed=3")
+STATUS_MIN_RESETS = 32
+STATUS_LINE = re.compile(r"^status reads: (\d+) core resets, (\d+) reads, (\d+) with CORE_READY 0, (\d+) faults, "
+                         r"(\d+) with CORE_READY 0 and nonzero counts", re.MULTILINE)
 
 # The lane RTL's assertions (the coder clock gating rule among them), which
 # sign-off's mutants check leaves out, and the pack RAM rules' checker that the
@@ -408,6 +419,28 @@ def run_raw_fill(command, rtl, work, threads, design, lanes):
     return [("raw-fill", RAW_FILL_TEST, verdict, seconds, notes, summary)]
 
 
+def run_status_reads(command, rtl, work, threads, design):
+    bench = bench_source(design, STATUS_BENCH)
+    filelist = write_filelist(work / "status_reads.f", rtl, [bench])
+    results = []
+    for index, run in enumerate(STATUS_SEEDS):
+        code, output, seconds = simulate(command, STATUS_TOP, filelist, run.split(), work / f"status_reads_{index}.log",
+                                         threads)
+        verdict, notes = judge(code, output, ["BENCH PASS"], r"^(BENCH FAIL|STATUS FAULT)")
+        summary = [line for line in output.splitlines() if line.startswith(("status reads:", "note: "))]
+        found = STATUS_LINE.search(output)
+        if verdict == PASSED:
+            if not found:
+                verdict, notes = NOT_RUN, ["no status reads line"]
+            else:
+                resets, reads, ready_low, faults, _ = (int(value) for value in found.groups())
+                if faults or resets < STATUS_MIN_RESETS or not reads or not ready_low:
+                    verdict, notes = NOT_RUN, [f"{resets} core resets, {reads} reads, {ready_low} with CORE_READY 0 "
+                                               f"and {faults} faults judged too little for a pass"]
+        results.append(("status-reads", run, verdict, seconds, notes, summary))
+    return results
+
+
 def run_lane_assertions(command, rtl, work, threads, lane_design):
     rules = [bench_source(lane_design, PACK_RAM_RULES)]
     if any(path.startswith(GATED_LANE_RTL) for path in rtl):
@@ -426,7 +459,8 @@ def main():
                     "assertions (coder clock gating) and the pack RAM rules' bound checker in four lane testbench "
                     "runs. top-reset-tied repeats the top's reset check with ahb_hready tied to ahb_hreadyout and is "
                     "only in the group eco-reset, for a design file whose top has release 1.2's slave (the ECO's or "
-                    "the derivative's). raw-fill is the derivative's long run of raw tiles, in no group. The lane "
+                    "the derivative's). raw-fill is the derivative's long run of raw tiles, and status-reads reads "
+                    "STATUS back to back across core resets with three seeds; both are in no group. The lane "
                     "count is the NUM_LANES default of the top module, and a testbench file beside the design file "
                     "replaces the project's. Exit 0 if all pass, 1 on a failure, otherwise 2 if a check could not "
                     "run.",
@@ -484,6 +518,8 @@ def main():
                 results += run_throughput(command, top_rtl + models, work, args.threads, args.design, lanes)
             elif check == "raw-fill":
                 results += run_raw_fill(command, top_rtl + models, work, args.threads, args.design, lanes)
+            elif check == "status-reads":
+                results += run_status_reads(command, top_rtl + models, work, args.threads, args.design)
             elif check == "lane-assertions":
                 results += run_lane_assertions(command, lane_rtl + models, work, args.threads, args.lane_design)
             elif check == "lane-reset":

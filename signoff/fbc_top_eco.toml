@@ -10,8 +10,9 @@ synth = "build/flow/fbc_top_eco/1_synth.v"
 def = "build/flow/fbc_top_eco/6_final.def"
 gds = "build/flow/fbc_top_eco/6_final.gds"
 
-# The ECO changes the logic of the AHB slave's data phase only, so the rest
-# of the signed-off top of release 1.1 must come through it unchanged.
+# The ECO changes the logic of the AHB slave's data phase and its STATUS read
+# data only, so the rest of the signed-off top of release 1.1 must come
+# through it unchanged.
 [frozen]
 start = "build/flow/fbc_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -158,12 +159,14 @@ name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
 # ECO TARGETS
-# The patch needs 13 gates: one in front of each of the ten changed
-# registers and three that the loaded registers share. The rest leaves room
-# for a repair of a few paths, which the first ECO run did not need.
+# The patches need 39 gates. The reset takes one in front of each of the ten
+# data-phase registers and three that the loaded registers share, and STATUS
+# takes one in front of each of the 24 count bits of the read data register
+# and two that decode a STATUS read with CORE_READY low. The rest leaves room
+# for a repair of a few paths, which no ECO run has needed yet.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 50
 
 # Every start cell keeps its place and master, fill included, because new
 # cells go only into free sites.
@@ -175,9 +178,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The 13 gates' own nets, the 13 nets that they take over (ten old D nets,
-# the reset, the address phase and error_first's output) and the few
-# neighbours that the router moves: 29 in the first ECO run.
+# The 39 gates' own nets, the 42 nets that they take over and the
+# neighbours that the router moves: 101 in all, with 20 neighbours around
+# the read data registers. The reset's gates take ten old D nets, the reset,
+# the address phase and error_first's output, and the STATUS gates take 24
+# old D nets, the outputs of data_index[3:0] and that of the ready
+# synchronizer.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 120

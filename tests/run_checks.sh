@@ -43,6 +43,7 @@ run_check top_function 3600 make top-function
 run_check top_early 1800 make early-top
 run_check reset_xcheck 600 make reset-xcheck
 run_check credit_round_trip 600 make credit-round-trip
+run_check status_reads 600 make status-reads
 if [ "${RELEASE:-2.1}" != "1.2" ]; then
   run_check raw_fill 600 make raw-fill
 fi
@@ -54,21 +55,26 @@ if [ "${RELEASE:-2.1}" = "2.1" ]; then
   run_check lockstep 900 make lockstep
 fi
 
-# RELEASE 2.0
-# Its two levels' lock and design, on release 2.0's sources.
+# RELEASE 2.0.1
+# Its two levels' lock and design on release 2.0's sources, and the ECO
+# configuration's lock, design and bench and the STATUS reads on its own.
 run_check release_2.0_sources 300 make derivative-sources
 run_check release_2.0_lane_lock 300 signoff run signoff/fbc8_lane.toml --only lock,design \
   --out build/checks/signoff_release_2.0_lane_lock
 run_check release_2.0_top_lock 300 signoff run signoff/fbc8_top.toml --only lock,design \
   --out build/checks/signoff_release_2.0_top_lock
+run_check release_2.0_eco_function 1800 make RELEASE=2.0 eco-function
+run_check release_2.0_status_reads 300 make RELEASE=2.0 status-reads
 
-# RELEASE 1.2
+# RELEASE 1.2.1
 # Its lane's lock and design, and the ECO configuration's lock, design and
-# bench and the four-state reset of its RTL with HREADY tied too. A run of
-# the lock alone judges nothing where the lock folder is absent, as in CI.
+# bench, the four-state reset of its RTL with HREADY tied too and the STATUS
+# reads. A run of the lock alone judges nothing where the lock folder is
+# absent, as in CI.
 run_check release_1.2_lane_lock 300 signoff run signoff/fbc_lane.toml --only lock,design --out build/checks/signoff_lane_lock
-run_check top_eco_function 1800 make eco-function
-run_check reset_xcheck_eco 600 make reset-xcheck-eco
+run_check top_eco_function 1800 make RELEASE=1.2 eco-function
+run_check reset_xcheck_eco 600 make RELEASE=1.2 reset-xcheck-eco
+run_check release_1.2_status_reads 300 make RELEASE=1.2 status-reads
 
 # ROUTED LEVELS
 # make signoff adds the checks that need both levels routed and signed off.
