@@ -98,6 +98,18 @@ MUTANTS = {
         "what": "release 2.1's raw segment gates open in the odd clocks, which load the same pixel (top mutant 93; "
                 "run with --lane-design)",
     },
+    "queue_never_pops": {
+        "file": "rtl/lane/fbc_lane_packer.sv",
+        "edits": [("assign pop = (queue_count != 4'd0) & ~read_request;", "assign pop = 1'b0;")],
+        "breaks": "lane-assertions",
+        "what": "the write queue never pops, so it overflows",
+    },
+    "gated_queue_never_pops": {
+        "file": "rtl/lane_lp/fbc_lane_packer.sv",
+        "edits": [("assign pop = (queue_count != 4'd0) & ~read_request;", "assign pop = 1'b0;")],
+        "breaks": "lane-assertions",
+        "what": "release 2.1's write queue never pops, so it overflows (run with --lane-design)",
+    },
     "gated_raw_twice": {
         "file": "rtl/lane_lp/fbc_lane_packer.sv",
         "edits": [("assign raw_take = pixel_valid & ~pixel_index[0];", "assign raw_take = pixel_valid;")],
@@ -181,11 +193,13 @@ STATUS_LINE = re.compile(r"^status reads: (\d+) core resets, (\d+) reads, (\d+) 
                          r"(\d+) with CORE_READY 0 and nonzero counts", re.MULTILINE)
 
 # The lane RTL's assertions (the coder clock gating rule among them), which
-# sign-off's mutants check leaves out, and the pack RAM rules' checker that the
-# simulator binds into the packer, in runs where the coder idles between tiles,
-# under backpressure, with the write queue at its longest and with raw tiles.
+# sign-off's mutants check leaves out, and the pack RAM rules' and write queue
+# rule's checkers that the simulator binds into the packer, in runs where the
+# coder idles between tiles, under backpressure, with the write queue at its
+# longest and with raw tiles.
 LANE_ASSERTION_TESTS = ("+test=workload", "+test=backpressure +seed=1", "+test=write_queue", "+test=raw_threshold")
 PACK_RAM_RULES = "tb/fbc_packer_rules.sv"
+QUEUE_RULES = "tb/fbc_packer_queue_rules.sv"
 # Release 2.1's gated lane also takes the checker of its clock gate rules.
 GATED_LANE_RTL = "rtl/lane_lp/"
 GATED_LANE_RULES = "tb/lp/fbc_gated_lane_rules.sv"
@@ -442,7 +456,7 @@ def run_status_reads(command, rtl, work, threads, design):
 
 
 def run_lane_assertions(command, rtl, work, threads, lane_design):
-    rules = [bench_source(lane_design, PACK_RAM_RULES)]
+    rules = [bench_source(lane_design, PACK_RAM_RULES), bench_source(lane_design, QUEUE_RULES)]
     if any(path.startswith(GATED_LANE_RTL) for path in rtl):
         rules.append(bench_source(lane_design, GATED_LANE_RULES))
     ends = run_bench_tests("lane_assertions", command, rtl + rules, work, threads, lane_design,

@@ -123,6 +123,18 @@ def test_lane_assertions_find_open_gate(tmp_path, mutant):
     assert "fbc_lane.sv:370: [ProcAssertFail] immediate assertion failed" in result.stdout
 
 
+# The write queue rule stands in a checker bound into both lanes' packers,
+# judged once the packer's reset was seen high.
+@pytest.mark.parametrize("mutant, lane_design", [("queue_never_pops", ()),
+                                                 ("gated_queue_never_pops", ("--lane-design", "designs/fbc8lp_lane.json"))])
+def test_lane_assertions_find_queue_overflow(tmp_path, mutant, lane_design):
+    result = run_checks(tmp_path, "--check", "lane-assertions", "--mutant", mutant, *lane_design)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL    lane-assertions" in result.stdout
+    logs = "".join(path.read_text() for path in (tmp_path / mutant).glob("lane_assertions_*.log"))
+    assert "queue_overflow" in logs
+
+
 # Release 2.1's lane keeps the coder gate's assertion, and a checker bound
 # into the lane holds each bank gate's rule.
 GATED_LANE = ("--lane-design", "designs/fbc8lp_lane.json")

@@ -221,8 +221,4 @@ module fbc_lane_packer (
 
   assign busy = final_done | publish_pending | (queue_count != 4'd0);
 
-  // CHECKS
-  // A count above the depth only exists before the first reset has acted
-  queue_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || queue_count > 4'(QUEUE_DEPTH)) 5'(queue_count) + 5'(push_count) <= 5'(QUEUE_DEPTH) + 5'(pop));
-
 endmodule
