@@ -582,18 +582,11 @@ signoff-top: $(TOP)/6_final.done $(TOP_DESIGN) signoff-lane
 	signoff run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL) \
 	    -D lane_run=$(SIGNOFF_OUT)/$(LANE_LEVEL)
 
-# The ECO'd tops. Release 1.2.1's follows the frozen top of release 1.1,
-# which is signed off again as it was released. Release 2.0.1's starts from
-# release 2.0's top, which the releases' runs rebuilt byte for byte and
-# signed off.
-ifeq ($(RELEASE),1.2)
-ECO_SIGNOFF_AFTER := signoff-top
-else
-ECO_SIGNOFF_AFTER := signoff-lane
-endif
-
+# The ECO'd tops, after the lane. The tops that they start from are levels
+# of releases 1.1 and 2.0, signed off in those releases' runs, and make
+# signoff-top still signs them off alone.
 ifneq ($(RELEASE),2.1)
-signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) $(ECO_SIGNOFF_AFTER)
+signoff-top-eco: $(TOP_ECO)/6_final.done $(TOP_ECO)/1_synth.done $(ECO_DESIGN) signoff-lane
 	signoff run signoff/$(TOP_LEVEL)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)_eco \
 	    -D lane_run=$(SIGNOFF_OUT)/$(LANE_LEVEL)
 
