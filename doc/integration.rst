@@ -266,18 +266,38 @@ release      handed off
              of ``87fe38b`` with SIGNOFF PASS at both levels.
 2.1          the clock-gated eight-lane block: the gated lane RTL on its
              own outline (``build/flow/fbc8lp_lane``) and release 2.0's top
-             RTL with it (``build/flow/fbc8lp_top``). ``make signoff``
-             builds and signs it off; the release run rel-2.1 did so from a
-             clean clone of ``f838c94`` with SIGNOFF PASS at both levels.
+             RTL with it (``build/flow/fbc8lp_top``). The release run rel-2.1
+             built and signed it off from a clean clone of ``f838c94``.
+1.2.1        release 1.2 with ``STATUS`` showing zero counts in every read
+             of ``CORE_READY`` 0: the ECO of release 1.2 and this change
+             in one ECO on the release 1.1 top
+             (``build/flow/fbc_top_eco``). ``make release-1.2`` rebuilds
+             and signs it off.
+2.0.1        release 2.0 with the same ``STATUS`` change, by a functional
+             ECO on release 2.0's routed top (``build/flow/fbc8_top_eco``).
+             The lane and the start top are release 2.0's. ``make
+             release-2.0`` rebuilds and signs it off.
+2.1.1        release 2.1 with the ``STATUS`` change synthesized in, laid out
+             again on a lane outline fixed from the routed lane
+             (``build/flow/fbc8lp_lane``, ``build/flow/fbc8lp_top``).
+             ``make signoff`` builds and signs it off.
 ============ ================================================================
 
-``make views`` writes the views of the release that make builds, release 2.1
-unless ``RELEASE`` names another; ``RELEASE=2.0 make views`` writes release
-2.0's from its own folders.
+Releases 1.2, 2.0 and 2.1 build from their own commits, the tagging commits
+that their README sections name; this checkout builds 1.2.1, 2.0.1 and
+2.1.1.
 
-The ECO of release 1.2 adds 13 gates in front of the ten data-phase registers
-of the slave, in free sites, and routes only the nets that it changes. No
-cell of release 1.1 moves, and the ports, pins, outline, placement and clock
-tree are unchanged, so a chip floorplan made for release 1.1 takes release 1.2
-as it is. ``make`` still builds the release 1.1 database from the frozen RTL
-and scripts, and the ECO stage starts from it (the ECO's run record).
+``make views`` writes the views of the release that make builds, release
+2.1.1 unless ``RELEASE`` names another; ``RELEASE=2.0 make views`` writes
+release 2.0.1's from its own folders.
+
+The ECO of release 1.2.1 adds 13 gates in front of the ten data-phase
+registers of the slave and 26 for ``STATUS`` (one in front of each of the 24
+count bits of the read data register and two that they share), in free
+sites, and routes only the nets that it changes. No cell of release 1.1
+moves, and the ports, pins, outline, placement and clock tree are unchanged,
+so a chip floorplan made for release 1.1 takes release 1.2.1 as it is. The
+ECO of release 2.0.1 adds the same 26 ``STATUS`` gates to release 2.0's top
+in the same way, so a floorplan made for release 2.0 takes release 2.0.1.
+``make`` still builds the start databases from their own RTL and scripts,
+and the ECO stage starts from them (the ECOs' run records).

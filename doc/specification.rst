@@ -496,6 +496,16 @@ routed top of release 1.1. The RTL change is a patch beside the frozen RTL,
 which still builds the release 1.1 database, and the ECO edits that database
 at the changed registers only (integration notes, Releases).
 
+``STATUS`` shows its counts only beside a ``CORE_READY`` of 1
+(``eco/status_ready.patch``). The counts are registered on ``clk_fabric``
+from the synchronized ``CORE_READY``, so they follow its fall one cycle
+later, and the read data gates them with the same ``CORE_READY`` that it
+shows: every read of ``CORE_READY`` 0 returns zero counts. Releases 1.2.1
+and 2.0.1 take this change by functional ECOs on the routed tops of releases
+1.2 and 2.0, and release 2.1.1 synthesizes it (integration notes,
+Releases). The ECO of release 1.2.1 makes both changes of this section in
+one pass over the release 1.1 database.
+
 The lane's RTL gained one assertion after the freeze, which checks the clock
 gating rule (the coder clock runs only in reset, in shift, or while a tile is
 coded or a stage holds one). It changes no logic: the lane synthesized with
@@ -567,7 +577,9 @@ at eight lanes (run d8-bench). With the input fed in every clock it read 4000
 pixels per 1000 clocks and ``pix_ready`` never fell in either frame, so no
 stream hand-over, frame start or credit wait costs a clock. The RTL therefore
 needs no change for the derivative, and its freeze is the frozen RTL of
-release 1.2 with the patches above. A later change needs a reason from a
+release 1.2 with the patches above. Release 2.0.1 adds the STATUS patch
+(Functional ECO) to them for the synthesis that its ECO is checked against
+and for its benches. A later change needs a reason from a
 report, a review or a failing test, given here and in its commit.
 
 Outline
@@ -704,11 +716,14 @@ Clock-gated eight-lane block
 ----------------------------
 
 Release 2.1 is release 2.0 with the lanes' register banks on clocks gated by
-their load enables. Its levels are ``fbc8lp_lane`` and ``fbc8lp_top``. The
+their load enables. Its levels are ``fbc8lp_lane`` and ``fbc8lp_top``.
+Release 2.1.1, the current one, is release 2.1 laid out again on the outline
+below, with the STATUS mend. The
 function, clocks, modes, resets, ports, instance names and targets are release
 2.0's, and everything in the sections above holds unless this section says
-otherwise. The top RTL is release 2.0's, unchanged. Releases 2.0 and 1.2 stay
-buildable from the same checkout (``make release-2.0``, ``make release-1.2``).
+otherwise. The top RTL is release 2.0's with the STATUS mend (Functional
+ECO). Releases 2.0.1 and 1.2.1 stay buildable from the same checkout
+(``make release-2.0``, ``make release-1.2``).
 
 Why the banks are gated
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,8 +843,8 @@ The gated lane is hand-written in ``rtl/lane_lp``, one module per file, for
 the five modules that hold gated banks and the lane module itself. The other
 lane files are release 2.0's, and ``designs/fbc8lp_lane.json`` names the
 set. Release 2.1's top sources are release 2.0's, written with the same
-patches, with the gated lane files in place of those of the same name
-(``make gated-sources``). Synthesis keeps every gate of the RTL.
+patches and the STATUS patch, with the gated lane files in place of those
+of the same name (``make gated-sources``). Synthesis keeps every gate of the RTL.
 
 Two changes came before the freeze, each from a report. The gates moved from
 the coder clock to the free clock (run g8-lane-3, above). Each bank's flops
@@ -844,62 +859,67 @@ gate's: the gated clock pulses only in a clock with the bank's load
 condition, reset or shift, and every load condition of a gate on the free
 clock holds the coder gate open. Sign-off's mutants check of run g8-lane-4
 left a context gate held open alive, a fault that costs only power and that
-no output shows. The rules first stood in the RTL as assertions, which
-failed sign-off's gate-level runs of the top from random starts, where the
-lane's reset is not unknown before the first edge (run g8-top-4). They now
-stand in a checker that ``make lane-assertions`` binds into every lane and
-judges from the first clock that the reset was seen high
-(``tb/lp/fbc_gated_lane_rules.sv``), and the RTL keeps release 2.0's coder
-gate assertion alone. Neither change touches logic: the lane synthesizes to
-the frozen netlist, byte for byte.
+no output shows. The rules stand in a checker that ``make
+lane-assertions`` binds into every lane and judges from the first clock that
+the reset was seen high (``tb/lp/fbc_gated_lane_rules.sv``), because as RTL
+assertions they failed sign-off's gate-level runs of the top from random
+starts, where the lane's reset is not unknown before the first edge (run
+g8-top-4). The write queue's overflow rule left the packer's RTL of both
+lanes for a checker of the same kind (``tb/fbc_packer_queue_rules.sv``),
+because it failed those runs of releases 2.1.1 and 1.2.1 in the same way
+(runs g8-top-6 and eco-2). The gated lane's RTL keeps release 2.0's coder
+gate assertion alone. None of these changes touches logic: both lanes
+synthesize to their frozen netlists, byte for byte.
 
 Outline
 ~~~~~~~
 
 Without the feedback multiplexers the lane synthesized to 22,499 cells
-against 28,579 (run g8-lane-1, gates under the coder gate). Placed on
-release 2.0's outline it used 6,328 um2 with its taps and SRAMs (49.8% of
-12,706 um2), so 56% asks for a core of about 11,300 um2. The frozen RTL
-synthesizes to 22,285 cells. With release 2.0's ring, ``w = h + 5.5`` um as in
-release 2.0 and the lane grid, the lane is 257 by 49 steps:
+against 28,579 (run g8-lane-1, gates under the coder gate), and the frozen
+RTL synthesizes to 22,285. The outline is fixed from the routed freeze lane,
+as in releases 1.2 and 2.0. Routed with its tree and hold buffers on a first
+outline of 111.024 x 105.84 um, the frozen lane used 6,556 um2 with its taps
+and SRAMs (run g8-lane-4), so 56% asks for a core of 11,706 um2. With
+release 2.0's ring, ``w = h + 5.5`` um as in release 2.0 and the lane grid,
+the lane is 262 by 50 steps:
 
 ================================ ============================================
 item                             figure
 ================================ ============================================
-lane outline                     111.024 x 105.84 um (11,751 um2)
-lane core                        108.864 x 103.68 um (11,287 um2)
-lane utilization                 55.7% placed (runs g8-lane-2, g8-lane-4),
-                                 58.1% routed with the tree and 1,621 hold
-                                 buffers (run g8-lane-4)
+lane outline                     113.184 x 108.0 um (12,224 um2)
+lane core                        111.024 x 105.84 um (11,751 um2)
+lane utilization                 55.7% routed with the tree and 1,100 hold
+                                 buffers, 53.7% placed (run g8-lane-5)
 channels between lanes           7.344 um in a row, 4.05 um between rows
 west column, east column         18.144 um each
 south strip, north strip         21.6 um each
-die                              502.416 x 258.93 um (130,091 um2), 1.94 to 1
+die                              511.056 x 263.25 um (134,535 um2), 1.94 to 1
 ================================ ============================================
 
-A third of the narrower lane is 37.0 um, where the output link's 266 pins
-would fall to a pitch of two tracks. The output link therefore takes the
-east 40.5 um of the north edge, which keeps release 2.0's pitch of three
-tracks, and clock, reset and scan move with it into the 13.5 um left in the
-middle. The input link keeps the west third at five tracks. The pin table is
+A third of the lane is 37.7 um, where the output link's 266 pins would fall
+to a pitch of two tracks. The output link therefore takes the east 40.5 um
+of the north edge, which keeps release 2.0's pitch of three tracks, and
+clock, reset and scan move with it into the 15.0 um left in the middle. The
+input link keeps the west third at five tracks. The pin table is
 ``doc/fbc8lp_lane_pins.csv``.
 
 Budgets, strips and mesh
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes' columns move 6.5 um closer each, so the longest one-cycle wires
-shorten by about 20 um. Lane 7's input link starts 374 um from the die's west
+The lanes' columns move 4.3 um closer each, so the longest one-cycle wires
+shorten by about 13 um. Lane 7's input link starts 381 um from the die's west
 edge (394 um in release 2.0), and the output links of lanes 0 and 1 end
-356 um from the east column (376 um). The top's shares of the period that
+363 um from the east column (376 um). The top's shares of the period that
 release 2.0's budgets give (70 to 75% on these links) were set from wires
-20 um longer, so every lane port budget stays as the budgets note gives it,
+13 um longer, so every lane port budget stays as the budgets note gives it,
 and ``make lane-budgets`` measures the top's share again in all eight
 placements. The strips keep 80 rows, since their east-west runs shorten by
-26 um. The frame descriptor's 174 copy registers load from ``pix_sof``,
+17 um. The frame descriptor's 174 copy registers load from ``pix_sof``,
 which arrives with 40% of the period spent outside, so they are fenced into
 the south strip's west end beside that pin; placed where their readers pull
-them, 440 um away, they missed by 82 ps (runs g8-top-2 and g8-top-4). The power density falls from 2.34 to about 1.98 mW per 1,000 um2 at
-the top, so the mesh keeps its pitch, and the lane keeps its grid.
+them, 440 um away, they missed by 82 ps (runs g8-top-2 and g8-top-4). The
+power density falls from 2.34 to about 1.94 mW per 1,000 um2 at the top, so
+the mesh keeps its pitch, and the lane keeps its grid.
 
 Power figures
 ~~~~~~~~~~~~~
