@@ -73,6 +73,19 @@ $(DERIVATIVE_DESIGN): build/fbc8/patches.hash
 .PHONY: derivative-sources
 derivative-sources: $(DERIVATIVE_DESIGN)
 
+# RELEASE 2.0.1 SOURCES
+# Release 2.0's sources with the STATUS mend, which its ECO is checked
+# against and which the lockstep benches run beside release 2.1.1's.
+DERIVATIVE_ECO_SRC := build/fbc8_eco/src
+DERIVATIVE_ECO_DESIGN := $(DERIVATIVE_ECO_SRC)/design.json
+
+build/fbc8_eco/patches.hash: FORCE
+	@$(call stamp,$@,$(STATUS_PATCHES) scripts/eco_sources.py design.json rtl/top/fbc_top.sv \
+	    rtl/top/fbc_ahb_slave.sv tb/fbc_tb.sv tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
+
+$(DERIVATIVE_ECO_DESIGN): build/fbc8_eco/patches.hash
+	python3 scripts/eco_sources.py --out $(DERIVATIVE_ECO_SRC) $(STATUS_PATCHES)
+
 # RELEASE 2.1 SOURCES
 # Release 2.1's top is release 2.0's with the STATUS mend and the gated lane
 # files of designs/fbc8lp_lane.json in place of the lane files of the same
@@ -494,26 +507,24 @@ $(TOP)/6_final.done: $(TOP)/6_final.hash
 # on release 1.1's top, the AHB slave's data phase and STATUS, and release
 # 2.0.1 the STATUS edit on release 2.0's top, whose slave has the first.
 ifeq ($(RELEASE),2.0)
-ECO_BASE := build/fbc8_eco
-ECO_PATCHES := $(STATUS_PATCHES)
+ECO_DESIGN := $(DERIVATIVE_ECO_DESIGN)
 ECO_EDITS := status
 else
-ECO_BASE := build/eco
-ECO_PATCHES := eco/ahb_slave_reset.patch eco/status_ready.patch eco/top_bench.patch
+ECO_DESIGN := build/eco/src/design.json
 ECO_EDITS := ahb_slave status
 endif
-ECO_SRC := $(ECO_BASE)/src
-ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_TOP_RTL = $(call design_files,$(ECO_DESIGN))
 ECO_SCRIPTS := flow/top/eco_functional.tcl $(foreach edit,$(ECO_EDITS),flow/top/eco_$(edit).tcl)
 
-# The stamp stands beside the folder, which the script empties.
-$(ECO_BASE)/patches.hash: FORCE
-	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(call design_files,design.json) tb/fbc_tb.sv \
-	    tb/fbc_reset_tb.sv tb/fbc_credit_monitor.sv,)
+# Release 1.2.1's sources. The stamp stands beside the folder, which the
+# script empties.
+ECO_PATCHES := eco/ahb_slave_reset.patch eco/status_ready.patch eco/top_bench.patch
 
-$(ECO_DESIGN): $(ECO_BASE)/patches.hash
-	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
+build/eco/patches.hash: FORCE
+	@$(call stamp,$@,$(ECO_PATCHES) scripts/eco_sources.py design.json $(call design_files,design.json) tb/fbc_tb.sv,)
+
+build/eco/src/design.json: build/eco/patches.hash
+	python3 scripts/eco_sources.py --out build/eco/src $(ECO_PATCHES)
 
 .PHONY: eco-sources synth-top-eco eco-top
 eco-sources: $(ECO_DESIGN)
@@ -720,7 +731,7 @@ check-floorplan-freeze: $(LANE)/6_final.done
 # compared in every clock, and release 2.1's top under AXI stalls against the
 # model.
 .PHONY: lockstep
-lockstep: $(DERIVATIVE_DESIGN) $(GATED_DESIGN)
+lockstep: $(DERIVATIVE_ECO_DESIGN) $(GATED_DESIGN)
 	python3 scripts/lockstep.py --work $(BUILD)/lockstep
 
 # ENABLE TABLE

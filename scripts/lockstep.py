@@ -21,7 +21,7 @@ NOTES_SHOWN = 12
 LOG_HEAD = 4000
 LOG_TAIL = 400
 OLD_LANE_DESIGN = "designs/fbc_lane.json"
-OLD_TOP_DESIGN = "build/fbc8/src/design.json"
+OLD_TOP_DESIGN = "build/fbc8_eco/src/design.json"
 NEW_LANE_DESIGN = "designs/fbc8lp_lane.json"
 NEW_TOP_DESIGN = "build/fbc8lp/src/design.json"
 SIGNOFF_CONFIG = "signoff/fbc8lp_top.toml"
@@ -32,10 +32,8 @@ STALL_FIGURE = "FIGURE stalled_pixels_per_kcycle "
 CORE_PERIOD_NS = 0.909
 
 SOURCES_HINT = {
-    OLD_TOP_DESIGN: "make derivative-sources",
-    NEW_TOP_DESIGN: "python3 scripts/eco_sources.py --out build/fbc8lp/src --lane-design designs/fbc8lp_lane.json "
-                    "eco/ahb_slave_reset.patch eco/top_bench.patch derivative/num_lanes.patch "
-                    "derivative/top_bench.patch derivative/sim_checks_tb.patch",
+    OLD_TOP_DESIGN: "make RELEASE=2.0 eco-sources",
+    NEW_TOP_DESIGN: "make gated-sources",
 }
 
 # RUNS

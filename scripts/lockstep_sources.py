@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LANE_DESIGN = "designs/fbc_lane.json"
-TOP_DESIGN = "build/fbc8/src/design.json"
+TOP_DESIGN = "build/fbc8_eco/src/design.json"
 SUFFIX = "_r20"
 
 # Cells of the kit and the SRAM models are shared by both releases
