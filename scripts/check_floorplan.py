@@ -12,7 +12,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 import floorplan as plan  # noqa: E402
 
-LANE_UTILIZATION = (54.0, 58.0)   # percent, placed, before the tree and hold buffers
+# The placed lane, before the tree and hold buffers, which add 1.4 to 2.0
+# points to reach the routed lane's 55 to 57% (runs d8-lane-5, g8-lane-5).
+LANE_UTILIZATION = (53.0, 57.0)   # percent, placed
 FREEZE_UTILIZATION = (55.0, 57.0) # percent, the specification's 56% at RTL freeze
 DIE_RATIO = (1.9, 2.1)            # width over height
 SLVT_LIMIT = 28.0                 # percent of the standard cells, fill and taps aside
