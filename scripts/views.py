@@ -457,8 +457,10 @@ def judge_timing(level, corner, mode, results, written, written_ports, read_port
         problems.append(f"{where}: {results['messages']} messages while the constraints were read")
     if results["gaps"]:
         problems.append(f"{where}: {results['gaps']} gaps in the constraints (check_setup)")
+    # Both sides are read from 0.001 ps prints, so a difference is rounded to
+    # that step before it is judged, or 0.002 reads as 0.0020000000000095.
     for key, value in written.items():
-        if abs(results["figures"][key] - value) > TOLERANCE:
+        if round(abs(results["figures"][key] - value), 3) > TOLERANCE:
             problems.append(f"{where}: {key} {results['figures'][key]:.3f} read back, "
                             f"{value:.3f} with the committed constraints")
     if set(read_ports) != set(written_ports):
@@ -469,7 +471,7 @@ def judge_timing(level, corner, mode, results, written, written_ports, read_port
             if (before is None) != (after is None):
                 problems.append(f"{where}: {name} is timed on one side only")
             elif before is not None:
-                drift = max(drift, abs(after - before))
+                drift = max(drift, round(abs(after - before), 3))
     if drift > TOLERANCE:
         problems.append(f"{where}: a port's worst slack moved by {drift:.3f} ps")
     results["drift"] = drift

@@ -228,3 +228,17 @@ def test_write_leaves_a_foreign_folder_alone(tmp_path):
     with pytest.raises(views.Unchecked):
         views.prepare(tmp_path)
     assert (tmp_path / "notes.txt").is_file()
+
+
+# A port's slack is printed to 0.001 ps on both sides, so a drift of exactly
+# the tolerance passes and one step more fails.
+def session_results(level="top"):
+    return {"level": level, "corner": "SS", "mode": "shift", "unresolved": 0, "physical": 0, "lanes": 6,
+            "unannotated": 0, "partial": 0, "messages": 0, "gaps": 0, "figures": {"setup_wns": 235.122}}
+
+
+@pytest.mark.parametrize("after, good", [(1.003, True), (1.004, False)])
+def test_port_drift_at_the_tolerance(after, good):
+    problems = views.judge_timing("top", "SS", "shift", session_results(), {"setup_wns": 235.122},
+                                  {"a": [1.001, None]}, {"a": [after, None]}, 6)
+    assert (problems == []) == good, problems
