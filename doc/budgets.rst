@@ -414,30 +414,30 @@ routed top, as for release 1.2 (``make lane-budgets``).
 Clock-gated eight-lane block
 ----------------------------
 
-Release 2.1's lane (``fbc8lp_lane``) has release 2.0's ports, pin order and
-port registers on a smaller outline, so its budgets were derived again from
-the new coordinates. The lanes' columns stand 6.5 um closer, the longest
-one-cycle wires shorten by about 20 um (lane 7's input link starts 374 um
-from the die's west edge, the output links of lanes 0 and 1 end 356 um from
-the east column), and the top's shares of release 2.0 were set for the
-longer wires. Every group therefore keeps release 2.0's budget, and release
-2.1's lane and its sign-off configuration take release 2.0's constraints
-and budget file. The output link moved into the east 40.5 um of the north
-edge, which keeps its pins at three tracks.
+Release 2.1.1's lane (``fbc8lp_lane``) has release 2.0's ports, pin order
+and port registers on a smaller outline, so its budgets were derived again
+from the new coordinates. The lanes' columns stand 4.3 um closer, the
+longest one-cycle wires shorten by about 13 um (lane 7's input link starts
+381 um from the die's west edge, the output links of lanes 0 and 1 end
+363 um from the east column), and the top's shares of release 2.0 were set
+for the longer wires. Every group therefore keeps release 2.0's budget, and
+release 2.1.1's lane and its sign-off configuration take release 2.0's
+constraints and budget file. The output link moved into the east 40.5 um of
+the north edge, which keeps its pins at three tracks.
 
-The measured shares of the routed levels (run rel-2.1, ``make
+The measured shares of the routed levels (run rel-2.1.1, ``make
 lane-budgets``) meet every budget in all eight placements, in func and
 shift. The thinnest, in ps of slack against the budget:
 
 ================ ===== ================================ ========================
 port group       check thinnest top share               lane's own share
 ================ ===== ================================ ========================
-input link       setup 58.1 at ``lanes_6_7.u_lane_6`` 8.3
-output size      hold  6.9 at ``u_lane_4``              13.8
-station link     hold  14.4 at ``u_lane_2``             5.8
-scan out         hold  10.9 at ``lanes_6_7.u_lane_7``   14.8
+input link       setup 61.7 at ``lanes_6_7.u_lane_6``   3.1
+input link       hold  36.6 at ``u_lane_0``             1.9
+output credit    hold  7.3 at ``u_lane_4``              21.9
+station link     hold  12.0 at ``lanes_6_7.u_lane_7``   10.1
+scan out         hold  18.3 at ``u_lane_0``             8.1
 ================ ===== ================================ ========================
 
-The lane's own input link setup share fell from 11.2 ps in release 2.0 to
-8.3 ps. The station link's thinnest hold at the top rose from 5.2 ps at
-``u_lane_4`` to 14.4 ps.
+The lane's own input link shares are the thinnest of any group: 3.1 ps of
+setup and 1.9 ps of hold inside the lane (release 2.0: 11.2 ps of setup).

@@ -11,13 +11,13 @@ provide.
 Configuration and rate
 ----------------------
 
-Three configurations are kept. Release 2.0 (``fbc8_lane``, ``fbc8_top``) has
-eight lanes and sustains four pixels a clock, 8K at 120 Hz, on a die of
-528.336 x 271.89 um. Release 2.1 (``fbc8lp_lane``, ``fbc8lp_top``) is release
-2.0 with clock-gated lanes on a die of 502.416 x 258.93 um. Release 1.2
-(``fbc_lane``, ``fbc_top`` and its ECO) has six lanes. The rest of this
-section describes release 1.2; the sections on the eight-lane derivative and
-on the clock-gated block below say what differs.
+Three configurations are kept. Release 2.0.1 (``fbc8_lane``,
+``fbc8_top_eco``) has eight lanes and sustains four pixels a clock, 8K at
+120 Hz, on a die of 528.336 x 271.89 um. Release 2.1.1 (``fbc8lp_lane``,
+``fbc8lp_top``) is release 2.0.1 with clock-gated lanes on a die of
+511.056 x 263.25 um. Release 1.2.1 (``fbc_lane``, ``fbc_top_eco``) has six
+lanes. The rest of this section describes release 1.2.1; the sections on the
+eight-lane derivative and on the clock-gated block below say what differs.
 
 The block is built with six lanes (``NUM_LANES = 6``). Each lane codes one
 tile every 128 clocks, so the block sustains three pixels a clock at 1.1 GHz,
@@ -117,8 +117,8 @@ of the routed netlists.
 Hand-off views
 --------------
 
-The views are those of release 1.2: the frozen lane, and the top after the
-functional ECO on the AHB slave (Releases, below).
+The views are those of release 1.2.1: the frozen lane, and the top after the
+functional ECO on the AHB slave and ``STATUS`` (Releases, below).
 
 ``make views`` writes the views of the lane and of the top into one folder,
 ``build/views`` unless ``VIEWS_OUT`` names another, and then reads each view
@@ -224,23 +224,23 @@ beyond them:
 Clock-gated eight-lane block
 ----------------------------
 
-Release 2.1 (``fbc8lp_lane``, ``fbc8lp_top``) is release 2.0 with the lanes'
-register banks on gated clocks. Its ports, registers, clocks, resets, scan
+Release 2.1.1 (``fbc8lp_lane``, ``fbc8lp_top``) is release 2.0.1 with the
+lanes' register banks on gated clocks. Its ports, registers, clocks, resets, scan
 chains, rate and NoC rules are release 2.0's, and the testbenches see the
 same outputs in every clock. What changes for the chip:
 
-* The die is 502.416 x 258.93 um (130,091 um2), 25.92 um narrower and
-  12.96 um lower than release 2.0's. The pins keep their edges and order; the
-  west and east rows are spread over the shorter edges, so every offset
-  moves (``doc/fbc8lp_top_pins.csv``).
-* The lane is 111.024 x 105.84 um. Its output link takes the east 40.5 um of
+* The die of release 2.1.1 is 511.056 x 263.25 um (134,535 um2), 17.28 um
+  narrower and 8.64 um lower than release 2.0's. The pins keep their edges
+  and order; the west and east rows are spread over the shorter edges, so
+  every offset moves (``doc/fbc8lp_top_pins.csv``).
+* The lane is 113.184 x 108.0 um. Its output link takes the east 40.5 um of
   the north edge (``doc/fbc8lp_lane_pins.csv``).
-* Power falls from 335.6 mW to 261.2 mW: 8 x 29.1 mW for the lanes and
-  28.3 mW for the rest (sign-off's figures, run rel-2.1). A lane with its
-  clock running and no tile takes 24.3 mW against 25.7 mW. The 8 mW a lane
+* Power falls from 335.6 mW to 263.6 mW: 8 x 29.4 mW for the lanes and
+  28.3 mW for the rest (sign-off's figures, run rel-2.1.1). A lane with its
+  clock running and no tile takes 24.7 mW against 25.7 mW. The 8 mW a lane
   that the locked limits add for the SRAMs are in every figure.
-* The static IR drop of the top and a lane added is 1.557% on VDD and
-  1.556% on VSS (release 2.0: 2.200% and 2.031%).
+* The static IR drop of the top and a lane added is 1.854% on VDD and
+  1.732% on VSS (release 2.0: 2.200% and 2.031%).
 * ``scan_en`` is also the test enable of every clock gate in the lanes, so it
   must be high through every shift, as before.
 

@@ -91,3 +91,47 @@ Not checked, or thin
   never hits), the coder gate held open, the pair counter running in reset,
   and a context gate held open. The last is answered by the gate assertions
   (``e1749cb``); the others are listed with their answers in the README.
+
+Run 5: the outline from the routed lane
+---------------------------------------
+
+The specification fixes the outline at RTL freeze from 56% utilization, and
+the exit criteria judge that on the routed database. Run 4's routed lane
+used 6,556 um2 with its taps and SRAMs, 58.1% of its core of 11,287 um2
+(``make check-floorplan-freeze`` had been pointed at the placed DEF, 55.7%).
+Run 5 (``b35fdc7``) takes the outline from the routed lane: 56% asks for a
+core of 11,706 um2, and ``w = h + 5.5`` um on the lane grid gives 262 x 50
+steps, 113.184 x 108.0 um with a core of 11,751 um2. The RTL and every
+setting are run 4's; the synthesized netlist is the same bytes.
+
+.. image:: pictures/g8-lane-5-routed.png
+
+========================== ============= =============
+figure                     run 4         run 5
+========================== ============= =============
+outline (um)               111.024 x     113.184 x
+                           105.84        108.0
+utilization, placed        55.7%         53.7%
+utilization, routed        58.1%         55.7%
+hold buffers               1,621         1,100
+setup, flow (ps)           +9.1          +2.5
+hold, flow (ps)            +4.3          +1.7
+setup, sign-off (ps)       +11.4         +4.0
+hold, sign-off (ps)        +2.6          +2.0
+power_mw                   29.115        29.409
+wire length (um)           195,586       191,215
+========================== ============= =============
+
+Run 5's sign-off (``make signoff-lane SIGNOFF_FLAGS=--record``, in the
+working tree at ``b35fdc7``)::
+
+    figures: bench_cycles_per_tile=128 synth_cells=22282 die_area_um2=12224 core_area_um2=11751 cell_area_um2=4479.8 wire_length_um=1.9122e+05 power_mw=29.409 period_ns=0.909 setup_slack_ns=0.004016 hold_slack_ns=0.002005 timed_endpoints=27012 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS fbc8lp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup end is now the input link (``in_data[33]`` into
+``u_receive.flit_data[33]``), whose budget gives the lane 30% of the period;
+the worst hold end is still the ``scan_en`` tree into the gated input FIFO
+entries in function mode, which the lane's ECO stage left at +1.8 ps in the
+flow (``RSZ-0064``, unable to repair it within the margin). Power rose by
+0.29 mW although the wire is 2% shorter; its split by cell class was not
+compared. Both margins are thinner than run 4's.

@@ -97,3 +97,31 @@ Run 4's power is that of its routed netlist with the lane's run (8 x
 passed, and its mutants check passed the bars with four survivors (29, 93,
 95, 108), which the README answers. Run 5 was signed off only for slack and
 electrical; the whole runs of both levels are the release run's.
+
+Run 6: release 2.1.1
+--------------------
+
+Run 6 lays the top out again around run g8-lane-5's lane (113.184 x
+108.0 um) with the ``STATUS`` patch synthesized in (``f3ed100``): the die is
+511.056 x 263.25 um (134,535 um2), and every setting is run 5's, the
+fence and the ECO's setup floor and slew repeaters included (five repeaters
+this time). The flow met setup at +36.2 ps and hold at +3.4 ps, and
+sign-off's slack and electrical checks passed::
+
+    PASS  electrical   13 of 13 items passed, 610 s
+    PASS  slack        36 of 36 items passed, 611 s
+    figures: period_ns=0.909 setup_slack_ns=0.031266 hold_slack_ns=0.003374
+
+.. image:: pictures/g8-top-6-routed.png
+
+Its first whole sign-off run failed gate simulation alone, in the 12 runs
+of the synthesized netlist from the first random start, where the lane
+packer's write queue assertion fired at the first clock edge, before the
+lane's reset had acted::
+
+    fail synth/test=workload: fails from seed1: %Error: fbc_lane_packer.sv:288: Assertion failed in fbc_tb.dut.u_u_lane_0.u_packer.queue_overflow: 'assert' failed.
+
+Run 5's netlist drew another random start there. The rule moved into a
+checker of the lane assertion check, like the gate rules before it
+(``a40bcee``), and the lane synthesizes to the same bytes. The release run
+rel-2.1.1 signs run 6 off whole.
