@@ -9,115 +9,110 @@ its own slot in memory through a 256-bit AXI4 write master, with a size header
 per tile. Control is an AHB-Lite slave on a 400 MHz fabric clock. Each lane
 holds three SRAM macros, so the block has 24. Eight lanes carry 8K at 120 Hz.
 
-![Top level routed, eight gated lanes, release 2.1 (run g8-top-5, rebuilt in rel-2.1)](runs/pictures/g8-top-5-routed.png)
+![Top level routed, eight gated lanes, release 2.1.1 (run g8-top-6, rebuilt in rel-2.1.1)](runs/pictures/g8-top-6-routed.png)
 
-**Release 2.1**, the clock-gated eight-lane block, is the current design.
-It is release 2.0 with the lanes' register banks on clocks gated by their
-load enables: 61 gates behind `fbc_clock_gate` drive 5,752 of the lane's
-6,377 flops (input FIFO entries, pixel history, context states, 32-bit
-segments of the coded word, the raw word's held pixels, write queue entries
-and the output word), chosen by the enable duty that the locked workload
-gives them (specification, Clock-gated eight-lane block). Its levels are
-`fbc8lp_lane` and `fbc8lp_top`. The function, clocks, ports, instance names
-and targets are release 2.0's, and a lockstep testbench compares every
-output of both releases in every clock. The top RTL is release 2.0's.
-Release 2.1 is tagged from run rel-2.1: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of `f838c94` rebuilt both levels,
+**Release 2.1.1**, the clock-gated eight-lane block, is the current design.
+Its lanes hold their register banks on clocks gated by their load enables:
+61 gates behind `fbc_clock_gate` drive 5,752 of the lane's 6,377 flops
+(input FIFO entries, pixel history, context states, 32-bit segments of the
+coded word, the raw word's held pixels, write queue entries and the output
+word), chosen by the enable duty that the locked workload gives them
+(specification, Clock-gated eight-lane block). Its levels are `fbc8lp_lane`
+and `fbc8lp_top`. The function, clocks, ports, instance names and targets
+are those of release 2.0, and a lockstep testbench compares every output of
+releases 2.0.1 and 2.1.1 in every clock. Release 2.1.1 is release 2.1 with
+two changes. `STATUS` shows its counts only beside a `CORE_READY` of 1, so no
+read joins a fallen `CORE_READY` to the old counts (specification,
+Functional ECO). The lane is laid out again on an outline fixed from the
+routed freeze lane, 113.184 x 108.0 um, so that its utilization meets the
+specification's 55 to 57% on the routed database (55.7%). Release 2.1.1 is
+tagged from run rel-2.1.1: `make signoff THREADS=4
+SIGNOFF_FLAGS=--record` from a clean clone of `b6ccb41` rebuilt both levels,
 gave SIGNOFF PASS for `fbc8lp_lane` (28 checks passed) and `fbc8lp_top` (29)
-with both power goals met, and passed all 29 own and CI checks in 99 min
-44 s (`runs/release-2.1.rst`). The lane takes 29.1 mW against 38.5 mW and
-the block 261.2 mW against 335.6 mW, on a die 9.4% smaller. **Release 2.0**
-and **release 1.2** stay signed off in sections of their own below; `make
-release-2.0` from clean clones of `e1749cb` and of `f838c94` rebuilt
-release 2.0 byte for byte for this release, with the same sign-off figures
-(runs rel-2.0b and rel-2.0c). CI from a clean clone of `10a7b8c`, which
-tags this release, passed its 20 checks in 16 min 43 s with an empty HOME.
+with both power goals met, and passed all 33 own and CI checks in 134 min
+22 s (`runs/release-2.1.1.rst`). The lane takes 29.4 mW and the block
+263.6 mW, on a die of 134,535 um2.
 
-## Release 2.1 targets and results
+**Releases 2.0.1 and 1.2.1** take the `STATUS` change by functional ECOs on
+the signed-off tops of releases 2.0 and 1.2 and are signed off in sections of
+their own below. Releases 1.2, 2.0 and 2.1 build from the commits of their
+release runs (`24e3926`, `87fe38b`, `f838c94`). CI from a clean clone of
+`179ba4a` with an empty HOME passed its 24 checks in 19 min 1 s; the commits
+after it change documents and run records only.
 
-Figures are those of the release run rel-2.1 (`make signoff THREADS=8
-SIGNOFF_FLAGS=--record` from a clean clone of `f838c94`), sign-off's where
-sign-off measures them. Its databases are the same bytes as those of runs
-g8-lane-4 and g8-top-5 (`runs/g8-lane.rst`, `runs/g8-top.rst`).
+## Release 2.1.1 targets and results
+
+Figures are those of the release run rel-2.1.1 (`make signoff THREADS=4
+SIGNOFF_FLAGS=--record` from a clean clone of `b6ccb41`), sign-off's where
+sign-off measures them. Its databases are those of runs g8-lane-5 and
+g8-top-6 (`runs/g8-lane.rst`, `runs/g8-top.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup (SS) | 0.909 ns, no negative slack | lane +11.4 ps, top +15.5 ps; flat +16.9 ps | rel-2.1 (sign-off; `make flat-timing`) |
-| hold (FF) | no negative slack | lane +2.6 ps, top +1.6 ps; flat +4.3 ps | rel-2.1 |
-| flat timing, SS and FF, func and shift | setup and hold met | met in all four (worst setup +16.9 ps func SS, worst hold +4.3 ps func FF); no flat endpoint fails | rel-2.1 (`make flat-timing`) |
-| lane power | `power_mw` at most 33.0 (project goal) | 29.115 mW | rel-2.1 (sign-off goal) |
-| top power | `power_mw` at most 295 (project goal) | 261.18 mW, of which the eight lanes 232.92 mW | rel-2.1 (sign-off goal) |
-| block throughput, sustained workload | at least 4000 pixels per 1000 clocks | 4000 (`bench_pixels_per_kcycle`) | rel-2.1 (sign-off's bench) |
-| all-raw content | 3,969 after the fill | 3969 on W (noise run); 3969 at the input after the fill, 25,340 clocks after the first beat (`make raw-fill`) | rel-2.1 |
-| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | rel-2.1 |
-| die | lane at most 13,221 um2, top at most 143,801 um2, about two to one | lane 111.024 x 105.84 um (11,751 um2), top 502.416 x 258.93 um (130,091 um2), 1.94 to 1 | rel-2.1 |
-| lane utilization | 55 to 57% on the placed database | 55.7% placed; 58.1% routed with the tree and hold buffers | rel-2.1 (`make check-floorplan-freeze`) |
-| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | rel-2.1 (`make check-floorplan-top`) |
-| SLVT share | at most 28% | lane 5.5%, top 9.8% of logic cells | rel-2.1 (`make check-floorplan-freeze`, `make check-floorplan-top`) |
-| static IR drop, both levels | 3% per rail, 0.75% in the lane | lane VDD 0.603%, VSS 0.578%; sums VDD 0.603% + 0.955% = 1.557%, VSS 0.578% + 0.978% = 1.556% | rel-2.1 (`make check-ir-sum`) |
-| credit round trip | at most 5 core cycles on every lane | 4 clocks on every lane in all twelve top bench runs | rel-2.1 (`make credit-round-trip`) |
-| context update loop | one cycle, no stall, bypass or replay | setup +69.4 ps (SS), hold +40.1 ps (FF), 1,056 registers | rel-2.1 (`make check-context-loop`) |
-| scan | every chain shifts, gated flops included | lane: 4 chains of 1,594 to 1,595 flops shift clean with the gates on `scan_en`; top: 38 chains, 11,922 bits compared clean | rel-2.1 (`make scan-shift-lane`, `make scan-shift-top`) |
-| lane budgets in all eight placements | every group met by the one abstract | all 128 group placements met in func and shift; thinnest the output size hold at `u_lane_4`, 6.9 ps, and the lane's own input link setup, 8.3 ps | rel-2.1 (`make lane-budgets`) |
-| function against release 2.0 | every lane and top output equal in every clock | 13 lockstep runs pass: 8 lane runs (locked and generated tiles, gaps, stalls, resets mid-tile), 3 top runs (gaps, AXI stalls, write-response delays, resets of each domain and both), and 2 runs of the full-rate workload with AWREADY and WREADY stalled, checked against the model | rel-2.1 (`make lockstep`) |
-| four-state reset, HREADY free and tied | no control output unknown after reset | 0 unknown samples on the lane and on the top, with HREADY free and tied | rel-2.1 (`make reset-xcheck`) |
-| clock gate rules | every gate opens only on its load condition | four lane bench runs with the coder gate's assertion, the gate rules checker and the pack RAM rules pass | rel-2.1 (`make lane-assertions`) |
-| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | rel-2.1 (`make views`) |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | rel-2.1 |
+| core clock, setup (SS) | 0.909 ns, no negative slack | lane +4.0 ps, top +31.3 ps; flat +25.6 ps | rel-2.1.1 (sign-off; `make flat-timing`) |
+| hold (FF) | no negative slack | lane +2.0 ps, top +3.4 ps; flat +3.4 ps | rel-2.1.1 |
+| flat timing, SS and FF, func and shift | setup and hold met | met in all four (worst setup +25.6 ps func SS, worst hold +3.4 ps func and shift FF); no flat endpoint fails | rel-2.1.1 (`make flat-timing`) |
+| lane power | `power_mw` at most 33.0 (project goal) | 29.409 mW | rel-2.1.1 (sign-off goal) |
+| top power | `power_mw` at most 295 (project goal) | 263.56 mW, of which the eight lanes 235.27 mW | rel-2.1.1 (sign-off goal) |
+| block throughput, sustained workload | at least 4000 pixels per 1000 clocks | 4000 (`bench_pixels_per_kcycle`) | rel-2.1.1 (sign-off's bench) |
+| all-raw content | 3,969 after the fill | 3969 on W (noise run); 3969 at the input after the fill, 25,340 clocks after the first beat (`make raw-fill`) | rel-2.1.1 |
+| lane throughput | one tile per 128 clocks | 128 (`bench_cycles_per_tile`) | rel-2.1.1 |
+| die | lane at most 13,221 um2, top at most 143,801 um2, about two to one | lane 113.184 x 108.0 um (12,224 um2), top 511.056 x 263.25 um (134,535 um2), 1.94 to 1 | rel-2.1.1 |
+| lane utilization | 55 to 57% on the routed freeze lane | 55.7% routed with the tree and 1,100 hold buffers (53.7% placed) | rel-2.1.1 (`make check-floorplan-freeze`) |
+| channels between lanes | at most 10 um | 7.344 um in a row, 4.05 um between rows | rel-2.1.1 (`make check-floorplan-top`) |
+| SLVT share | at most 28% | lane 5.7%, top 7.2% of logic cells | rel-2.1.1 (`make check-floorplan-freeze`, `make check-floorplan-top`) |
+| static IR drop, both levels | 3% per rail, 0.75% in the lane | lane VDD 0.614%, VSS 0.577%; sums VDD 0.614% + 1.240% = 1.854%, VSS 0.577% + 1.155% = 1.732% | rel-2.1.1 (`make check-ir-sum`) |
+| credit round trip | at most 5 core cycles on every lane | 4 clocks on every lane in all twelve top bench runs | rel-2.1.1 (`make credit-round-trip`) |
+| context update loop | one cycle, no stall, bypass or replay | setup +65.9 ps (SS), hold +41.4 ps (FF), 1,056 registers | rel-2.1.1 (`make check-context-loop`) |
+| scan | every chain shifts, gated flops included | lane: 4 chains of 1,594 to 1,595 flops shift clean with the gates on `scan_en`; top: 38 chains, 12,264 bits compared clean | rel-2.1.1 (`make scan-shift-lane`, `make scan-shift-top`) |
+| lane budgets in all eight placements | every group met by the one abstract | all 128 group placements met in func and shift; thinnest the output credit hold at `u_lane_4`, 7.3 ps, and the lane's own input link setup and hold, 3.1 and 1.9 ps | rel-2.1.1 (`make lane-budgets`) |
+| `STATUS` across core resets | every read of `CORE_READY` 0 shows zero counts | three seeds of 48 core resets at 16 read and 8 `clk_core` phases: 10,208 reads, 905 of them with `CORE_READY` 0, none with a count; the RTL without the change fails 22 to 27 reads a seed | rel-2.1.1 (`make status-reads`) |
+| function against release 2.0.1 | every lane and top output equal in every clock | 13 lockstep runs pass: 8 lane runs (locked and generated tiles, gaps, stalls, resets mid-tile), 3 top runs (gaps, AXI stalls, write-response delays, resets of each domain and both), and 2 runs of the full-rate workload with AWREADY and WREADY stalled, checked against the model | rel-2.1.1 (`make lockstep`) |
+| four-state reset, HREADY free and tied | no control output unknown after reset | 0 unknown samples on the lane and on the top, with HREADY free and tied | rel-2.1.1 (`make reset-xcheck`) |
+| clock gate and write queue rules | every gate opens only on its load condition; the write queue never overflows | four lane bench runs with the coder gate's assertion, the gate rules checker, the write queue rule and the pack RAM rules pass | rel-2.1.1 (`make lane-assertions`) |
+| hand-off views | built and read back | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC of both levels, every view read back | rel-2.1.1 (`make views`) |
+| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 29 passed | rel-2.1.1 |
 
-## Release 2.1 before and after
+## Release 2.1.1 against release 2.1
 
-Release 2.0's figures are those of its release run rel-2.0, which run
-rel-2.0b rebuilt byte for byte for this release and whose idle power run
-gave the idle figure; release 2.1's are those of rel-2.1. Power is
-sign-off's at the typical corner on the workload's activity, clock pins
-included; both releases count the SRAMs' Liberty power and the 8 mW a lane
-that the locked limits add, so the figures compare (specification, Power
-figures).
+Release 2.1's figures are those of its release run rel-2.1, release
+2.1.1's those of rel-2.1.1. The gating's own figures against release 2.0
+(lane power 38.458 to 29.115 mW, top 335.644 to 261.181 mW, the enable
+table's estimate of the saving) are release 2.1's release record
+(`runs/release-2.1.rst`).
 
-| figure | release 2.0 | release 2.1 | change |
+| figure | release 2.1 | release 2.1.1 | change |
 |---|---|---|---|
-| lane power | 38.458 mW | 29.115 mW | -9.34 mW (-24%) |
-| lane SRAMs (Liberty and the limits' 8 mW) | 23.261 mW | 23.252 mW | about equal |
-| lane flops | 8.495 mW | 2.258 mW | -6.24 mW |
-| lane clock buffers | 4.044 mW | 1.547 mW | -2.50 mW |
-| lane other cells | 2.659 mW | 2.058 mW | -0.60 mW |
-| lane logic and clock power | 15.20 mW | 5.86 mW | -9.34 mW (-61%), against the enable table's estimate of -9.78 mW |
-| lane idle, clock running and no tile | 25.696 mW | 24.330 mW | -1.37 mW (logic and clock 2.51 to 1.15 mW) |
-| top power | 335.644 mW | 261.181 mW | -74.46 mW (-22%) |
-| the top less its lanes | 27.98 mW | 28.26 mW | +0.28 mW |
-| lane cells after synthesis | 28,576 | 22,282 | -22% |
-| lane cell area, placed | 5,056.7 um2 | 4,500.7 um2 | -11% |
-| cells of the whole block, lanes included | 257,457 | 207,373 | -19% |
-| lane outline | 117.504 x 112.32 um (13,198 um2) | 111.024 x 105.84 um (11,751 um2) | -11% |
-| die | 528.336 x 271.89 um (143,649 um2) | 502.416 x 258.93 um (130,091 um2) | -9.4% |
-| clock gates a lane | 1 (coder) | 62 (coder and 61 bank gates) | |
-| lane flops behind a gate | 5,163 of 6,377 (81%) | 6,187 of 6,377 (97%): 5,752 behind bank gates, 435 behind the coder gate alone | |
-| hold cells | lane 831, top 1,520 | lane 1,621, top 1,288 | |
-| setup, sign-off | lane +10.8 ps, top +12.6 ps | lane +11.4 ps, top +15.5 ps | |
-| hold, sign-off | lane +4.8 ps, top +2.4 ps | lane +2.6 ps, top +1.6 ps | thinner |
-| static IR drop, lane and top added | VDD 2.200%, VSS 2.031% | VDD 1.557%, VSS 1.556% | |
+| lane outline | 111.024 x 105.84 um (11,751 um2) | 113.184 x 108.0 um (12,224 um2) | +4.0% |
+| lane utilization, routed | 58.1% | 55.7% | met |
+| lane utilization, placed | 55.7% | 53.7% | |
+| die | 502.416 x 258.93 um (130,091 um2) | 511.056 x 263.25 um (134,535 um2) | +3.4% |
+| lane power | 29.115 mW | 29.409 mW | +0.29 mW |
+| top power | 261.181 mW | 263.56 mW | +2.38 mW |
+| hold cells, lane | 1,621 | 1,100 | |
+| setup, sign-off | lane +11.4 ps, top +15.5 ps | lane +4.0 ps, top +31.3 ps | lane thinner |
+| hold, sign-off | lane +2.6 ps, top +1.6 ps | lane +2.0 ps, top +3.4 ps | |
+| static IR drop, lane and top added | VDD 1.557%, VSS 1.556% | VDD 1.854%, VSS 1.732% | |
+| `STATUS` after a core reset | `CORE_READY` 0 beside the old counts for one `clk_fabric` cycle | zero counts in every read of `CORE_READY` 0 | mended |
 
-## Release 2.1: what is open
+## Release 2.1.1: what is open
 
 * `signoff/pending` keeps its one row, release 1.1's four-state reset with
-  HREADY tied, which the ECO of release 1.2 mended. Release 2.1 has no open
+  HREADY tied, which the ECO of release 1.2 mended. Release 2.1.1 has no open
   row, and the locked `tb/pending` is not used.
-* The thinnest margins are hold: the lane's +2.6 ps and the top's +1.6 ps at
-  sign-off (release 2.0: +4.8 and +2.4 ps), the output size link's hold share
-  of 6.9 ps at `u_lane_4`, and the lane's own input link setup of 8.3 ps.
-  The lane's worst ends are the `scan_en` tree in function mode, which now
-  also reaches the 61 gates' test pins, earlier in the tree than the flops.
-* The lane's utilization is 55.7% placed, which the specification judges,
-  and 58.1% routed with the tree and 1,621 hold buffers (release 2.0: 831);
-  ordering the scan chains by clock gate took the hold buffers on scan paths
-  from 1,921 to 18 (run g8-lane-3).
+* The thinnest margins are the lane's: setup +4.0 ps at sign-off (release
+  2.1: +11.4 ps), set by its input link into `u_receive.flit_data`, whose
+  budget gives the lane 30% of the period, and hold +2.0 ps, the `scan_en`
+  tree in function mode into the gated input FIFO entries, which the lane's
+  ECO stage could not repair within its margin (run g8-lane-5). The top's
+  hold is +3.4 ps. In the placements the thinnest budget share is the output credit hold at `u_lane_4`, 7.3 ps.
 * The top's last fixes are scripted settings of release 2.1 alone: the frame
   descriptor's copy registers fenced beside `pix_sof`, and an ECO that
   repairs setup under 5 ps and puts a repeater on wires within 5% of the
   slew limit, since the first full pass missed setup by 2.9 ps and slew on
-  one pin (run g8-top-4).
-* Sign-off's DRC deck draws windows: 266 of the top's 1,326 and 36 of the
+  one pin (run g8-top-4). Release 2.1.1's layout still uses both (five
+  repeaters in run g8-top-6).
+* Sign-off's DRC deck draws windows: 281 of the top's 1,404 and 36 of the
   lane's 132 were checked in the release run; the rest were not.
 * Mutants pass the bars, with survivors answered outside sign-off's benches.
   In the lane: 3 (a context's count not reset, context 11) and 30 (a halved
@@ -134,24 +129,47 @@ figures).
   92 and 104 in the gated packer and fail the pack RAM rules.
 * The lockstep benches pass X against X, drive no pipelined AHB transfers,
   never raise `scan_en` and run only at the signed-off periods; the stalled
-  workload run checks release 2.1 alone against the model, and its figure
+  workload run checks release 2.1.1 alone against the model, and its figure
   (2335 and 2164 pixels per 1000 clocks for its two seeds) has no bound,
   since the stalls set the rate. The write-response limit of 190 clocks
   still leaves 5 clocks of margin.
+* The `STATUS` reads bench holds every core reset for 12 or 13 `clk_fabric`
+  cycles, never the minimum length, and applies no fabric or combined
+  reset; all its B responses are OKAY, so `ERROR_COUNT` is only seen at zero,
+  and it reads neither `IRQ_STATUS` nor `ahb_irq`. The top bench reads no
+  `STATUS` while `CORE_READY` is low, so sign-off's benches and gate
+  simulation do not exercise the change; the equivalence checks and the new
+  bench on the RTL do.
+* The write queue's overflow rule runs only in the four lane runs of `make
+  lane-assertions`, since it left the packer's RTL for a bound checker; the
+  top's runs and sign-off's benches no longer judge it.
 * Power rests on estimates: the SRAMs' typical-only Liberty and the 8 mW a
-  lane that the locked limits add, the same in both releases. The enable
-  table's estimate was 9.78 mW against 9.34 mW measured.
+  lane that the locked limits add, the same in every release. The enable
+  table's estimate was 9.78 mW against 9.34 mW measured in release 2.1.
 * The gated lane modules repeat release 2.0's lane modules line for line
-  outside their gated banks, since release 2.0 keeps its own files.
-* `make release-1.2` was not run for this release. Release 1.2's files did
-  not change, but the flow scripts that it shares did (the scan table's
-  gate column, the constraints lookup, the top ECO's settings that default
-  off, the top placement's fence that release 2.1 alone sets); CI ran its
-  lock, its ECO configuration's function checks and its four-state reset.
+  outside their gated banks, since release 2.0 keeps its own files. The
+  `STATUS` reads bench repeats the top bench's ports, AHB and AXI models,
+  since the locked bench cannot be shared.
 
-## Release 2.0
+## Release 2.0.1
 
-![Top level routed, eight lanes, release 2.0 (run rel-2.0)](runs/pictures/release-2.0-top-routed.png)
+![Top level routed, eight lanes, release 2.0.1 (run eco-3)](runs/pictures/eco-3-top-routed.png)
+
+**Release 2.0.1** is release 2.0 with `STATUS` showing its counts only beside
+a `CORE_READY` of 1, made by a functional ECO on release 2.0's signed-off
+top: 26 gates in free sites, one in front of each count bit of the read data
+register and two that decode a `STATUS` read with `CORE_READY` low, and 64
+nets rerouted (`runs/eco-2.rst`, run eco-3). No cell of release 2.0 moves,
+and its ports, pins, outline, placement and clock tree are unchanged; the
+lane is release 2.0's. `make release-2.0 THREADS=4 SIGNOFF_FLAGS=--record`
+from a clean clone of `b6ccb41` (run rel-2.0.1) rebuilt the lane, release
+2.0's top at its release figures and the ECO, and gave SIGNOFF PASS for
+`fbc8_lane` (28 checks passed) and `fbc8_top_eco` (30) with every ECO goal
+met, and passed all 32 own and CI checks in 153 min 56 s: flat timing +11.6
+and +4.4 ps, summed IR drop 2.200% and 2.031%, 38 chains and 11,960 bits
+clean, as release 2.0. The run was stopped once for memory and started again
+with the same command in the same folder (`runs/release-2.1.1.rst`). The rest of this section describes release
+2.0, whose figures release 2.0.1 keeps unless its run says otherwise.
 
 **Release 2.0**, the eight-lane derivative, was the released block before release 2.1. Its lane
 (`fbc8_lane`) is the frozen lane RTL on a squarer outline, and its top
@@ -243,7 +261,21 @@ verdicts (`runs/release-2.0.rst`).
   1.2's: back-to-back AHB transfers around the fabric reset, and a core reset
   after a fabric reset alone.
 
-## Release 1.2
+## Release 1.2.1
+
+**Release 1.2.1** is release 1.2 with `STATUS` showing its counts only beside
+a `CORE_READY` of 1. Its top is release 1.1's after one functional ECO that
+makes both of release 1.2's change of the AHB slave and the `STATUS` change:
+39 gates in free sites (`runs/eco-2.rst`, run eco-2). `make release-1.2
+THREADS=4 SIGNOFF_FLAGS=--record` from a clean clone of `b6ccb41` (run
+rel-1.2.1) rebuilt the lane, the release 1.1 top and the ECO, gave SIGNOFF
+PASS for `fbc_lane` (28 checks passed) and `fbc_top_eco` (30), and passed 29
+of its 30 own and CI checks in 120 min 23 s. The 30th, `make views`, failed
+on a port's slack that moved by exactly the read-back's tolerance of
+0.002 ps, which the check's float subtraction read as more; with the
+rounding of `179ba4a` it passed in the same folder. The rest of
+this section describes release 1.2, whose figures release 1.2.1 keeps unless
+its run says otherwise.
 
 **Release 1.2.** The signed-off design is the lane of release 1.1 and the
 release 1.1 top after a functional ECO on the AHB slave (run eco-1). The
@@ -390,8 +422,10 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
   issues no back-to-back AHB transfers. No run applies a core reset after a
   fabric reset alone to check that the commit is not resent.
 * From a random start in the simulator, RTL assertions of the core clock
-  domain (the packer's queue overflow among them) can fire before the reset
-  has acted, in 9 of 12 seeds tried; they do not guard on the reset.
+  domain can fire before the reset has acted; they do not guard on the
+  reset. The packer's write queue rule did so in sign-off's gate simulation
+  of releases 1.2.1 and 2.1.1 and now stands in a checker that judges only
+  after the reset (`make lane-assertions`).
 * The pack RAM rules' checker reads the packer's own queue, publish and
   coded address signals (only the raw word's address it derives from the
   pixel index), so a fault that corrupts one of those and the queue alike
@@ -426,11 +460,12 @@ with eight). Six lanes carry three pixels a clock, 8K at 90 Hz.
 ## Building, checking and signing off
 
 The project needs the sign-off command `signoff`, which judges each level
-from `signoff/fbc8lp_lane.toml` and `signoff/fbc8lp_top.toml` (release 2.1),
-`signoff/fbc8_lane.toml` and `signoff/fbc8_top.toml` (release 2.0), and
-`signoff/fbc_lane.toml`, `signoff/fbc_top.toml` (the frozen top of release
-1.1) and `signoff/fbc_top_eco.toml` (the ECO'd top of release 1.2); only
-SIGNOFF PASS counts as signed off. Both eight-lane releases share the lane's
+from `signoff/fbc8lp_lane.toml` and `signoff/fbc8lp_top.toml` (release
+2.1.1), `signoff/fbc8_lane.toml` and `signoff/fbc8_top_eco.toml` (release
+2.0.1, with `signoff/fbc8_top.toml` for the release 2.0 top that its ECO
+starts from), and `signoff/fbc_lane.toml` and `signoff/fbc_top_eco.toml`
+(release 1.2.1, with `signoff/fbc_top.toml` for the frozen top of release
+1.1); only SIGNOFF PASS counts as signed off. Both eight-lane releases share the lane's
 port budgets (`signoff/fbc8_lane_budgets.toml`) and the top's port budgets,
 crossings and allowances (`signoff/fbc8_top_rules.toml`). Synthesis, layout,
 simulation and equivalence run on the tools listed in `tools/README.rst`,
@@ -438,30 +473,36 @@ with their versions and the step that each one runs. Python 3 with pytest
 runs the reference model's and the own checks' tests; run them through make,
 which sets the tools that some of them call, or they fail.
 
-`make` builds release 2.1 into `build/flow/fbc8lp_lane` and
-`build/flow/fbc8lp_top`. Its top's sources are release 2.0's (the frozen
-files with the patches of `eco/` and `derivative/` applied to copies) with
-the gated lane files of `designs/fbc8lp_lane.json`, in `build/fbc8lp/src`
-(`make gated-sources`). Every target also builds release 2.0 with
-`RELEASE=2.0` and release 1.2 with `RELEASE=1.2`, into their own folders.
+`make` builds release 2.1.1 into `build/flow/fbc8lp_lane` and
+`build/flow/fbc8lp_top`. Its top's sources are the frozen files with the
+patches of `eco/` and `derivative/` applied to copies, the `STATUS` patch
+among them, and the gated lane files of `designs/fbc8lp_lane.json`, in
+`build/fbc8lp/src` (`make gated-sources`). Every target also builds release
+2.0.1 with `RELEASE=2.0` and release 1.2.1 with `RELEASE=1.2`, into their own
+folders: the lane, the top that the ECO starts from, and the ECO'd top
+(`build/flow/fbc8_top_eco`, `build/flow/fbc_top_eco`, `make eco-top`).
+Releases 1.2, 2.0 and 2.1 themselves build from the commits of their
+release runs (`24e3926`, `87fe38b`, `f838c94`).
 
 The test command, which CI runs from `.ci/run`, is:
 
     make check
 
 It runs the unit tests (each own check is seen to fail on a bad input there),
-then for release 2.1 the function checks of both levels (testbenches,
+then for release 2.1.1 the function checks of both levels (testbenches,
 coverage and mutants), the lane's flow through placement with its
-equivalence check and scan shift simulation, the lane's assertions, pack RAM
-rules and clock gate rules in four lane bench runs, the early sign-off runs,
-the floorplan check, the four-state reset with HREADY free and tied, the
-credit round trip, the all-raw run past the fill and the lockstep benches
-against release 2.0 (`make lockstep`), then the lock and design checks of
-release 2.0's two levels, and for release 1.2 the lane's lock, the ECO
-configuration's lock, design and bench and the four-state reset of its RTL
-with HREADY tied.
+equivalence check and scan shift simulation, the lane's assertions, pack RAM,
+write queue and clock gate rules in four lane bench runs, the early sign-off
+runs, the floorplan check, the four-state reset with HREADY free and tied,
+the credit round trip, the `STATUS` reads across core resets (`make
+status-reads`), the all-raw run past the fill and the lockstep benches against
+release 2.0.1 (`make lockstep`), then the lock and design checks of release
+2.0's two levels and the lock, design, bench and `STATUS` reads of release
+2.0.1's ECO configuration, and for release 1.2.1 the lane's lock, the ECO
+configuration's lock, design and bench, the four-state reset of its RTL with
+HREADY tied and its `STATUS` reads.
 
-`make signoff` rebuilds release 2.1's two levels from a clean checkout to
+`make signoff` rebuilds release 2.1.1's two levels from a clean checkout to
 GDS, runs their two whole sign-off runs and then the checks above and those
 that need routed levels: lane utilization at freeze and the top's floorplan,
 the context loop, the summed IR drop, flat timing, the top's scan shift, the
@@ -469,7 +510,7 @@ lane budgets in all placements, the hand-off views (`make views`, into
 `build/views`) and the lane's idle power (`make idle-power`). They stand
 beside the sign-off command for targets that it does not measure and replace
 none of its checks. `make release-2.0` and `make release-1.2` do the same for
-the earlier releases. `make signoff SIGNOFF_FLAGS=--record` also writes the
+releases 2.0.1 and 1.2.1: the lane, the ECO'd top and the checks. `make signoff SIGNOFF_FLAGS=--record` also writes the
 runs' figures into `runs/signoff.csv`. `make enable-table` measures the gates'
 duty on the RTL and writes `doc/fbc8lp_enable_table.csv`; it reads release
 2.0's lane power report, so it runs after `make RELEASE=2.0 signoff-lane`.
@@ -491,12 +532,12 @@ ends undecided), in a scratch run before it was committed.
 | `designs/` | design files of the lanes of releases 2.0 and 2.1, and of the lane's idle testbench |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | bit-exact reference model of the coder, decoder and memory image |
-| `tb/`, `tests/` | testbenches, the lane unit proofs (`tb/proofs`), release 2.1's lockstep, stall, idle and gate duty benches and gate rules (`tb/lp`), vector generators and their generated vectors, unit tests |
+| `tb/`, `tests/` | testbenches, the `STATUS` reads bench, the write queue rule's checker, the lane unit proofs (`tb/proofs`), release 2.1's lockstep, stall, idle and gate duty benches and gate rules (`tb/lp`), vector generators and their generated vectors, unit tests |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `scripts/` | layout stages, the functional ECO, floorplan, pin, scan, view and check scripts |
+| `flow/`, `scripts/` | layout stages, the functional ECO stage and its edits, floorplan, pin, scan, view and check scripts |
 | `tools/` | everything that names the flow's tools, with their versions |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `eco/` | patches of the RTL and the top testbench for the ECO of release 1.2 |
+| `eco/` | patches of the RTL and the top testbench for the ECOs of releases 1.2.1 and 2.0.1, and the `STATUS` patch that release 2.1.1 synthesizes |
 | `derivative/` | patches that make release 2.0's top sources: `NUM_LANES = 8` and the benches at eight lanes |
 | `runs/` | table of runs and a record of each run that decided something |
 
